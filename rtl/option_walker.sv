@@ -1,0 +1,546 @@
+// ----------------------------------------------------------------------------
+// option_walker.sv   Geneve option walk, two options a cycle
+// ----------------------------------------------------------------------------
+
+module option_walker
+  import geneve_decap_pkg::*;
+#(
+  parameter int HOLD_LIMIT = 7
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic [23:0]           option_seed,
+
+  // Beat bus
+  input  logic                  beat_valid,
+  input  logic [BEAT_BITS-1:0]  beat_data,
+  input  logic                  beat_first,
+  input  logic                  beat_last,
+
+  // Header record and late verdict from the parser
+  input  logic                  header_valid,
+  input  logic                  header_window,
+  input  logic                  header_walk,
+  input  logic [6:0]            header_start_word,
+  input  logic [6:0]            header_end_word,
+  input  logic                  header_final,
+  input  logic                  header_malformed,
+  input  logic                  final_valid,
+  input  logic                  final_window,
+  input  logic                  final_malformed,
+
+  // Table port taken by a table command this cycle
+  input  logic                  table_stall,
+
+  // VNI lookup of each window's frame far enough for its result
+  input  logic [1:0]            vni_ready,
+
+  // Input control
+  output logic                  frame_start_ok,
+  output logic                  walk_hold,
+
+  // Lookups, in the walk cycle
+  output logic [1:0]            lookup_valid,
+  output logic [1:0][7:0]       lookup_hash,
+
+  // Walked options, one cycle later
+  output logic [1:0]            lane_valid,
+  output logic [1:0][23:0]      lane_key,
+  output logic [1:0][4:0]       lane_length,
+  output logic [1:0][127:0]     lane_data,
+  output logic [1:0]            lane_past_end,
+
+  // Frame end, in the cycle after the frame's last walk
+  output logic                  frame_end_valid,
+  output logic                  frame_end_window
+);
+
+  // Window words are indexed by frame word w, which holds bytes 4w+2 to 4w+5.
+  // Option headers lie in words 12 to 85; word 16k+15 straddles beats k and k+1.
+  localparam int FIRST_WORD = 12;
+  localparam int LAST_WORD  = 85;
+  localparam int GROUPS     = 6;
+
+  function automatic int word_group(input int word);
+    return (word + 1) / 16;
+  endfunction
+
+  function automatic int word_position(input int word);
+    return (word + 1) % 16;
+  endfunction
+
+  // The table hash, with its rotated sum split into halves: both are the same
+  // 12-bit sum, the upper one plus the lower one's carry. Shorter than one
+  // 24-bit add on the bus path.
+  function automatic logic [7:0] option_hash(input logic [23:0] key, input logic [23:0] seed);
+    logic [23:0] mixed;
+    logic [12:0] half_sum;
+    logic [11:0] upper_sum;
+    mixed     = key ^ seed;
+    half_sum  = {1'b0, mixed[11:0]} + {1'b0, mixed[23:12]};
+    upper_sum = half_sum[12] ? (mixed[11:0] + mixed[23:12] + 12'd1) : half_sum[11:0];
+    return half_sum[7:0] ^ {upper_sum[3:0], half_sum[11:8]} ^ upper_sum[11:4];
+  endfunction
+
+  // ==========================================================================
+  // Frame windows on the bus
+  // ==========================================================================
+
+  logic       assign_window;
+  logic       frame_window;
+  logic       bus_window;
+  logic [2:0] beat_count;
+  logic [2:0] beat_index;
+
+  assign beat_index = beat_first ? 3'd0 : beat_count;
+  assign bus_window = beat_first ? assign_window : frame_window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assign_window <= 1'b0;
+      frame_window  <= 1'b0;
+      beat_count    <= 3'd0;
+    end else if (beat_valid) begin
+      if (beat_first) begin
+        assign_window <= !assign_window;
+        frame_window  <= assign_window;
+      end
+      if (beat_index != 3'd7) begin
+        beat_count <= beat_index + 3'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Word fields from the bus
+  // ==========================================================================
+
+  logic [23:0]      hash_seed;
+  logic [15:0]      beat_tail;
+  logic [15:0][31:0] bus_word;
+  logic [15:0][6:0]  bus_next;
+  logic [15:0][2:0]  bus_ready;
+  logic [15:0][7:0]  bus_hash;
+
+  // The seed is registered here to keep the register's fan-out off the hash
+  // path; a seed change takes effect a cycle later
+  always_ff @(posedge clk) begin
+    hash_seed <= option_seed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      beat_tail <= {beat_data[8*62 +: 8], beat_data[8*63 +: 8]};
+    end
+  end
+
+  always_comb begin
+    bus_word[0] = {beat_tail, beat_data[0 +: 8], beat_data[8 +: 8]};
+    for (int q = 1; q < 16; q++) begin
+      bus_word[q] = {beat_data[8*(4*q-2) +: 8], beat_data[8*(4*q-1) +: 8],
+                     beat_data[8*(4*q) +: 8],   beat_data[8*(4*q+1) +: 8]};
+    end
+  end
+
+  // Next word and the beat that completes the first four data words, both
+  // as if the word were an option header
+  for (genvar q = 0; q < 16; q++) begin : g_position
+    logic [4:0] length;
+    logic [2:0] head_words;
+    logic       head_carry;
+
+    assign length     = bus_word[q][4:0];
+    assign head_words = (length > 5'd4) ? 3'd4 : length[2:0];
+    assign head_carry = (5'(q) + {2'b00, head_words}) > 5'd15;
+
+    assign bus_next[q]  = {beat_index, 4'd0} + 7'(q) + {2'b00, length};
+    assign bus_ready[q] = beat_index + {2'b00, head_carry};
+    assign bus_hash[q]  = option_hash(bus_word[q][31:8], hash_seed);
+  end
+
+  // ==========================================================================
+  // Window storage
+  // ==========================================================================
+
+  logic [1:0][GROUPS-1:0] group_write;
+  logic [1:0][GROUPS-1:0] group_clk;
+
+  logic [31:0] store_word  [2][FIRST_WORD:LAST_WORD];
+  logic [6:0]  store_next  [2][FIRST_WORD:LAST_WORD];
+  logic [7:0]  store_hash  [2][FIRST_WORD:LAST_WORD];
+
+  for (genvar x = 0; x < 2; x++) begin : g_window
+    for (genvar k = 0; k < GROUPS; k++) begin : g_group
+      assign group_write[x][k] = beat_valid && (bus_window == 1'(x)) && (beat_index == 3'(k));
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (group_write[x][k]),
+        .test_enable(scan_en),
+        .gated_clk  (group_clk[x][k])
+      );
+    end
+
+    for (genvar w = FIRST_WORD; w <= LAST_WORD; w++) begin : g_word
+      logic [31:0] word_q;
+      logic [6:0]  next_q;
+      logic [7:0]  hash_q;
+
+      always_ff @(posedge group_clk[x][word_group(w)]) begin
+        word_q <= bus_word[word_position(w)];
+        next_q <= bus_next[word_position(w)];
+        hash_q <= bus_hash[word_position(w)];
+      end
+
+      assign store_word[x][w] = word_q;
+      assign store_next[x][w] = next_q;
+      assign store_hash[x][w] = hash_q;
+    end
+  end
+
+  // ==========================================================================
+  // Window records
+  // ==========================================================================
+
+  logic [1:0]      record_valid;
+  logic [1:0]      parsed;
+  logic [1:0]      walk_ok;
+  logic [1:0]      walk_done;
+  logic [1:0]      final_known;
+  logic [1:0]      final_bad;
+  logic [1:0]      ended;
+  logic [1:0][2:0] beats;
+  logic [1:0][6:0] end_word;
+  logic [1:0][6:0] pointer;
+
+  logic [1:0]      new_frame;
+  logic [1:0]      frame_beat;
+  logic [1:0]      header_here;
+  logic [1:0]      final_here;
+  logic [1:0]      complete;
+  logic [1:0]      closing;
+  logic [1:0]      walking;
+  logic [1:0]      walk_last;
+  logic [1:0]      walk_ok_next;
+  logic [1:0]      ended_next;
+  logic [1:0][2:0] beats_next;
+  logic [1:0][6:0] end_word_next;
+  logic [1:0][6:0] second_step;
+
+  logic            active;
+  logic            frame_done;
+
+  for (genvar x = 0; x < 2; x++) begin : g_record
+    assign new_frame[x]   = beat_valid && beat_first && (bus_window == 1'(x));
+    assign frame_beat[x]  = beat_valid && (bus_window == 1'(x));
+    assign header_here[x] = header_valid && (header_window == 1'(x));
+    assign final_here[x]  = final_valid && (final_window == 1'(x));
+    assign closing[x]     = frame_done && (active == 1'(x));
+
+    // A frame closes from registers alone, in the cycle after its last walk
+    assign complete[x] = record_valid[x] && parsed[x] && final_known[x] && vni_ready[x]
+                      && (walk_done[x] || !walk_ok[x] || final_bad[x]);
+
+    always_comb begin
+      walk_ok_next[x]  = walk_ok[x];
+      ended_next[x]    = ended[x];
+      beats_next[x]    = beats[x];
+      end_word_next[x] = end_word[x];
+      if (new_frame[x]) begin
+        walk_ok_next[x] = 1'b0;
+        ended_next[x]   = beat_last;
+        beats_next[x]   = 3'd1;
+      end else if (frame_beat[x]) begin
+        ended_next[x] = ended[x] || beat_last;
+        if (beats[x] != 3'd7) begin
+          beats_next[x] = beats[x] + 3'd1;
+        end
+      end
+      if (header_here[x]) begin
+        walk_ok_next[x]  = header_walk;
+        end_word_next[x] = header_end_word;
+      end
+    end
+
+    // A new frame may take the window in the cycle that closes the old one
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        record_valid[x] <= 1'b0;
+        parsed[x]       <= 1'b0;
+        walk_ok[x]      <= 1'b0;
+        walk_done[x]    <= 1'b0;
+        final_known[x]  <= 1'b0;
+        final_bad[x]    <= 1'b0;
+        ended[x]        <= 1'b0;
+        beats[x]        <= 3'd0;
+        end_word[x]     <= 7'd0;
+        pointer[x]      <= 7'd0;
+      end else begin
+        walk_ok[x]  <= walk_ok_next[x];
+        ended[x]    <= ended_next[x];
+        beats[x]    <= beats_next[x];
+        end_word[x] <= end_word_next[x];
+        if (new_frame[x]) begin
+          record_valid[x] <= 1'b1;
+          parsed[x]       <= 1'b0;
+          walk_done[x]    <= 1'b0;
+          final_known[x]  <= 1'b0;
+          final_bad[x]    <= 1'b0;
+        end else if (closing[x]) begin
+          record_valid[x] <= 1'b0;
+          parsed[x]       <= 1'b0;
+        end
+        if (header_here[x]) begin
+          parsed[x]      <= 1'b1;
+          walk_done[x]   <= (header_end_word == header_start_word);
+          final_known[x] <= header_final;
+          final_bad[x]   <= header_malformed;
+          pointer[x]     <= header_start_word;
+        end else if (walking[x]) begin
+          walk_done[x] <= walk_last[x];
+          pointer[x]   <= second_step[x];
+        end
+        if (final_here[x]) begin
+          final_known[x] <= 1'b1;
+          final_bad[x]   <= final_malformed;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Walkable words
+  // ==========================================================================
+
+  // A word can be walked once it and its first data words are in the window,
+  // or once the frame has ended, and while it lies before the option end.
+  // A word is last when its option reaches the option end or runs past it.
+  // A closed window keeps these bits until its next frame starts, because
+  // nothing walks a window without a record.
+  logic [1:0][LAST_WORD:FIRST_WORD] go;
+  logic [1:0][LAST_WORD:FIRST_WORD] last;
+
+  for (genvar x = 0; x < 2; x++) begin : g_go
+    for (genvar w = FIRST_WORD; w <= LAST_WORD; w++) begin : g_word
+      logic [4:0] stored_length;
+      logic [2:0] stored_words;
+      logic [2:0] stored_ready;
+      logic [2:0] ready_next;
+      logic [6:0] next_next;
+      logic       written_next;
+      logic       go_next;
+
+      // Beat that completes a stored word's first data words
+      assign stored_length = store_word[x][w][4:0];
+      assign stored_words  = (stored_length > 5'd4) ? 3'd4 : stored_length[2:0];
+      assign stored_ready  = 3'((7'(w) + {4'd0, stored_words} + 7'd1) >> 4);
+
+      assign ready_next   = group_write[x][word_group(w)] ? bus_ready[word_position(w)] : stored_ready;
+      assign next_next    = group_write[x][word_group(w)] ? bus_next[word_position(w)] : store_next[x][w];
+      assign written_next = (3'(word_group(w)) < beats_next[x]);
+      assign go_next      = walk_ok_next[x] && written_next
+                         && (ended_next[x] || (ready_next < beats_next[x]))
+                         && (7'(w) < end_word_next[x]);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          go[x][w] <= 1'b0;
+        end else begin
+          go[x][w] <= go_next;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        last[x][w] <= (next_next >= end_word_next[x]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Walk loop
+  // ==========================================================================
+
+  // Each window's loop register moves by two chained selects of its next-word
+  // table, in which a word that cannot be walked points at itself. An option
+  // that ends past the window sets the walk done, so the select needs no
+  // case for a pointer outside it.
+  logic [1:0][6:0] first_step;
+  logic [1:0]      first_go;
+  logic [1:0]      second_go;
+  logic [1:0][7:0] first_hash;
+  logic [1:0][7:0] second_hash;
+  logic            walk_window;
+  logic            walk_enable;
+
+  for (genvar x = 0; x < 2; x++) begin : g_chain
+    logic [LAST_WORD:FIRST_WORD][6:0] step;
+    logic                             first_last;
+    logic                             second_last;
+
+    always_comb begin
+      for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+        step[w] = go[x][w] ? store_next[x][w] : 7'(w);
+      end
+    end
+
+    always_comb begin
+      first_step[x] = 7'd0;
+      first_go[x]   = 1'b0;
+      first_last    = 1'b0;
+      first_hash[x] = 8'd0;
+      for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+        first_step[x] = first_step[x] | ({7{pointer[x] == 7'(w)}} & step[w]);
+        first_go[x]   = first_go[x] | ((pointer[x] == 7'(w)) && go[x][w]);
+        first_last    = first_last | ((pointer[x] == 7'(w)) && last[x][w]);
+        first_hash[x] = first_hash[x] | ({8{pointer[x] == 7'(w)}} & store_hash[x][w]);
+      end
+    end
+
+    always_comb begin
+      second_step[x] = 7'd0;
+      second_go[x]   = 1'b0;
+      second_last    = 1'b0;
+      second_hash[x] = 8'd0;
+      for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+        second_step[x] = second_step[x] | ({7{first_step[x] == 7'(w)}} & step[w]);
+        second_go[x]   = second_go[x] | ((first_step[x] == 7'(w)) && go[x][w]);
+        second_last    = second_last | ((first_step[x] == 7'(w)) && last[x][w]);
+        second_hash[x] = second_hash[x] | ({8{first_step[x] == 7'(w)}} & store_hash[x][w]);
+      end
+    end
+
+    assign walking[x]   = walk_enable && (walk_window == 1'(x));
+    assign walk_last[x] = first_go[x] && (second_go[x] ? second_last : first_last);
+  end
+
+  // The closing cycle already walks the other window
+  assign frame_done  = complete[active];
+  assign walk_window = frame_done ? !active : active;
+  assign walk_enable = record_valid[walk_window] && parsed[walk_window] && !walk_done[walk_window] && !table_stall;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+    end else if (frame_done) begin
+      active <= !active;
+    end
+  end
+
+  assign frame_end_valid  = frame_done;
+  assign frame_end_window = active;
+
+  // ==========================================================================
+  // Lookups
+  // ==========================================================================
+
+  assign lookup_valid[0] = walk_enable && first_go[walk_window];
+  assign lookup_valid[1] = walk_enable && first_go[walk_window] && second_go[walk_window];
+  assign lookup_hash[0]  = first_hash[walk_window];
+  assign lookup_hash[1]  = second_hash[walk_window];
+
+  // ==========================================================================
+  // Option fields and data words
+  // ==========================================================================
+
+  logic [1:0]      walked;
+  logic [1:0][6:0] walked_pointer;
+  logic            walked_window;
+  logic [6:0]      walked_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walked <= 2'b00;
+    end else begin
+      walked <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid[0]) begin
+      walked_pointer[0] <= pointer[walk_window];
+      walked_pointer[1] <= first_step[walk_window];
+      walked_window     <= walk_window;
+      walked_end        <= end_word[walk_window];
+    end
+  end
+
+  // Five-word rows from the header on, read while the window still holds them.
+  // A row lies in two aligned four-word blocks, which are selected first and
+  // then shifted by the pointer's low bits.
+  localparam int FIRST_BLOCK = FIRST_WORD / 4;
+  localparam int LAST_BLOCK  = LAST_WORD / 4;
+
+  logic [LAST_BLOCK+1:FIRST_BLOCK][3:0][31:0] block;
+  logic [1:0][7:0][31:0]                      pair;
+  logic [1:0][4:0][31:0]                      row;
+
+  always_comb begin
+    block = '0;
+    for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+      block[w / 4][w % 4] = walked_window ? store_word[1][w] : store_word[0][w];
+    end
+  end
+
+  always_comb begin
+    pair = '0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int b = FIRST_BLOCK; b <= LAST_BLOCK; b++) begin
+        pair[lane] = pair[lane] | ({256{walked_pointer[lane][6:2] == 5'(b)}} & {block[b + 1], block[b]});
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int j = 0; j < 5; j++) begin
+        row[lane][j] = pair[lane][j + 32'(walked_pointer[lane][1:0])];
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [7:0] option_next;
+
+    assign option_next = {1'b0, walked_pointer[lane]} + 8'd1 + {3'd0, row[lane][0][4:0]};
+
+    assign lane_valid[lane]    = walked[lane];
+    assign lane_key[lane]      = row[lane][0][31:8];
+    assign lane_length[lane]   = row[lane][0][4:0];
+    assign lane_data[lane]     = {row[lane][4], row[lane][3], row[lane][2], row[lane][1]};
+    assign lane_past_end[lane] = option_next > {1'b0, walked_end};
+  end
+
+  // ==========================================================================
+  // Input hold
+  // ==========================================================================
+
+  // Walk cycles still owed are bounded by half the unwalked option words, since
+  // an option takes at least one word. A parsed frame counts its whole option
+  // area and an unparsed one the words that have arrived.
+  logic [1:0][6:0] owed_words;
+  logic [7:0]      owed_cycles;
+
+  for (genvar x = 0; x < 2; x++) begin : g_owed
+    logic [6:0] limit;
+    logic [6:0] from;
+
+    assign limit = parsed[x] ? end_word[x] : ended[x] ? 7'(LAST_WORD + 1) : ({beats[x], 4'd0} - 7'd1);
+    assign from  = parsed[x] ? pointer[x] : 7'(FIRST_WORD);
+
+    assign owed_words[x] = (record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]) && (limit > from)) ? (limit - from) : 7'd0;
+  end
+
+  assign owed_cycles = (({1'b0, owed_words[0]} + 8'd1) >> 1) + (({1'b0, owed_words[1]} + 8'd1) >> 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_hold <= 1'b0;
+    end else begin
+      walk_hold <= owed_cycles > 8'(HOLD_LIMIT);
+    end
+  end
+
+  assign frame_start_ok = !record_valid[assign_window] || closing[assign_window];
+
+endmodule

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# tools.mk   Tool names and command lines for the Makefile
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Programs
+# ============================================================================
+
+GATESYN       ?= gatesyn
+LAYPNR        ?= laypnr
+POPPY         ?= poppy
+EQCHECK       ?= eqcheck
+
+SYNTH_THREADS ?= 8
+PROVE_THREADS ?= 4
+
+# ============================================================================
+# Command lines
+# ============================================================================
+
+# $(SYNTHESIZE) OUT_DIR SDC SOURCES..
+SYNTHESIZE      = $(GATESYN) tools/synthesis.tcl $(SYNTH_THREADS)
+
+# $(PROVE) WORK_DIR NETLIST STAGE_DIR SOURCES..
+PROVE           = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) python3 tools/prove.py --threads $(PROVE_THREADS)
+
+# $(PLACE_ROUTE) SCRIPT
+PLACE_ROUTE     = $(LAYPNR) -no_init -no_splash -exit
+
+# The stock flow's Makefile takes the router by its full path
+PLACE_ROUTE_EXE = $(shell command -v $(LAYPNR))
+
+# $(SIMULATE) -f FILES.f --top BENCH --seed N
+SIMULATE        = $(POPPY) sim

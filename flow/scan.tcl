@@ -1,0 +1,277 @@
+# ----------------------------------------------------------------------------
+# scan.tcl   Scan flop swap and chain stitching
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Flop swap
+# ============================================================================
+
+proc scan_twin_master {master} {
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix]} {
+    return ""
+  }
+  if {![dict exists $::scan_twins $base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster "[dict get $::scan_twins $base]_$suffix"]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc signal_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+
+# The database cannot swap masters whose pins differ, so each flop is
+# rebuilt under its own name on the scan twin and takes over its nets.
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $::scan_enable_port] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin_master [$inst getMaster]]
+    if {$twin eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    set location [$inst getLocation]
+    set orient   [$inst getOrient]
+    set status   [$inst getPlacementStatus]
+    $inst rename "${name}_plain"
+    set flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $nets {
+      [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect $enable_net
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+      $flop setLocation {*}$location
+      $flop setOrient $orient
+      $flop setPlacementStatus $status
+    }
+    odb::dbInst_destroy $inst
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for their scan twins"
+  return $swapped
+}
+
+# ============================================================================
+# Clock domains
+# ============================================================================
+
+# Follows a clock pin back through gates and buffers to its port
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return unknown
+    }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach pin {CLK A} {
+      set candidate [signal_net $inst $pin]
+      if {$candidate ne "NULL"} {
+        set next $candidate
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return unknown
+    }
+    set net $next
+  }
+  return unknown
+}
+
+# ============================================================================
+# Chain stitching
+# ============================================================================
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Removes buffers and ties that were left driving nothing
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+      return
+    }
+    set input [signal_net $driver A]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: port $name not found"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Orders the flops of one strip up its west half and down its east half,
+# so that both ends of the chain lie at the south edge
+proc strip_order {flops} {
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  return [concat $west $east]
+}
+
+# Keeps each clock domain together, so a chain changes clock at most once
+# per domain it holds
+proc domain_order {flops} {
+  set domains {}
+  foreach flop $flops {
+    set domain [lindex $flop 3]
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+  }
+  set ordered {}
+  foreach domain $domains {
+    foreach flop $flops {
+      if {[lindex $flop 3] eq $domain} {
+        lappend ordered $flop
+      }
+    }
+  }
+  return $ordered
+}
+
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set lockup [[ord::get_db] findMaster $::lockup_master]
+  set count $::scan_chain_count
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+      continue
+    }
+    if {[[$inst findITerm SI] getNet] ne "NULL"} {
+      error "scan: [$inst getName] is stitched already"
+    }
+    lassign [inst_centre $inst] x y
+    lappend flops [list $inst $x $y [clock_root [signal_net $inst CLK]]]
+  }
+  set total [llength $flops]
+  if {$total < $count} {
+    error "scan: $total scan flops for $count chains"
+  }
+
+  # Strips of equal count by x, west to east
+  set by_x [lsort -integer -index 1 $flops]
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set size [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
+    lappend chains [domain_order [strip_order [lrange $by_x $start [expr {$start + $size - 1}]]]]
+    incr start $size
+  }
+
+  set report [open $::report_dir/scan_chains.rpt w]
+  puts $report [format "%-6s %6s %8s  %-24s %s" chain flops lockups domains "first / last"]
+  set lockup_total 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set members [lindex $chains $chain]
+
+    # A chain never ends on the first stage of a reset synchronizer
+    set last [expr {[llength $members] - 1}]
+    for {set k $last} {$k > 0} {incr k -1} {
+      if {![string match $::sync_first_stage [[lindex $members $k 0] getName]]} {
+        break
+      }
+    }
+    if {$k != $last} {
+      set tail [lindex $members $k]
+      set members [lreplace $members $k $k]
+      lappend members $tail
+    }
+
+    set net [port_net $block "$::scan_in_port\[$chain\]"]
+    set previous ""
+    set lockups 0
+    set domains {}
+    foreach member $members {
+      lassign $member inst x y domain
+      if {$domain ni $domains} {
+        lappend domains $domain
+      }
+      if {$previous ne "" && [lindex $previous 3] ne $domain} {
+        # Lockup latch on the launching clock, open while it is low
+        set source [lindex $previous 0]
+        set latch_name "scan_lockup_${chain}_[incr lockups]"
+        set latch [odb::dbInst_create $block $lockup $latch_name]
+        [$latch findITerm CLK] connect [signal_net $source CLK]
+        [$latch findITerm D] connect $net
+        set net [odb::dbNet_create $block "${latch_name}_q"]
+        [$latch findITerm Q] connect $net
+        $latch setLocation [expr {([lindex $previous 1] + $x) / 2}] [expr {([lindex $previous 2] + $y) / 2}]
+        $latch setPlacementStatus PLACED
+      }
+      [$inst findITerm SI] connect $net
+      set net [signal_net $inst QN]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $net
+      }
+      set previous $member
+    }
+
+    set out_port [$block findBTerm "$::scan_out_port\[$chain\]"]
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+      $out_port disconnect
+      remove_dead_drivers $old_net
+    }
+    $out_port connect $net
+
+    incr lockup_total $lockups
+    puts $report [format "%-6d %6d %8d  %-24s %s / %s" $chain [llength $members] $lockups \
+      [join $domains ,] [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
+  }
+  close $report
+  puts "scan: $total flops in $count chains, $lockup_total lockup latches"
+}

@@ -1,0 +1,224 @@
+# ----------------------------------------------------------------------------
+# settings.tcl   Layout settings of geneve_decap by flow stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and folders
+# ============================================================================
+
+set design_name   geneve_decap
+set flow_dir      [file normalize [file dirname [info script]]]
+set project_dir   [file dirname $flow_dir]
+
+# The environment can point a run at another netlist, SDC or folder
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set build_dir     [setting_from_env LAYOUT_DIR   $project_dir/build/layout]
+set netlist_file  [setting_from_env NETLIST      $project_dir/build/synth/$design_name.v]
+set sdc_file      [setting_from_env SDC_FILE     $project_dir/constraints/func.sdc]
+set thread_count  [setting_from_env LAYOUT_THREADS 8]
+set report_dir    $build_dir/reports
+
+file mkdir $build_dir $report_dir
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $platform_dir/lib/NLDM
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+
+# Vt flavours by cell suffix, the first one for flops, taps and clock buffers
+set vt_suffixes   {R L SL}
+set vt_names      {RVT LVT SLVT}
+
+set cell_lefs {}
+foreach suffix $vt_suffixes {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+}
+
+set macro_masters {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $lib_dir/$master.lib
+}
+
+# Liberty by corner: SS for setup, FF for hold
+proc liberty_files {corner} {
+  set files {}
+  foreach vt $::vt_names {
+    lappend files \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return [concat $files $::macro_libs]
+}
+
+proc read_libraries {corner} {
+  foreach file [liberty_files $corner] {
+    read_liberty $file
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  foreach file [concat $::cell_lefs $::macro_lefs] {
+    read_lef $file
+  }
+}
+
+# Layout of each stage, as DEF for the open tools and ODB for the next stage
+proc write_stage {name} {
+  write_def $::build_dir/$name.def
+  write_db  $::build_dir/$name.odb
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site_name          asap7sc7p5t
+set site_width         0.054
+set row_height         0.270
+set core_utilization   0.53
+set aspect_ratio       1.5
+set core_margin        2.16
+
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Groups by master and instance name; each list is sorted by name into
+# lane or bank order
+set macro_groups {
+  vni_bank      fakeram_256x64   *vni*    2
+  hash_table    fakeram_256x64   *hash*   2
+  action_table  fakeram7_256x32  *action* 2
+  skid_ram      fakeram7_64x256  *skid*   4
+  desc_ram      fakeram7_64x256  *desc*   2
+}
+
+set macro_halo         5.0
+set macro_gap          5.0
+set table_channel      40.0
+set table_channel_min  24.0
+set skid_desc_gap      5.0
+set desc_strip         19.0
+set realign_band_min   30.0
+
+# Table columns from north to south; lane 0 in the west column
+set table_column_order {vni_bank hash_table action_table}
+
+# Edge that each group's pins face, by lane or bank; the table columns face
+# the channel between them
+set macro_facing {
+  vni_bank      {east west}
+  hash_table    {east west}
+  action_table  {east west}
+  skid_ram      east
+  desc_ram      east
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+set pin_corner_keepout    10.0
+set clock_pin_layer       M5
+
+set pins_west   {s_axis_*}
+set pins_east   {m_axis_*}
+set pins_north_east {m_desc_*}
+set pins_south  {s_axil_* scan_* cfg_clk core_rst_n cfg_rst_n}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set power_net       VDD
+set ground_net      VSS
+set supply_voltage  0.70
+
+# Rails on M1 and M2, straps on M5 to M7
+set rail_width     0.018
+set m5_width       0.12
+set m5_spacing     0.072
+set m5_pitch       5.4
+set m5_offset      0.300
+set m6_width       0.288
+set m6_spacing     0.096
+set m6_pitch       5.4
+set m6_offset      0.513
+set m7_width       0.544
+set m7_pitch       10.8
+set m7_offset      1.0
+
+# M8 and M9 carry power only. Long straps there need 1.0 um spacing and may
+# be at most 2.0 um wide, so each rail gets 2.0 of every 6.0 um (33%).
+set top_strap_width    2.0
+set top_strap_spacing  1.0
+set top_strap_pitch    6.0
+set top_strap_offset   1.0
+
+# Via cut pitches that the kit's deck accepts above M6
+set cut_pitch_m6_m7    0.078
+set cut_pitch_m7_m8    0.078
+set cut_pitch_m8_m9    0.114
+
+# The technology LEF gives M8 and M9 no resistance
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+
+# Bumps over the block
+set bump_pitch         50.0
+set bump_pad_size      16.0
+set bump_points_along  {-6.0 0.0 6.0}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chain_count   16
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set lockup_master      DLLx1_ASAP7_75t_R
+set sync_first_stage   {u_*reset*[./]*stage1*}
+
+# Plain flop masters and their scan twins; the Vt suffix is kept
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.62
+set clock_uncertainty   25
+set ocv_derate          0.05
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set layer_adjustment    0.25

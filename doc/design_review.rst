@@ -1,0 +1,210 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst   Review findings on the geneve_decap specification
+   ----------------------------------------------------------------------------
+
+=========================================
+Geneve Decapsulation Engine Design Review
+=========================================
+
+The first version of the specification was read against the customer's
+requirements, apart from its writing. Concrete frames, budgets and layouts were
+worked through it step by step, its figures were recomputed, and only faults
+that could be shown with a failing case were kept. Every fault was fixed in the
+specification before design work went on.
+
+1. Findings of the first reading
+================================
+
+The following table gives each fault, its failing case, its severity, its fix
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Latency was budgeted from the parse. An IPv4 frame with a VLAN tag and
+       IHL 15 has its options at bytes 94 to 345. With eight options whose
+       last six headers end in beat 5, that beat reaches the input register in
+       cycle 6 and the walk ends in cycle 8. The old tail put the first inner
+       beat and descriptor on the ports in cycle 16 (15 for IPv6 with VLAN),
+       over the bound of 14.
+     - high
+     - Latency is budgeted from the beat with the last option header. The hash
+       is formed in the walk cycle, and the bucket read, way compare and action
+       select fall in the SRAM's output cycle. The tail ends in cycle 13 with
+       one cycle spare, and table commands are kept eight cycles apart so a
+       walk loses at most one cycle (Geneve Decapsulation Engine
+       Specification, section 5).
+     - latency run, with this frame in its IPv4 and VLAN, IPv6 and VLAN and
+       plain IPv4 forms and a table write during the walk
+   * - D2
+     - Beats were packed into two-beat words and written only as whole words,
+       since the macros have no write mask. A lone one-beat frame followed by
+       idle, or any frame ending in a word's lower half followed by idle,
+       never left.
+     - high
+     - The two halves of a word (macros 0 and 1, macros 2 and 3) are written
+       separately, each beat in its half's next write slot, and the pointers
+       count beats (Geneve Decapsulation Engine Specification, section 8).
+     - single_frames run, with frames of 1, 2, 3 and 7 beats each followed by
+       idle, each leaving within 14 cycles
+   * - D3
+     - A busy walker never held off the input. A 6-beat frame with 63 empty
+       options needs 32 walk cycles while later frames arrive. Their option
+       windows were overwritten, and a following two-option frame left 38
+       cycles after its first beat.
+     - high
+     - Two option windows. ``s_axis_tready`` falls while the walk owed by
+       earlier frames would push a following frame past 14 cycles. Frames with
+       more than two options per beat cost line rate, which the requirement
+       allows.
+     - overload run, with 63-option frames followed by back-to-back short
+       frames, checking data, descriptors and the latency of every later frame
+       with up to eight options
+   * - D4
+     - The IR budget gave 6 mV to the bumps, M9 and M8. A sheet solve of the
+       checkerboard on the 158 x 237 um core at 3.2 to 5.4 uA/um2, with M8 and
+       M9 half each per rail, gave 4.8 to 10.3 mV there and 17.3 to 19.3 mV in
+       all at the top of the power estimate, over the 16.8 mV limit.
+     - high
+     - 10 mV goes to the bumps, M9 and M8. M8 and M9 are interleaved straps as
+       dense as the kit's spacing rule allows (a third of each layer per rail),
+       with a feed point on every strap under each pad, and the bump array is
+       centred on the die. The east output stage is named as a hot spot beside
+       the realigner (Geneve Decapsulation Engine Specification, section 9).
+     - first static IR run at the workload's power, with its map, and the
+       power from the workload run
+   * - D5
+     - With one hash into 256 two-way buckets, a random rule set puts a third
+       rule in some bucket with a chance of about 7% at 32 rules and about 40%
+       at 64. A VNI table with one entry per bank places only about half of 512
+       keys.
+     - medium
+     - The option hash takes a programmable seed, software re-hashes when a
+       rule does not fit, and the counts that place reliably are stated. Each
+       VNI bank is read at two hashed addresses, four candidates in all, which
+       loads about 90% by cuckoo insertion.
+     - tables run, filling buckets to two rules, checking that a third key
+       misses, changing the seed, and looking up about 460 VNI entries under
+       traffic
+   * - D6
+     - ``core_rst_n`` alone on beat 3 of a 10-beat frame. After the reset the
+       block took beat 4 as a frame start and passed payload as a non-tunnel
+       frame, and the east side was left with a frame without ``tlast``. With
+       one-stage reset timing a ready flop fell one cycle after its logic was
+       in reset, so a beat or an AXI4-Lite address was accepted into logic in
+       reset.
+     - medium
+     - Open-frame flags survive a reset of the core alone and are cleared only
+       when both resets are asserted. The input discards to the next ``tlast``
+       and the output closes a part-sent frame with a one-byte beat. Reset
+       synchronizers have three flops and the ready flops reset from the
+       second (Geneve Decapsulation Engine Specification, section 7).
+     - core_reset and cfg_reset runs, in mid-frame and mid-transaction, with
+       an access in the first cycle after each reset ends
+   * - D7
+     - With a registered ``s_axis_tready`` and no logic from the pins, the only
+       safe way to keep frame starts two cycles apart was to drop ready after
+       every start. 65-byte frames offered every 2.04 cycles were then taken
+       every 3 cycles, a line rate of 68%.
+     - medium
+     - An early start is absorbed by the input skid register and spaced
+       internally. Ready falls only when that register is full.
+     - workload run, which must print ``line_rate_pct`` 100, and spacing run,
+       with one-beat frames offered every cycle
+   * - D8
+     - Across the descriptor queue's rows the table columns (about 40 um), the
+       skid column and the queue (43 um each) left about 31 um of 158 for the
+       input stage, walker, match, realigner and output. About 1,600 SRAM
+       inputs needing 50 ps of hold would have taken about 7,900 hold buffers
+       that no budget held.
+     - medium
+     - Each band of rows has a width budget (Geneve Decapsulation Engine Specification, section 4.2). The queue stands in
+       the north-east corner, out of the realigner's rows, and the realigner
+       band is at least 30 um. SRAM clock pins are tapped about 50 ps early to
+       cover their hold, and the remaining hold buffers are in the area budget.
+     - first placement, with its congestion map and picture, and the hold
+       buffer count after the clock tree
+   * - D9
+     - After a late walk, the verdicts of two frames can come in consecutive
+       cycles, while the descriptor queue takes one every two cycles.
+     - low
+     - A one-entry hold ahead of the descriptor queue.
+     - latency run, with the late-walk frame followed at once by a short frame
+   * - D10
+     - The power virus was said to cover all 16 strip offsets. Two-beat frames
+       with four options reach 13 of them.
+     - low
+     - The claim is removed. Another run covers all 16 offsets.
+     - offsets run, which fails if any offset is missing
+
+The first reading also checked the following and found them sound: header
+positions for all five encapsulations, strip offsets always 2 mod 4, skid buffer
+bandwidth, port budgets, crossings between ``core_clk`` and ``cfg_clk``, the IR
+conversion from 1.25 times to 1 times the power, the SRAM read to compare path,
+the walker loop with next offsets computed ahead, 300 ps insertion with LVT
+buffers, chain length, the ``cfg_rst_n`` request handshake, the table clear
+length, jumbo frames, and the skid depth for a 63-option walk.
+
+2. Findings of the second reading
+=================================
+
+A second reading of the revised specification found four more faults. They
+were found by reading alone, and nothing was run. The following table gives
+them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Registering the incoming readies (``m_axis_tready``, ``m_desc_ready``,
+       ``s_axil_bready``, ``s_axil_rready``) makes a valid/ready output send a
+       transfer twice or lose one, because its register cannot choose between
+       holding and advancing without the current ready.
+     - high
+     - The four incoming readies are exempt from the rule of no logic ahead of
+       the input flop. Each selects hold or advance of its own output register
+       in its arrival cycle, budgeted after the 330 ps or 800 ps input delay
+       (Geneve Decapsulation Engine Specification, section 2).
+     - backpressure run, with random readies, a sink that waits for valid,
+       and ``s_axil_bready`` and ``s_axil_rready`` held low
+   * - R2
+     - A 66-byte tunnel frame (Ethernet 14, IPv4 20, UDP 8, Geneve 8, 16 bytes
+       of options) ends with its last option, ``tlast`` on beat 1 with two
+       bytes kept. It has no inner byte, and a descriptor sent without a frame
+       would mispair every later frame.
+     - high
+     - A tunnel frame with *L* <= *S* is malformed and dropped (Geneve
+       Decapsulation Engine Interface, section 3.2, step 10).
+     - corners run
+   * - R3
+     - Sending the first beat and the descriptor only when both sinks are
+       ready can deadlock with a sink that waits for valid. With independent
+       channels, a reset of the core can leave them mispaired.
+     - high
+     - The channels are independent, with at most one frame ahead on either
+       (Geneve Decapsulation Engine Interface, section 3.6). Open-frame flags
+       that survive a reset of the core alone send the missing half after it,
+       an ABORTED descriptor or a one-byte frame (Geneve Decapsulation Engine Specification, section 7).
+     - backpressure run and core_reset run
+   * - R4
+     - Fragmented outer IPv4 packets were decapsulated. The first fragment
+       lost its outer header and the host could not reassemble the packet.
+     - medium
+     - IPv4 with MF set or a nonzero fragment offset is non-tunnel and passes
+       unchanged, with FRAGMENT set in its descriptor (Geneve Decapsulation
+       Engine Interface, section 3.2, step 4c).
+     - corners run

@@ -1,0 +1,205 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst   Chip integration notes for geneve_decap
+   ----------------------------------------------------------------------------
+
+===========================================
+Geneve Decapsulation Engine Integration
+===========================================
+
+1. Block
+========
+
+``geneve_decap`` is a flat hard block that removes the Geneve tunnel from the
+frames of one 400 Gb/s receive port. The SmartNIC has two instances, one per
+port. Each sits between MAC receive to the west and the receive classifier to the
+east, on one clock spine with both. The ports, registers and frames are given in
+the Geneve Decapsulation Engine Interface, and the floorplan, clocking and power
+grid in the Geneve Decapsulation Engine Specification.
+
+The outline is a rectangle at 1.5:1 with its long edges west and east. It is
+estimated at a core of 158.0 x 237.0 um and a die of 162.3 x 241.4 um, and it is
+fixed from the first synthesis at RTL freeze. The block uses M1 to M7 for
+signals and M8 and M9 for power only, so the chip routes nothing over it. It may
+be placed R0 or MX, but never mirrored west to east.
+
+2. Ports and edges
+==================
+
+The following table gives the edge, span and layers of each interface. Spans are
+in die coordinates from the south-west corner, and are estimates until the
+outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 26 12 14
+
+   * - Interface
+     - Edge
+     - Pins
+     - Span (um)
+     - Layers
+     - Clock
+   * - Stream in, ``s_axis_*``
+     - west
+     - 579
+     - y 10 to 98
+     - M4, M6
+     - ``core_clk``
+   * - Stream out, ``m_axis_*``
+     - east
+     - 579
+     - y 10 to 136
+     - M4, M6
+     - ``core_clk``
+   * - Descriptor out, ``m_desc_*``
+     - east
+     - 514
+     - y 136 to 231
+     - M4, M6
+     - ``core_clk``
+   * - Control, ``s_axil_*``
+     - south
+     - 114
+     - x 10 to 152
+     - M5, M7
+     - ``cfg_clk``
+   * - Test, ``scan_*``
+     - south
+     - 33
+     - x 10 to 152
+     - M5, M7
+     - shift clock
+   * - Clocks and resets
+     - south
+     - 4
+     - ``core_clk`` at the centre
+     - M5
+     -
+
+The stream input lies on the southern part of the west edge, below the block's
+table macros, so the MAC receive outputs should be placed to reach it there.
+
+3. Clocks
+=========
+
+``core_clk`` runs at 1.2 GHz and ``cfg_clk`` at 600 MHz. The chip must divide
+``cfg_clk`` from the same source as ``core_clk``, with its rising edges on every
+second ``core_clk`` rising edge and no offset between them at the block's pins.
+The block times both clocks together with no exception, and it balances its own
+``cfg_clk`` tree to its ``core_clk`` tree within 15 ps. The AXI4-Lite ports are
+timed on ``cfg_clk``, so the fabric must launch and capture them on ``cfg_clk``
+or on a clock in its phase.
+
+The insertion delay of ``core_clk`` from the pin to the block's registers is at
+most 350 ps at SS, with 300 ps as the target, so that the chip can balance the
+block with its neighbours on one spine. The Liberty views carry the insertion
+delay of both trees.
+
+4. Resets
+=========
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and are
+synchronized inside the block. Each must stay low for at least four cycles of
+its clock, with the clock running. Either domain can be reset alone, and no port
+accepts a transfer while the logic behind it is in reset. The full behaviour is
+in the Geneve Decapsulation Engine Interface, section 6. The following table
+gives what the chip must know.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - What the chip sees
+   * - ``core_rst_n`` alone
+     - Frames in flight are lost. Registers return to their reset values and
+       every table entry is cleared over 256 cycles after release, with
+       ``s_axis_tready`` low until the clear ends. Software must load the seeds,
+       drop rules and tables again. Open-frame flags close a part-sent frame or
+       descriptor pair, so the east side stays paired.
+   * - ``cfg_rst_n`` alone
+     - The AXI4-Lite slave drops a response not yet taken. Traffic, tables,
+       registers and counters are untouched.
+   * - Both together for at least four ``core_clk`` cycles
+     - As both alone, and the open-frame flags are cleared. Power-on reset must
+       assert both together.
+
+5. Timing budgets
+=================
+
+Port budgets are counted from the mean clock arrival at the block's registers.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with
+10 fF. The following table gives the budgets in the functional mode and in scan
+shift.
+
+================================== ============ ============ ===========
+Ports                              Input delay  Output delay Clock
+================================== ============ ============ ===========
+``s_axis_*``                       330 ps       375 ps       ``core_clk``
+``m_axis_*``, ``m_desc_*``         330 ps       375 ps       ``core_clk``
+``s_axil_*``                       800 ps       800 ps       ``cfg_clk``
+``scan_*`` in shift                3.0 ns       3.0 ns       100 MHz
+================================== ============ ============ ===========
+
+A ready takes the budget of its direction. ``s_axis_tready`` leaves a flop.
+``m_axis_tready``, ``m_desc_ready``, ``s_axil_bready`` and ``s_axil_rready``
+are used in the cycle in which they arrive, so a neighbour that delivers them
+late takes time from the block, not only from its own path.
+
+6. Power and IR drop
+====================
+
+The block has no supply pins. It takes power from the bumps above it through
+its M9 straps, and the chip's bump plan must meet the following requirements:
+
+* Bumps stand on a 50 um array over the block, VDD and VSS alternating in a
+  checkerboard, with 16 um pads.
+* The array is centred on the block's die, with a bump row on the die's
+  east-west centre line and the north-south centre line midway between two bump
+  columns. At the estimated outline this gives 20 bumps, 10 per rail.
+* Both instances are placed so that each meets the previous point.
+
+The limit is a static drop of 3% per rail at 1.25 times the power-virus power,
+which equals 2.4% (16.8 mV of 0.7 V) at the power virus's own power. The whole
+of it is the block's, measured from its bumps, because the block is signed off
+flat. If the block becomes one level of a hierarchy, or the drop of the package
+and the chip's own grid is counted against the same limit, the limit must be
+shared out between the levels, since their drops add.
+
+The power-virus power has not been measured yet. It is taken from the
+testbench's workload run once the netlist exists, and is given here then. Until
+then only the estimate in the Geneve Decapsulation Engine Specification, section
+9.4, is available.
+
+7. Test
+=======
+
+The block has full scan in 16 chains, balanced to within one flop, with about
+625 flops each (estimate). ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+are on the south edge. Shift runs at 100 MHz with ``scan_en`` at 1 and both
+clock ports carrying the tester clock in phase. ``scan_en`` must be 0 in
+functional operation. Lockup latches are inside the block, where a chain
+changes clock domain. At-speed capture uses the functional clocks.
+
+8. Hand-off views
+=================
+
+The following table lists the views that the build produces for integration.
+
+=========== ===================================================================
+View        Content
+=========== ===================================================================
+GDS         full layout, macros merged
+LEF         outline, pins and obstructions on M1 to M9
+Liberty     one per corner, SS (0.63 V, 100 C) for setup and FF for hold, with
+            port timing and clock insertion delay
+Netlist     Verilog of the routed block, with scan chains
+SPEF        parasitics of the routed block, one per corner
+SDC         constraints of the ``func`` and ``shift`` modes
+=========== ===================================================================
+
+The SRAM views of the kit are typical only and take a 10% derate, so timing
+figures on SRAM paths inside the block are estimates. Every port is registered,
+except the four incoming readies, so the port timing in the Liberty views does
+not depend on the SRAMs.

@@ -1,0 +1,617 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst   Specification, floorplan and clocking of geneve_decap
+   ----------------------------------------------------------------------------
+
+=========================================
+Geneve Decapsulation Engine Specification
+=========================================
+
+1. Design
+=========
+
+``geneve_decap`` removes the Geneve tunnel from every frame of one 400 Gb/s
+receive port. It parses the outer Ethernet, IPv4 or IPv6, UDP and Geneve
+headers, walks the Geneve options two at a time, matches each option against a
+512-rule class and type table, copies the data of matched options into metadata
+slots and looks the VNI up in a 512-entry tenant context table. The inner frame
+leaves realigned to byte lane 0, and a 512-bit descriptor for each frame leaves
+on its own channel. Frames that are not Geneve tunnels pass unchanged. What is
+seen at the ports is given in the Geneve Decapsulation Engine Interface, and the
+units and their internal interfaces in the Geneve Decapsulation Units.
+
+The block is one flat level in ASAP7, clocked at 1.2 GHz, with about 47,000
+cells and twelve SRAM macros. No figure in this document comes from a run yet.
+Every size, power, drop and delay below is an estimate made before the first
+synthesis, and is replaced by the measured figure as the runs come in.
+
+Data flows west to east. The input stage registers each beat and hands it on
+one beat bus both to the skid buffer and to the header parser and option walker.
+The walker takes two option TLVs a cycle from one of two option windows. Each
+walked option carries its hash to one of the two ``option_match`` lanes, which
+read a bucket and an action row and select the matching way in the SRAM's output
+cycle. The extractor fills the slots, the VNI lookup reads two candidates in
+each of two banks, and ``frame_control`` turns the result of each frame into a
+verdict and a descriptor. The realigner reads the frame back from the skid
+buffer, drops the first *S* bytes and shifts the rest to lane 0. The output
+stage sends beats and descriptors on the east edge.
+
+The block is cut-through. A frame starts to leave once its verdict is known, so
+frames longer than the 128-beat skid buffer pass. The walker keeps line rate
+while a frame carries at most two options per beat of its length. Its loop is
+two chained selects, because the next offset of every option word (position + 1
++ length) is computed ahead, and it closes in about 430 ps of the 833 ps cycle.
+
+The number of metadata slots, ``METADATA_SLOTS``, is the sizing parameter (8
+planned, 4 to 12 accepted). After the first synthesis it is set to the value
+whose cell count comes nearest 47,000.
+
+2. Port registers
+=================
+
+Every port passes through exactly one flop inside the block, with no logic
+between pin and flop, except the four incoming readies. The following table
+gives the register at each group of ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Register at the port
+   * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - input register, then a two-entry skid register
+   * - ``s_axis_tready``
+     - flop, reset from the second synchronizer stage
+   * - ``m_axis_*`` outputs, ``m_desc_data``, ``m_desc_valid``
+     - output register, with a second entry behind it
+   * - ``m_axis_tready``, ``m_desc_ready``
+     - no flop, hold or advance of the output register in the arrival cycle
+   * - ``s_axil`` address and write data inputs
+     - input register
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - flop, reset from the second synchronizer stage of the cfg domain
+   * - ``s_axil_b*`` and ``s_axil_r*`` outputs
+     - output register
+   * - ``s_axil_bready``, ``s_axil_rready``
+     - no flop, hold or advance of the response register in the arrival cycle
+   * - ``scan_in``, ``scan_out``
+     - first and last flop of a chain
+
+A valid/ready output register that sees only the previous cycle's ready cannot
+tell whether its transfer has just happened, so it would send a transfer twice
+or lose one. The four incoming readies therefore select hold or advance of their
+own output registers in the cycle in which they arrive. The second entry behind
+each stream output register gives the pipeline a registered ready, so no ready
+reaches further than the output register.
+
+The following table gives the time left for the ready logic, from the port
+budgets, before derate and setup.
+
+==================== ============ ============ ============== ==================
+Ready                Period       Input delay  Setup margin   Loads
+==================== ============ ============ ============== ==================
+``m_axis_tready``    833.3 ps     330 ps       25 ps          578 flops
+``m_desc_ready``     833.3 ps     330 ps       25 ps          513 flops
+``s_axil_bready``    1,666.6 ps   800 ps       25 ps          3 flops
+``s_axil_rready``    1,666.6 ps   800 ps       25 ps          35 flops
+==================== ============ ============ ============== ==================
+
+This leaves 478 ps for a buffer tree to 578 enables on the stream side, about
+440 ps after the 5% derate and flop setup (estimate). The two output channels
+are independent masters. The output stage counts the frames that each channel is
+ahead and offers at most one frame ahead on either, as the Geneve Decapsulation
+Engine Interface, section 3.6, requires. It also starts frames at least two
+cycles apart.
+
+3. Outline
+==========
+
+The outline is a rectangle at 1.5:1 with its long edges west and east, sized
+for a starting utilization of 53% that counts macros and cells. The following
+table derives it from the cell estimate.
+
+=============================== =============================== ===============
+Quantity                        Formula                         Estimate
+=============================== =============================== ===============
+Scan flops *F*                                                  10,000
+Flop area *a_F*                                                 0.36 um2
+Other cells *G*                                                 37,000
+Gate area *a_G*                                                 0.09 um2
+Cell area *A_C*                 *F a_F* + *G a_G*, rounded up   7,000 um2
+Macro area *A_M*                6 x 33.25 x 46.8 + 4 x 16.72    12,848 um2
+                                x 42.0 + 2 x 8.36 x 42.0
+Utilization *u*                                                 0.53
+Core area *A*                   (*A_C* + *A_M*) / *u*           37,449 um2
+Core width *W*                  sqrt(*A* / 1.5)                 158.0 um
+Core height *H*                 1.5 *W*                         237.0 um
+Die                             core + 2.16 um on each side     162.3 x 241.4 um
+=============================== =============================== ===============
+
+The width is rounded up to the 0.054 um site and the height to the 0.27 um row.
+The outline is recomputed with the same formulas from the first synthesized
+netlist, with every flop counted at the area of its scan twin, and is fixed at
+RTL freeze. The bands of section 4 follow the width. SLVT cells are at most 35%
+of all cells, and RVT and LVT are free.
+
+4. Floorplan
+============
+
+4.1 Placement
+-------------
+
+The six table macros stand as one block in the north-west corner, in two
+columns, with lane 0 in the west column and lane 1 in the east column. Each
+column holds, from north to south, a VNI bank, the lane's hash table and the
+lane's action table. Both columns face their pins into the channel between them,
+where the walker loop, both match lanes and the VNI compare are placed. The west
+column stands against the west core edge.
+
+The skid buffer is a column of four 64x256 macros, standing on the south core
+edge east of the table block, pins facing east. The descriptor queue is two
+64x256 macros in the north-east corner, pins facing east to the descriptor
+output strip, out of the rows that the realigner uses. The realigner fills the
+rows below the queue east of the skid column, laid out in byte-lane order
+towards the east pins, and the stream output stage lines the east edge. The
+input stage, parser, option windows, table access and the AXI4-Lite side stand
+in the south-west, below the table block and beside the west pins.
+
+Every macro has a 5 um halo. Macros that face each other with no pins between
+them stand 5 um apart, so their halos coincide, and no halo is kept towards the
+core edge. The kit's SRAMs have their pins on M4 along the west edge in R0, so
+an east-facing macro is placed MY. Signals cross macros on M5 to M7. The
+following table gives the macro positions at the estimated outline, in core
+coordinates from the south-west corner, before snapping.
+
+======================= ================ ================ ======
+Macros                  x (um)           y (um)           Orient
+======================= ================ ================ ======
+VNI bank 0              0 to 16.72       195.0 to 237.0   MY
+Hash table, lane 0      0 to 16.72       148.0 to 190.0   MY
+Action table, lane 0    8.36 to 16.72    101.0 to 143.0   MY
+VNI bank 1              45.78 to 62.50   195.0 to 237.0   R0
+Hash table, lane 1      45.78 to 62.50   148.0 to 190.0   R0
+Action table, lane 1    45.78 to 54.14   101.0 to 143.0   R0
+Skid buffer 0 to 3      67.50 to 100.75  0 to 202.2       MY
+Descriptor queue 0, 1   105.75 to 139.00 138.4 to 237.0   MY
+======================= ================ ================ ======
+
+The skid macros are stacked 5 um apart from the south edge, and the queue
+macros 5 um apart from the north edge.
+
+4.2 Width budget
+----------------
+
+Each band of rows must fit its macros, halos, channels and logic into the core
+width. The table channel takes what is left in the north rows, and must not
+fall below 24 um. The realigner band must be at least 30 um wide. The following
+table gives the budget of each band at the estimated width of 158.0 um.
+
+=============================== ============ ============ ============
+Item (um)                       Tables and   Tables below Skid column
+                                queue,       the queue,   below the
+                                y 133 to 237 y 101 to 133 tables,
+                                                          y 0 to 101
+=============================== ============ ============ ============
+Table columns, 2 x 16.72        33.44        33.44
+Halos on the channel side       10.00        10.00
+Walker and match channel        19.06        19.06
+Input and front-end logic                                 62.50
+Gap west of the skid column     5.00         5.00         5.00
+Skid column                     33.25        33.25        33.25
+Gap or halo east of the skid    5.00         5.00         5.00
+Descriptor queue                33.25
+Queue halo, pin side            5.00
+Descriptor output strip         14.00
+Realigner, at least 30                       30.00        30.00
+Stream output, spill                         22.25        22.25
+Total                           158.00       158.00       158.00
+=============================== ============ ============ ============
+
+The skid column ends at 202.2 um, so the rows above it (207 to 237 um) have its
+43 um free for logic. The table block is 136 um tall, which leaves the input
+band 96 um of rows below its halo. Outside macros, gaps and halos about 18,200
+um2 is left for 7,000 um2 of cells, a mean placement density of about 38%.
+
+The upper two skid macros face the descriptor queue across one 5 um gap. Their
+pins escape on M4 into that gap and climb to M5 to M7 over the skid column on
+their way to the realigner. The first placement's congestion map decides
+whether that gap widens to 10 um, taken from the descriptor output strip.
+
+4.3 Pins
+--------
+
+The following table gives the pins of each edge, which match the port lists of
+the Geneve Decapsulation Engine Interface, section 2, and the pitch that each
+span needs. Spans keep 10 um from the die corners and are in die coordinates.
+
+================ ============== ===== ============ ======= ===== ================
+Edge             Ports          Pins  Span (um)    Layers  Mean  Tracks per pin
+                                                           pitch and layer
+                                                           (um)
+================ ============== ===== ============ ======= ===== ================
+West             ``s_axis_*``   579   y 10 to 98   M4, M6  0.152 6.3 M4, 4.8 M6
+East, south part ``m_axis_*``   579   y 10 to 136  M4, M6  0.217 9.0 M4, 6.8 M6
+East, north part ``m_desc_*``   514   y 136 to 231 M4, M6  0.186 7.8 M4, 5.8 M6
+South            ``s_axil_*``,  151   x 10 to 152  M5, M7  0.94  19.6 M5 alone
+                 ``scan_*``,
+                 clocks, resets
+================ ============== ===== ============ ======= ===== ================
+
+The west edge carries 579 pins, the east edge 1,093 and the south edge 151
+(AXI4-Lite 114, scan 33, clocks and resets 4), 1,823 in all. The stream input
+stays below the table block, because its west column covers M4 at the edge.
+``core_clk`` enters at the centre of the south edge on M5. Every pitch is at
+least 4.8 tracks of its layer, so pin placement has room on every edge.
+
+5. Latency
+==========
+
+The latency bound of 14 cycles is budgeted from the beat that carries a frame's
+last option header, not from the parse. The worst case is an IPv4 frame with a
+VLAN tag and IHL 15, whose option area lies at bytes 94 to 345, with its last
+option headers ending in beat 5. The following table counts cycles from the
+cycle in which the first outer beat is accepted.
+
+====== ========================================================================
+Cycle  Step
+====== ========================================================================
+0      first outer beat accepted at ``s_axis``
+5      beat 5 accepted
+6      beat 5 in the input register, walk of its options starts
+6 to 8 last six options walked two a cycle, each hash formed in its walk cycle
+       and presented to its lane's tables
+9      bucket and action rows read, way compare and action select in the
+       SRAM's output cycle
+10     extraction into the slots and tenant context, frame result registered
+11     ``result_valid``, verdict from the drop rules, descriptor assembled,
+       queue bypassed
+12     output registers loaded
+13     first inner beat and descriptor on the ports, transferred at the end
+       of the cycle
+14     bound, one cycle spare
+====== ========================================================================
+
+The spare cycle covers one control table access during the walk, which takes a
+lane's table port for one cycle. Table commands are carried out at least eight
+cycles apart, so a walk loses at most one cycle to them. The realigned data
+waits at the output stage for its verdict. The same frame with IPv6 and a VLAN
+tag, or plain IPv4, ends its option headers in beat 5 as well. The front end's
+result is due by cycle 11 and the back end's first beat by the second edge after
+it, as the Geneve Decapsulation Units, sections 4.2 and 4.4, give.
+
+6. Clocks
+=========
+
+6.1 Clock trees
+---------------
+
+``cfg_clk`` is divided outside the block from the source of ``core_clk``, so
+its rising edges coincide with every second ``core_clk`` rising edge. Both
+clocks are timed together with no exception, and a path between the domains
+gets one ``core_clk`` period. The following table gives the plan for each tree.
+
+========================= ============================ ========================
+Item                      ``core_clk``                 ``cfg_clk``
+========================= ============================ ========================
+Frequency                 1.2 GHz                      600 MHz
+Period in the constraints 833.3 ps                     1,666.6 ps
+Entry                     south edge centre, M5        south edge
+Loads                     every core flop, clock gate  AXI4-Lite slave
+                          and SRAM
+Insertion delay at SS     300 ps target, 350 ps cap    within 15 ps of
+                                                       ``core_clk``
+Buffers                   LVT                          LVT
+Trunk                     M5 and M6, twice the width   as ``core_clk``
+                          and spacing
+SRAM clock pins           about 50 ps ahead of the
+                          register leaves
+Uncertainty               setup 25 ps, hold 10 ps      setup 25 ps, hold 10 ps
+========================= ============================ ========================
+
+The 350 ps cap lets the chip balance the block with its neighbours on one clock
+spine. The 300 ps target is only reached with LVT buffers around twelve
+macros. Moving clock buffers out of hot spots lengthens the tree, so they are
+moved only as far as the cap allows.
+
+SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are tapped
+from the tree about 50 ps ahead of the register leaves, which gives every SRAM
+input that hold and gives the read paths into the compare and the realigner the
+same 50 ps. The paths into the SRAM inputs lose it, and they are the short ones
+(one register to the pin). Without the early tap about 1,600 SRAM inputs would
+need about 7,900 hold buffers. Those that remain are counted in the 7,000 um2
+of cells.
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with a 5%
+derate early and late. The SRAM views are typical only and take a 10% derate,
+so timing on SRAM paths is an estimate. The read path from a table SRAM through
+the way compare takes about 570 ps of 833 ps.
+
+6.2 Constraints and exceptions
+------------------------------
+
+The following table lists every constraint that departs from plain clocks and
+port budgets, with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Constraint
+     - Reason
+   * - ``cfg_clk`` period of 1,666.6 ps
+     - exactly two ``core_clk`` periods, so that the timer's edge pairing does
+       not drift into a false setup window
+   * - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``
+     - selects the mode
+   * - Reset pins bounded by 833.3 ps to the first synchronizer stage, with no
+       hold check
+     - the pins are asynchronous and the synchronizer resolves them, and the
+       bound keeps the wire short instead of cutting it
+   * - SRAM cell delays derated by 10%
+     - the SRAM views are typical only
+   * - Scan ports timed at the stream budgets in ``func``
+     - no port is left unconstrained in ``func``
+
+There are no false paths and no multicycle paths.
+
+7. Resets
+=========
+
+Each domain has its own ``reset_sync``, three plain flops on its clock. The
+second stage drives ``rst_early`` to the port ready flops and the third drives
+``rst`` to the rest of the domain, so the readies fall one cycle ahead of the
+logic behind them and no port accepts a transfer while that logic is in reset.
+Resets act synchronously, because the kit's scan flops have no reset pin. Only
+control state is reset (valid bits, pointers, state machines, counters,
+registers). Data registers are loaded under an enable and have no reset. A
+reset pin must stay low for at least four cycles of its clock with the clock
+running. The edges at which a domain enters and leaves reset are given in the
+Geneve Decapsulation Engine Interface, section 6.
+
+The following table gives what each reset does inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Action
+   * - ``core_rst_n`` alone
+     - Every core unit returns to idle and frames in flight are dropped. After
+       release ``table_access`` writes 0 into one address of all six table
+       macros each cycle for 256 cycles, and ``s_axis_tready`` stays low until
+       it ends. ``core_busy`` holds the AXI4-Lite address and data readies low,
+       and a request already passed to the core is answered with SLVERR.
+   * - ``cfg_rst_n`` alone
+     - ``axil_slave`` returns to idle and drops a response not yet taken. A
+       request already passed to the core completes there and its answer is
+       discarded.
+   * - Both together for at least four ``core_clk`` cycles
+     - As each alone, and ``open_flag_clear`` also clears the four open-frame
+       flags.
+
+The four open-frame flags survive a reset of the core alone. They record a frame
+partly accepted at the input, a frame partly sent, a first beat sent without its
+descriptor, and a descriptor sent without its first beat. After the reset the
+input discards beats up to the next ``s_axis_tlast``, and the output closes a
+part-sent frame with a one-byte beat and sends the missing half of a pair (an
+ABORTED descriptor or a one-byte frame). These go out during the table clear, so
+both output channels again hold the same number of frames and descriptors.
+Every valid output is low while its domain is in reset, and no control output is
+unknown after reset.
+
+8. Memories
+===========
+
+All twelve macros are single-port, with full-word writes and one cycle of read
+latency. Their read data is used only in the cycle after the read. The
+following table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 7 33 18
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+     - Accesses
+   * - Option hash table, one per lane
+     - ``fakeram_256x64``
+     - 2
+     - 256 buckets of two 32-bit ways (valid, class, type)
+     - one read a cycle
+   * - Option action table, one per lane
+     - ``fakeram7_256x32``
+     - 2
+     - one row per bucket, a 16-bit action per way (first slot, extract
+       length of 1 to 4 words)
+     - one read a cycle
+   * - Tenant context table, two banks
+     - ``fakeram_256x64``
+     - 2
+     - 64-bit entries (valid, VNI, context)
+     - two reads a frame
+   * - Skid buffer
+     - ``fakeram7_64x256``
+     - 4
+     - 64 words of two beats (1,024 bits)
+     - one write and one read a cycle
+   * - Descriptor queue
+     - ``fakeram7_64x256``
+     - 2
+     - 64 descriptors of 512 bits
+     - one write or one read a cycle
+
+The two lanes hold identical copies of the option tables. A bucket write
+commits the hash bucket and its action row in both lanes in one cycle, so a
+lookup sees either the whole old bucket or the whole new one. A control access
+takes a lane's port for one cycle and a lookup in that cycle waits one cycle.
+
+The skid buffer is split into two halves, macros 0 and 1 (half 0) and macros 2
+and 3 (half 1). Beat *n* of the stream goes to half *n* mod 2 at word (*n* / 2)
+mod 64, and each macro of a half holds 256 bits of the beat. Half 0 is written in
+even cycles and read in odd ones, and half 1 the other way round, so the buffer
+takes one beat and gives one beat every cycle. A beat that arrives in its half's
+read slot waits one cycle in a staging register and is written in the next
+slot. No beat ever waits for a following beat, so a lone one-beat frame leaves
+as soon as its verdict is known. Pointers count beats, not words.
+
+The descriptor queue writes in even cycles and reads in odd ones. It is
+bypassed while empty, so a descriptor goes straight to the output register when
+nothing waits ahead of it. Descriptors come at most one every two cycles on
+average. A one-entry hold in ``frame_control`` takes a second verdict that
+follows a late walk in the next cycle, and the output stage starts frames at
+least two cycles apart, so a backlog of one-beat frames never asks for a
+descriptor every cycle. A full skid buffer, frame record store, option window
+pair or descriptor queue deasserts ``s_axis_tready`` through ``back_hold`` and
+never overflows.
+
+Each SRAM is reached through its wrapper (``sram_64x256``, ``sram_256x64``,
+``sram_256x32``). The kit ships no simulation model for ``fakeram7_64x256``, so
+the project writes its own behind ``sram_64x256``.
+
+9. Power grid and IR drop
+=========================
+
+9.1 Budget
+----------
+
+The limit is a static drop of 3% per rail at 1.25 times the power-virus power.
+Static drop is linear in current, so this equals 2.4% at the workload's own
+power, 16.8 mV of 0.7 V. The following table shares it out and gives the
+estimate of each share at the upper power estimate.
+
+=================================== ========= =================================
+Part                                Share     Estimate
+=================================== ========= =================================
+Bumps, M9 and M8                    10.0 mV   3.4 to 5.9 mV, bump itself
+                                              excluded
+M7, M6, M5 and their vias           4.0 mV    about 2 mV at mean density
+Rails and via stacks to M5          2.8 mV    about 0.5 mV at mean density
+Total                               16.8 mV
+=================================== ========= =================================
+
+9.2 Bumps
+---------
+
+Bumps sit on a 50 um array centred on the die, VDD and VSS alternating in a
+checkerboard, so each rail has a bump about every 71 um. Along each side the
+array takes the phase (a bump on the centre line, or the centre line midway
+between two bumps) that puts more bumps over the die. At the estimated outline
+that gives four columns at ±25 and ±75 um from the centre and five rows at 0,
+±50 and ±100 um, 20 bumps and 10 per rail. Each bump has a 16 um pad and feeds
+every M9 strap of its net under the pad at three points along it. The block has
+no supply pins.
+
+9.3 Grid
+--------
+
+The following table gives the grid, layer by layer.
+
+====== ========== ========= ============== ============ =======================
+Layer  Direction  Width     Pitch per rail Share per    Role
+                  (um)      (um)           rail
+====== ========== ========= ============== ============ =======================
+M1     vertical   0.018     every row      rail         cell rails
+M2     horizontal 0.018     every row      rail         followpins over M1
+M5     vertical   0.12      5.4            2.2%         feeds the rails and the
+                                                        macros' M4 supply bars
+M6     horizontal 0.288     5.4            5.3%         straps
+M7     vertical   0.544     10.8           5.0%         straps
+M8     horizontal 2.0       6.0            33%          interleaved, power only
+M9     vertical   2.0       6.0            33%          interleaved, power only
+====== ========== ========= ============== ============ =======================
+
+M8 and M9 are nearly solid, VDD and VSS straps alternating. A strap is at most
+2.0 um wide, and the kit's rules require 1.0 um of space beside any M8 or M9
+edge of 1 um or more, so 2.0 of every 6.0 um per rail, a third of each layer,
+is the most a long-strap grid can hold. Straps on M5 to M7 take tracks that the
+realigner needs, and they are kept at these pitches.
+
+9.4 Sheet estimate
+------------------
+
+The power virus is estimated at 60 to 120 mW for the cells at TT, plus 23 mW
+for the SRAMs at the specification's figures (2.5, 1.5 and 1.0 mW per macro),
+83 to 143 mW in all. Over the 37,449 um2 core that is 119 to 204 mA per rail,
+or 3.2 to 5.5 uA/um2.
+
+The kit gives no resistance for M8 and M9, so 0.34 and 0.36 ohm/sq are
+assumed. At a third of each layer a rail sees about 1.04 ohm/sq. A sheet of that
+resistance, loaded evenly and held at its 10 bumps over 16 um pads, was solved
+on a 1 um grid. Its largest drop is 3.4 mV at the lower power and 5.9 mV at the
+upper, in the south corners, which lie farthest from the bumps. The same
+estimate for M5 to M7 with one via array at each crossing gives about 2 mV, and
+for the rails with their via stacks about 0.5 mV, both at the mean density of
+the upper power.
+
+The realigner band and the stream output stage along the east edge are the
+expected hot spots, with the skid buffer read path beside them. Their local
+density can be about twice the mean before the M5 to M7 share runs out. The
+first answer to a hot spot is to spread its cells, not to add straps that take
+the realigner's tracks. These estimates are replaced by the first static IR run
+at the workload's activity.
+
+10. Scan
+========
+
+Every flop is a scan flop, and every clock gate takes ``scan_en`` on its test
+enable. The following table gives the scan plan.
+
+=============================== ===============================================
+Item                            Plan
+=============================== ===============================================
+Chains                          16, balanced to within one flop
+Flops per chain                 about 625 (estimate)
+Stitching                       by location after global placement
+Ports                           ``scan_in[15:0]``, ``scan_out[15:0]`` and
+                                ``scan_en`` on the south edge
+Domain changes                  each chain keeps each clock domain together and
+                                changes clock at most once, through a lockup
+                                latch
+Synchronizers                   no chain ends on a synchronizer's first stage
+Shift                           100 MHz, both clock ports carrying the tester
+                                clock in phase
+Shift port budget               3.0 ns in and out
+=============================== ===============================================
+
+At-speed capture is timed by the ``func`` mode. Because resets are synchronous,
+the scan select bypasses them during shift.
+
+11. Power-virus workload
+========================
+
+The power virus is the testbench's workload run. It loads every table and the
+realigner in every cycle, and its activity sets the power for the IR run. The
+following table defines it.
+
+=============================== ===============================================
+Item                            Definition
+=============================== ===============================================
+Frames                          back-to-back two-beat tunnel frames, one start
+                                every two cycles
+Encapsulations                  IPv4 and IPv6, with and without a VLAN tag,
+                                varied from frame to frame
+Options                         four per frame, every one matching a rule, so
+                                each lane's hash and action tables are read
+                                every cycle
+VNI                             a hit in every frame, each bank read at two
+                                addresses
+Strip offset                    changes every frame, so the realigner shifts
+                                every beat
+Inner frame                     at least 14 bytes, random payload
+Sinks                           always ready
+Control port                    idle
+=============================== ===============================================
+
+Strip offsets are always 2 mod 4, so the requirement's odd offsets are read as
+offsets that are not a multiple of four. With a 14-byte inner frame the offsets
+of a two-beat frame run from 66 to 114 bytes, 13 of the 16 values of *S* mod 64.
+The offsets run covers all 16.
+
+The workload run prints ``FIGURE line_rate_pct``, the input beats accepted per
+cycle offered in percent, which must be 100. The latency run prints ``FIGURE
+first_beat_latency_cycles``, the largest latency of any frame with up to eight
+options, which must be at most 14.

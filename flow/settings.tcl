@@ -80,8 +80,9 @@ proc read_physical_libraries {} {
 
 # Layout of each stage, as DEF for the open tools and ODB for the next stage
 proc write_stage {name} {
-  write_def $::build_dir/$name.def
-  write_db  $::build_dir/$name.odb
+  write_def     $::build_dir/$name.def
+  write_verilog $::build_dir/$name.v
+  write_db      $::build_dir/$name.odb
 }
 
 # ============================================================================

@@ -114,6 +114,7 @@ module geneve_decap
   logic [23:0]         vni_seed0;
   logic [23:0]         vni_seed1;
   logic [COUNTERS-1:0] count_event;
+  logic                back_hold;
 
   axil_slave u_axil_slave (
     .clk            (cfg_clk),
@@ -454,7 +455,7 @@ module geneve_decap
     .vni_bank1_rdata    (vni_bank1_rdata)
   );
 
-  logic                  back_hold;
+
 
   // ==========================================================================
   // Back end

@@ -2,7 +2,7 @@
 # geneve_decap.toml   Sign-off configuration of geneve_decap
 # ----------------------------------------------------------------------------
 
-include  = "signoff/geneve_decap.limits.toml"
+include  = ["signoff/geneve_decap.limits.toml", "signoff/bumps.toml"]
 design   = "design.json"
 patience = 3
 
@@ -22,6 +22,29 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Scan ports carry no functional data; in func they are timed at the stream
+# budgets so that no port is left unconstrained
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+# In shift every port is timed against the 100 MHz tester clock
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -57,7 +80,14 @@ reason = "scan chains are stitched by location after global placement"
 scheme = "synchroniser"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "reset pins are asynchronous and enter three-flop synchronizers"
+stages = 2
+reason = "reset pins are asynchronous; the second stage is the synchronized reset of the port ready flops and feeds the third"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in shift both clock ports carry the tester clock and the resets are held inactive"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# Makefile   Build, check and sign off geneve_decap
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL        := /bin/bash
+CONFIG       := signoff/geneve_decap.toml
+RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_DIR    := build/synth
+LAYOUT_DIR   := build/layout
+NETLIST      := $(SYNTH_DIR)/geneve_decap.v
+STAGE        := scripts/stage.sh
+SIGNOFF_JOBS ?= 4
+
+export LAYOUT_DIR
+export NETLIST
+export SIMULATE
+
+.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place layout \
+        check-layout early xcheck picture power signoff clean
+
+all: place
+
+# ============================================================================
+# Tools
+# ============================================================================
+
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff openroad verilator; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# ============================================================================
+# Function
+# ============================================================================
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+xcheck:
+	scripts/xcheck_reset.sh
+
+# ============================================================================
+# Synthesis and equivalence
+# ============================================================================
+
+synth:
+	$(STAGE) synth -o $(NETLIST) tools/synthesis.tcl constraints/func.sdc $(RTL_FILES) -- \
+	  $(SYNTHESIZE) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES)
+
+# The last netlist of the CI flow is the placed one, with its scan chains
+equiv: place
+	$(STAGE) equiv -o build/equiv/verdict.txt $(LAYOUT_DIR)/3_place.v tools/prove.py $(RTL_FILES) -- \
+	  $(PROVE) build/equiv $(LAYOUT_DIR)/3_place.v - $(RTL_FILES)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+floorplan: synth
+	$(STAGE) floorplan -o $(LAYOUT_DIR)/1_floorplan.odb $(NETLIST) constraints/func.sdc flow/settings.tcl flow/floorplan.tcl -- \
+	  $(PLACE_ROUTE) flow/floorplan.tcl
+
+pdn: floorplan
+	$(STAGE) pdn -o $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/1_floorplan.def flow/settings.tcl flow/pdn.tcl -- \
+	  $(PLACE_ROUTE) flow/pdn.tcl
+
+bumps: pdn
+	$(STAGE) bumps -o $(LAYOUT_DIR)/bumps.toml $(LAYOUT_DIR)/2_pdn.def flow/settings.tcl flow/bumps.tcl -- \
+	  $(PLACE_ROUTE) flow/bumps.tcl
+
+# The sign-off configuration includes the feed points; refresh them after an outline change
+bump-config: bumps
+	{ sed -n '1,5p' signoff/bumps.toml; echo '[power]'; grep -v '^#' $(LAYOUT_DIR)/bumps.toml; } > build/bumps.toml.new
+	mv build/bumps.toml.new signoff/bumps.toml
+
+place: pdn
+	$(STAGE) place -o $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/2_pdn.def constraints/func.sdc flow/settings.tcl flow/scan.tcl flow/place.tcl -- \
+	  $(PLACE_ROUTE) flow/place.tcl
+
+check-layout: place
+	CHECK_DEF=3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+early: place
+	signoff run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS)
+
+picture: place
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+power: place
+	$(PLACE_ROUTE) scripts/layout_power.tcl
+
+layout: place check-layout picture
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: check-tools bench place check-layout equiv early
+
+clean:
+	rm -rf build/*

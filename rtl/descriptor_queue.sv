@@ -10,9 +10,7 @@ module descriptor_queue
 
   // From frame control
   input  logic                 push_valid,
-  input  logic                 push_waiting,
   input  logic [BEAT_BITS-1:0] push_data,
-  output logic                 push_ready,
 
   // To the descriptor output register
   output logic                 out_valid,
@@ -24,10 +22,10 @@ module descriptor_queue
   // Pointers and access slots
   // ==========================================================================
 
-  // Reads are never issued in two cycles in a row, and never while a refused
-  // descriptor waits, so a push is refused at most once. A read is repeated
-  // until its entry is taken, because the word is only held for the cycle
-  // after the read.
+  // A push always takes the SRAM, and a read waits for a cycle without one.
+  // Reads are never issued in two cycles in a row. A read is repeated until
+  // its entry is taken, because the word is only held for the cycle after
+  // the read.
   logic [6:0] write_ptr;
   logic [6:0] read_ptr;
   logic       queue_empty;
@@ -36,9 +34,8 @@ module descriptor_queue
   logic       write_now;
 
   assign queue_empty = write_ptr == read_ptr;
-  assign read_now    = !read_pending && !queue_empty && !push_waiting;
-  assign push_ready  = !read_now;
-  assign write_now   = push_valid && !read_now;
+  assign read_now    = !read_pending && !queue_empty && !push_valid;
+  assign write_now   = push_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -47,8 +44,10 @@ module descriptor_queue
       read_pending <= 1'b0;
     end else begin
       write_ptr    <= write_ptr + 7'(write_now);
-      read_ptr     <= read_ptr + 7'(out_take);
       read_pending <= read_now;
+      if (out_take) begin
+        read_ptr <= read_ptr + 7'd1;
+      end
     end
   end
 
@@ -61,7 +60,7 @@ module descriptor_queue
   logic [BEAT_BITS-1:0] sram_rdata;
 
   assign sram_ce   = read_now || write_now;
-  assign sram_addr = write_now ? write_ptr[5:0] : read_ptr[5:0];
+  assign sram_addr = push_valid ? write_ptr[5:0] : read_ptr[5:0];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     sram_64x256 u_sram (

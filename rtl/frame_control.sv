@@ -1,42 +1,52 @@
 // ----------------------------------------------------------------------------
-// frame_control.sv   Verdicts, descriptors and frame accounting
+// frame_control.sv   Frame records, verdicts and descriptors
 // ----------------------------------------------------------------------------
 
 module frame_control
   import geneve_decap_pkg::*;
 #(
-  parameter int FRAME_SLOTS = 32
+  parameter int FRAME_SLOTS  = 32,
+  parameter int SHIFT_COPIES = 16
 ) (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 scan_en,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+
+  // Header record
+  input  logic                          header_valid,
+  input  logic                          header_tunnel,
+  input  logic [8:0]                    header_strip_offset,
 
   // Front end
-  input  logic                 result_valid,
-  input  frame_result_t        result,
-  input  logic                 beat_valid,
-  input  logic                 beat_first,
-  output logic                 back_hold,
+  input  logic                          result_valid,
+  input  frame_result_t                 result,
+  input  logic                          beat_valid,
+  input  logic                          beat_first,
+  output logic                          back_hold,
 
   // Control plane
-  input  logic [3:0]           drop_rules,
-  output logic [COUNTERS-1:0]  count_event,
+  input  logic [3:0]                    drop_rules,
+  output logic [COUNTERS-1:0]           count_event,
 
-  // Realigner
-  output logic                 verdict_valid,
-  output logic                 verdict_pass,
-  output logic [8:0]           verdict_strip,
-  input  logic                 verdict_take,
-  input  logic                 frame_done,
+  // Strip of the frame on the beat bus
+  output logic [2:0]                    bus_strip_beats,
+
+  // Strip and verdict of the frame at the realigner head
+  output logic                          strip_valid,
+  output logic [2:0]                    strip_beats,
+  output logic                          shift_valid,
+  output logic [2:0]                    shift_beats,
+  output logic [SHIFT_COPIES-1:0][5:0]  shift,
+  output logic                          verdict_valid,
+  output logic                          verdict_pass,
+  input  logic                          frame_take,
 
   // Skid buffer
-  input  logic                 buffer_low,
+  input  logic                          buffer_low,
 
   // Descriptor queue
-  output logic                 desc_valid,
-  output logic                 desc_waiting,
-  output logic [BEAT_BITS-1:0] desc_data,
-  input  logic                 desc_ready
+  output logic                          desc_valid,
+  output logic [BEAT_BITS-1:0]          desc_data
 );
 
   localparam int INDEX_BITS = $clog2(FRAME_SLOTS);
@@ -50,7 +60,6 @@ module frame_control
   logic                rule_unknown_vni;
   logic                rule_critical;
   logic                frame_pass;
-  logic [8:0]          frame_strip;
   logic [COUNTERS-1:0] frame_event;
 
   // Rules in priority order, malformed first
@@ -78,22 +87,37 @@ module frame_control
     end
   end
 
-  assign frame_pass  = frame_event[COUNT_DECAP] || frame_event[COUNT_BYPASS];
-  assign frame_strip = result.tunnel ? result.strip_offset : 9'd0;
+  assign frame_pass = frame_event[COUNT_DECAP] || frame_event[COUNT_BYPASS];
+
+  // The result settles late in its cycle, so the verdict is registered here
+  // and used from the register in the next cycle
+  logic verdict_in_valid;
+  logic verdict_in_pass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_event <= '0;
+      count_event      <= '0;
+      verdict_in_valid <= 1'b0;
+      desc_valid       <= 1'b0;
     end else begin
-      count_event <= result_valid ? frame_event : '0;
+      count_event      <= result_valid ? frame_event : '0;
+      verdict_in_valid <= result_valid;
+      desc_valid       <= result_valid && frame_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      verdict_in_pass <= frame_pass;
     end
   end
 
   // ==========================================================================
-  // Descriptor assembly
+  // Descriptor register
   // ==========================================================================
 
   logic [BEAT_BITS-1:0] frame_desc;
+  logic                 desc_clk;
 
   // A non-tunnel frame keeps only its VLAN, IPV6 and FRAGMENT flags
   always_comb begin
@@ -117,120 +141,224 @@ module frame_control
     end
   end
 
-  // ==========================================================================
-  // Descriptor hold
-  // ==========================================================================
-
-  // The queue refuses a push only while no descriptor is held, and takes a
-  // held one in the next cycle, so one entry is enough.
-  logic                 new_desc;
-  logic                 hold_valid;
-  logic                 hold_load;
-  logic                 hold_clk;
-  logic [BEAT_BITS-1:0] hold_data;
-
-  assign new_desc     = result_valid && frame_pass;
-  assign desc_valid   = hold_valid || new_desc;
-  assign desc_waiting = hold_valid;
-  assign desc_data    = hold_valid ? hold_data : frame_desc;
-  assign hold_load    = new_desc && (hold_valid || !desc_ready);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hold_valid <= 1'b0;
-    end else if (hold_valid) begin
-      hold_valid <= new_desc;
-    end else begin
-      hold_valid <= hold_load;
-    end
-  end
-
-  clock_gate u_hold_gate (
+  clock_gate u_desc_gate (
     .clk        (clk),
-    .enable     (hold_load),
+    .enable     (result_valid),
     .test_enable(scan_en),
-    .gated_clk  (hold_clk)
+    .gated_clk  (desc_clk)
   );
 
-  always_ff @(posedge hold_clk) begin
-    hold_data <= frame_desc;
+  always_ff @(posedge desc_clk) begin
+    desc_data <= frame_desc;
   end
 
   // ==========================================================================
-  // Verdict queue to the realigner
+  // Strip records
   // ==========================================================================
 
-  // The oldest verdict waits in its own register, so the realigner never
-  // reads through the queue's multiplexer. With both empty, a verdict is
-  // offered in its arrival cycle.
-  logic [9:0]          verdict_entry [FRAME_SLOTS];
-  logic [INDEX_BITS:0] verdict_write;
-  logic [INDEX_BITS:0] verdict_read;
-  logic                verdict_empty;
-  logic                head_valid;
-  logic                head_pass;
-  logic [8:0]          head_strip;
-  logic                head_free;
-  logic                head_from_queue;
-  logic                head_from_result;
-  logic                queue_push;
-
-  assign verdict_empty = verdict_write == verdict_read;
-  assign verdict_valid = head_valid || result_valid;
-  assign verdict_pass  = head_valid ? head_pass : frame_pass;
-  assign verdict_strip = head_valid ? head_strip : frame_strip;
-
-  assign head_free        = !head_valid || verdict_take;
-  assign head_from_queue  = head_free && !verdict_empty;
-  assign head_from_result = head_free && verdict_empty && result_valid && head_valid;
-  assign queue_push       = result_valid && head_valid && !head_from_result;
+  // The parser's record comes once a frame, in frame order, two or more
+  // cycles ahead of the result. A non-tunnel frame is not stripped.
+  logic       record_valid;
+  logic       record_tunnel;
+  logic [8:0] record_offset;
+  logic [8:0] record_strip;
+  logic [2:0] latest_beats;
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      verdict_entry[verdict_write[INDEX_BITS-1:0]] <= {frame_pass, frame_strip};
+    if (rst) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= header_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_valid) begin
+      record_tunnel <= header_tunnel;
+      record_offset <= header_strip_offset;
+    end
+  end
+
+  assign record_strip = record_tunnel ? record_offset : 9'd0;
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      latest_beats <= record_strip[8:6];
+    end
+  end
+
+  assign bus_strip_beats = record_valid ? record_strip[8:6] : latest_beats;
+
+  // ==========================================================================
+  // Frame table
+  // ==========================================================================
+
+  // Entry n holds the strip and pass bit of frame n mod FRAME_SLOTS. The
+  // frame at the realigner head has its entry copied into head registers,
+  // and a record or verdict for it that arrives this cycle is passed on
+  // directly.
+  logic [8:0]          strip_entry [FRAME_SLOTS];
+  logic                pass_entry  [FRAME_SLOTS];
+  logic [INDEX_BITS:0] strip_write;
+  logic [INDEX_BITS:0] pass_write;
+  logic [INDEX_BITS:0] head;
+  logic [INDEX_BITS:0] head_after;
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      strip_entry[strip_write[INDEX_BITS-1:0]] <= record_strip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_in_valid) begin
+      pass_entry[pass_write[INDEX_BITS-1:0]] <= verdict_in_pass;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      verdict_write <= '0;
-      verdict_read  <= '0;
-      head_valid    <= 1'b0;
+      strip_write <= '0;
+      pass_write  <= '0;
+      head        <= '0;
+      head_after  <= (INDEX_BITS + 1)'(1);
     end else begin
-      verdict_write <= verdict_write + (INDEX_BITS + 1)'(queue_push);
-      verdict_read  <= verdict_read + (INDEX_BITS + 1)'(head_from_queue);
-      if (head_free) begin
-        head_valid <= !verdict_empty || (result_valid && (head_valid || !verdict_take));
+      if (record_valid) begin
+        strip_write <= strip_write + (INDEX_BITS + 1)'(1);
+      end
+      if (verdict_in_valid) begin
+        pass_write <= pass_write + (INDEX_BITS + 1)'(1);
+      end
+      if (frame_take) begin
+        head       <= head_after;
+        head_after <= head_after + (INDEX_BITS + 1)'(1);
       end
     end
   end
 
+  // Records and verdicts stored for the head frame and those behind it,
+  // kept as counts so that the head logic compares no pointers
+  logic [INDEX_BITS:0] strip_ahead;
+  logic [INDEX_BITS:0] pass_ahead;
+
   always_ff @(posedge clk) begin
-    if (head_from_queue) begin
-      {head_pass, head_strip} <= verdict_entry[verdict_read[INDEX_BITS-1:0]];
-    end else if (head_free) begin
-      {head_pass, head_strip} <= {frame_pass, frame_strip};
+    if (rst) begin
+      strip_ahead <= '0;
+      pass_ahead  <= '0;
+    end else begin
+      strip_ahead <= strip_ahead + (INDEX_BITS + 1)'(record_valid) - (INDEX_BITS + 1)'(frame_take);
+      pass_ahead  <= pass_ahead + (INDEX_BITS + 1)'(verdict_in_valid) - (INDEX_BITS + 1)'(frame_take);
     end
   end
+
+  // Head entries for both outcomes of frame_take, chosen late
+  logic [8:0] strip_at_head;
+  logic [8:0] strip_after_head;
+  logic       pass_at_head;
+  logic       pass_after_head;
+  logic       strip_stored_at;
+  logic       strip_stored_after;
+  logic       strip_arrives_at;
+  logic       strip_arrives_after;
+  logic       pass_stored_at;
+  logic       pass_stored_after;
+  logic       pass_arrives_at;
+  logic       pass_arrives_after;
+
+  assign strip_at_head    = strip_entry[head[INDEX_BITS-1:0]];
+  assign strip_after_head = strip_entry[head_after[INDEX_BITS-1:0]];
+  assign pass_at_head     = pass_entry[head[INDEX_BITS-1:0]];
+  assign pass_after_head  = pass_entry[head_after[INDEX_BITS-1:0]];
+
+  assign strip_stored_at     = strip_ahead != '0;
+  assign strip_stored_after  = strip_ahead > (INDEX_BITS + 1)'(1);
+  assign strip_arrives_at    = record_valid && (strip_ahead == '0);
+  assign strip_arrives_after = record_valid && (strip_ahead == (INDEX_BITS + 1)'(1));
+  assign pass_stored_at      = pass_ahead != '0;
+  assign pass_stored_after   = pass_ahead > (INDEX_BITS + 1)'(1);
+  assign pass_arrives_at     = verdict_in_valid && (pass_ahead == '0);
+  assign pass_arrives_after  = verdict_in_valid && (pass_ahead == (INDEX_BITS + 1)'(1));
+
+  // ==========================================================================
+  // Head registers
+  // ==========================================================================
+
+  logic       head_strip_valid;
+  logic [2:0] head_strip_beats;
+  logic       head_pass_valid;
+  logic       head_pass;
+  logic       strip_load;
+  logic [8:0] strip_load_value;
+  logic       pass_load;
+  logic       pass_load_value;
+
+  always_comb begin
+    if (frame_take) begin
+      strip_load       = strip_stored_after || strip_arrives_after;
+      strip_load_value = strip_stored_after ? strip_after_head : record_strip;
+      pass_load        = pass_stored_after || pass_arrives_after;
+      pass_load_value  = pass_stored_after ? pass_after_head : verdict_in_pass;
+    end else begin
+      strip_load       = strip_stored_at || strip_arrives_at;
+      strip_load_value = strip_stored_at ? strip_at_head : record_strip;
+      pass_load        = pass_stored_at || pass_arrives_at;
+      pass_load_value  = pass_stored_at ? pass_at_head : verdict_in_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_strip_valid <= 1'b0;
+      head_pass_valid  <= 1'b0;
+    end else begin
+      head_strip_valid <= strip_load;
+      head_pass_valid  <= pass_load;
+    end
+  end
+
+  // The shift drives the realigner's lane multiplexers, so it is kept in
+  // several copies, each with its own share of the load
+  always_ff @(posedge clk) begin
+    head_strip_beats <= strip_load_value[8:6];
+    head_pass        <= pass_load_value;
+  end
+
+  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_shift
+    always_ff @(posedge clk) begin
+      shift[copy] <= strip_load_value[5:0];
+    end
+  end
+
+  assign shift_valid   = head_strip_valid;
+  assign shift_beats   = head_strip_beats;
+  assign strip_valid   = head_strip_valid || strip_arrives_at;
+  assign strip_beats   = head_strip_valid ? head_strip_beats : record_strip[8:6];
+  assign verdict_valid = head_pass_valid || pass_arrives_at;
+  assign verdict_pass  = head_pass_valid ? head_pass : verdict_in_pass;
 
   // ==========================================================================
   // Frames held and back pressure
   // ==========================================================================
 
-  // A frame is held from its first beat until the realigner has used or
-  // discarded its last beat.
+  // A frame is held from its first beat until the realigner takes its last
+  // beat. Both outcomes of a new frame are compared ahead.
   logic [INDEX_BITS:0] frames_held;
-  logic [INDEX_BITS:0] frames_next;
+  logic [INDEX_BITS:0] frames_kept;
+  logic [INDEX_BITS:0] frames_added;
+  logic                frame_start;
 
-  assign frames_next = frames_held + (INDEX_BITS + 1)'(beat_valid && beat_first) - (INDEX_BITS + 1)'(frame_done);
+  assign frame_start  = beat_valid && beat_first;
+  assign frames_kept  = frames_held - (INDEX_BITS + 1)'(frame_take);
+  assign frames_added = frames_kept + (INDEX_BITS + 1)'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       frames_held <= '0;
       back_hold   <= 1'b0;
     end else begin
-      frames_held <= frames_next;
-      back_hold   <= buffer_low || (frames_next > (INDEX_BITS + 1)'(FRAME_SLOTS - 8));
+      frames_held <= frame_start ? frames_added : frames_kept;
+      back_hold   <= buffer_low || (frame_start ? (frames_added > (INDEX_BITS + 1)'(FRAME_SLOTS - 8))
+                                                : (frames_kept > (INDEX_BITS + 1)'(FRAME_SLOTS - 8)));
     end
   end
 

@@ -5,61 +5,91 @@
 module frame_realign
   import geneve_decap_pkg::*;
 #(
-  parameter int WINDOW_BEATS = 8
+  parameter int SHIFT_COPIES = 16
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
 
   // Beats from the skid buffer
-  input  logic                  fill_valid,
-  input  logic                  fill_hint,
-  input  logic [BEAT_BITS-1:0]  fill_data,
-  input  logic                  fill_last,
-  input  logic [5:0]            fill_bytes,
-  output logic [3:0]            window_count,
+  input  logic                          fill_valid,
+  input  logic                          fill_hint,
+  input  logic [BEAT_BITS-1:0]          fill_data,
+  input  logic                          fill_last,
+  input  logic [5:0]                    fill_bytes,
+  output logic                          window_room,
+  output logic                          window_room_two,
 
-  // Verdicts from frame control
-  input  logic                  verdict_valid,
-  input  logic                  verdict_pass,
-  input  logic [8:0]            verdict_strip,
-  output logic                  verdict_take,
-  output logic                  frame_done,
+  // Strip and verdict of the head frame from frame control
+  input  logic                          strip_valid,
+  input  logic [2:0]                    strip_beats,
+  input  logic                          shift_valid,
+  input  logic [2:0]                    shift_beats,
+  input  logic [SHIFT_COPIES-1:0][5:0]  shift,
+  input  logic                          verdict_valid,
+  input  logic                          verdict_pass,
+  output logic                          frame_take,
 
   // Realigned beats to the output stage
-  output logic                  out_valid,
-  output logic [BEAT_BITS-1:0]  out_data,
-  output logic [BEAT_BYTES-1:0] out_keep,
-  output logic                  out_last,
-  output logic                  out_first,
-  input  logic                  out_ready
+  output logic                          out_valid,
+  output logic [BEAT_BITS-1:0]          out_data,
+  output logic [BEAT_BYTES-1:0]         out_keep,
+  output logic                          out_last,
+  output logic                          out_first,
+  input  logic                          out_ready
 );
 
-  localparam int ENTRY_BITS = $clog2(WINDOW_BEATS);
+  localparam int ENTRIES = 3;
 
   // ==========================================================================
   // Beat window
   // ==========================================================================
 
-  // The window keeps the oldest beats in order. A verdict can name any beat
-  // up to the seventh of its frame, and the first output beat is built in the
-  // verdict's own cycle, so the beats must already be in flops.
-  logic [BEAT_BITS-1:0]    entry_data  [WINDOW_BEATS];
-  logic [WINDOW_BEATS-1:0] entry_last;
-  logic [5:0]              entry_bytes [WINDOW_BEATS];
-  logic [ENTRY_BITS-1:0]   head;
-  logic [ENTRY_BITS-1:0]   tail;
-  logic [3:0]              pops;
+  // Entry 0 is the oldest beat. Output beats are built from entries 0 and 1,
+  // and entry 2 takes the beat of a read issued while both were full.
+  logic [BEAT_BITS-1:0] entry_data     [ENTRIES];
+  logic [ENTRIES-1:0]   entry_last;
+  logic [5:0]           entry_bytes    [ENTRIES];
+  logic [1:0]           entry_position [ENTRIES];
+  logic [1:0]           count;
+  logic [1:0]           pops;
+  logic [1:0]           remaining;
+  logic [1:0]           fill_position;
 
-  // The free entry at the tail is loaded whenever a beat may arrive, and
-  // counts only if one did. This keeps the gate enables off the late fill
-  // decision.
-  for (genvar entry = 0; entry < WINDOW_BEATS; entry++) begin : g_entry
+  assign remaining       = count - pops;
+  assign window_room     = remaining != 2'd3;
+  assign window_room_two = remaining < 2'd2;
+
+  // A free entry is loaded whenever a beat may arrive, and counts only if
+  // one did, which keeps the gate enables off the late fill decision
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                 from_window;
     logic                 entry_load;
     logic                 entry_clk;
-    logic [BEAT_BITS-1:0] entry_word;
+    logic [BEAT_BITS-1:0] moved_data;
+    logic                 moved_last;
+    logic [5:0]           moved_bytes;
+    logic [1:0]           moved_position;
 
-    assign entry_load = fill_hint && !window_count[3] && (tail == ENTRY_BITS'(entry));
+    assign from_window = 2'(entry) < remaining;
+    assign entry_load  = ((pops != 2'd0) && from_window) || ((2'(entry) == remaining) && fill_hint);
+
+    if (entry == 0) begin : g_oldest
+      assign moved_data     = (pops == 2'd1) ? entry_data[1] : entry_data[2];
+      assign moved_last     = (pops == 2'd1) ? entry_last[1] : entry_last[2];
+      assign moved_bytes    = (pops == 2'd1) ? entry_bytes[1] : entry_bytes[2];
+      assign moved_position = (pops == 2'd1) ? entry_position[1] : entry_position[2];
+    end else if (entry == 1) begin : g_middle
+      assign moved_data     = entry_data[2];
+      assign moved_last     = entry_last[2];
+      assign moved_bytes    = entry_bytes[2];
+      assign moved_position = entry_position[2];
+    end else begin : g_newest
+      assign moved_data     = fill_data;
+      assign moved_last     = fill_last;
+      assign moved_bytes    = fill_bytes;
+      assign moved_position = fill_position;
+    end
 
     clock_gate u_gate (
       .clk        (clk),
@@ -69,275 +99,189 @@ module frame_realign
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_word <= fill_data;
+      entry_data[entry] <= from_window ? moved_data : fill_data;
     end
-
-    assign entry_data[entry] = entry_word;
 
     always_ff @(posedge clk) begin
       if (entry_load) begin
-        entry_last[entry]  <= fill_last;
-        entry_bytes[entry] <= fill_bytes;
+        entry_last[entry]     <= from_window ? moved_last : fill_last;
+        entry_bytes[entry]    <= from_window ? moved_bytes : fill_bytes;
+        entry_position[entry] <= from_window ? moved_position : fill_position;
       end
     end
   end
 
+  // Beat position in its frame, counted up to 2
   always_ff @(posedge clk) begin
     if (rst) begin
-      head         <= '0;
-      tail         <= '0;
-      window_count <= '0;
+      count         <= '0;
+      fill_position <= '0;
     end else begin
-      head         <= head + pops[ENTRY_BITS-1:0];
-      tail         <= tail + ENTRY_BITS'(fill_valid);
-      window_count <= window_count - pops + 4'(fill_valid);
+      count <= remaining + 2'(fill_valid);
+      if (fill_valid) begin
+        if (fill_last) begin
+          fill_position <= 2'd0;
+        end else if (fill_position != 2'd2) begin
+          fill_position <= fill_position + 2'd1;
+        end
+      end
     end
   end
 
-  // Entries in order from the head
-  logic [WINDOW_BEATS-1:0] ordered_avail;
-  logic [WINDOW_BEATS-1:0] ordered_last;
-  logic [5:0]              ordered_bytes [WINDOW_BEATS];
-
-  for (genvar place = 0; place < WINDOW_BEATS; place++) begin : g_place
-    assign ordered_avail[place] = window_count > 4'(place);
-    assign ordered_last[place]  = entry_last[head + ENTRY_BITS'(place)];
-    assign ordered_bytes[place] = entry_bytes[head + ENTRY_BITS'(place)];
-  end
-
   // ==========================================================================
-  // Frame state
+  // Head frame
   // ==========================================================================
 
-  typedef enum logic [1:0] {
-    WAIT_VERDICT,
-    PASS_FRAME,
-    DROP_FRAME
-  } realign_state_t;
-
-  realign_state_t state;
-  logic [5:0]     frame_shift;
-
-  // ==========================================================================
-  // Next output beat
-  // ==========================================================================
-
-  // Output beat j takes bytes s to 63 of source beat k + j and bytes 0 to
-  // s - 1 of beat k + j + 1, where k and s are the strip offset over 64 and
-  // mod 64. The first beat skips the k beats ahead of it. Each output beat
-  // pops one source beat; a last source beat whose bytes all went out with
-  // the beat before is popped on its own in the next cycle.
-  logic       starting;
-  logic [2:0] source_place;
-  logic [5:0] shift;
-  logic       first_avail;
-  logic       second_avail;
-  logic       first_last;
-  logic       second_last;
-  logic [6:0] first_bytes;
+  // The first and second beats of a frame wait in the window until the
+  // strip is known, and are dropped here if they lie before it. Later header
+  // beats never reach the window. A record arriving this cycle serves only
+  // to drop them, so output beats are built from the registered strip alone.
+  logic       first_valid;
+  logic       second_valid;
+  logic       first_header;
+  logic       first_skip;
+  logic       second_skip;
+  logic       first_used;
+  logic       shift_zero;
+  logic [6:0] shift_bytes;
   logic [6:0] second_bytes;
   logic       need_second;
-  logic       beat_ready;
-  logic       spent;
-  logic       stage_free;
-  logic       produce;
-
-  assign starting     = state == WAIT_VERDICT;
-  assign source_place = starting ? verdict_strip[8:6] : 3'd0;
-  assign shift        = starting ? verdict_strip[5:0] : frame_shift;
-
-  assign first_avail  = ordered_avail[source_place];
-  assign second_avail = ordered_avail[source_place + 3'd1];
-  assign first_last   = ordered_last[source_place];
-  assign second_last  = ordered_last[source_place + 3'd1];
-  assign first_bytes  = {ordered_bytes[source_place] == 6'd0, ordered_bytes[source_place]};
-  assign second_bytes = {ordered_bytes[source_place + 3'd1] == 6'd0, ordered_bytes[source_place + 3'd1]};
-
-  assign need_second = (shift != 6'd0) && !first_last;
-  assign beat_ready  = first_avail && (!need_second || second_avail);
-  assign spent       = (state == PASS_FRAME) && ordered_avail[0] && ordered_last[0] && (first_bytes <= 7'(frame_shift));
-
-  assign stage_free = !out_valid || out_ready;
-  assign produce    = stage_free && beat_ready && (starting ? verdict_valid && verdict_pass : state == PASS_FRAME && !spent);
-
-  // ==========================================================================
-  // Discard
-  // ==========================================================================
-
-  logic       drop_active;
-  logic       drop_found;
-  logic [3:0] drop_pops;
-
-  assign drop_active = starting ? verdict_valid && !verdict_pass : state == DROP_FRAME;
-
-  always_comb begin
-    drop_found = 1'b0;
-    drop_pops  = window_count;
-    for (int place = WINDOW_BEATS - 1; place >= 0; place--) begin
-      if (ordered_avail[place] && ordered_last[place]) begin
-        drop_found = 1'b1;
-        drop_pops  = 4'(place + 1);
-      end
-    end
-  end
-
-  // ==========================================================================
-  // State update
-  // ==========================================================================
-
-  always_comb begin
-    pops = '0;
-    if (produce) begin
-      pops = 4'(source_place) + 4'd1;
-    end else if (spent) begin
-      pops = 4'd1;
-    end else if (drop_active) begin
-      pops = drop_pops;
-    end
-  end
-
-  assign verdict_take = starting && verdict_valid && (verdict_pass ? produce : 1'b1);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      state      <= WAIT_VERDICT;
-      frame_done <= 1'b0;
-    end else begin
-      frame_done <= (produce && first_last) || spent || (drop_active && drop_found);
-      if (produce) begin
-        state <= first_last ? WAIT_VERDICT : PASS_FRAME;
-      end else if (spent) begin
-        state <= WAIT_VERDICT;
-      end else if (drop_active) begin
-        state <= drop_found ? WAIT_VERDICT : DROP_FRAME;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (produce && starting) begin
-      frame_shift <= shift;
-    end
-  end
-
-  // ==========================================================================
-  // Lane select into the stage register
-  // ==========================================================================
-
-  // Each byte lane picks one window entry: lanes below s from the second
-  // source beat, the others from the first.
-  logic [WINDOW_BEATS-1:0] first_select;
-  logic [WINDOW_BEATS-1:0] second_select;
-  logic [BEAT_BITS-1:0]    merged;
-
-  assign first_select  = WINDOW_BEATS'(1) << (head + source_place);
-  assign second_select = {first_select[WINDOW_BEATS-2:0], first_select[WINDOW_BEATS-1]};
-
-  for (genvar lane = 0; lane < BEAT_BYTES; lane++) begin : g_merge
-    logic [WINDOW_BEATS-1:0] lane_select;
-    logic [7:0]              lane_byte;
-
-    assign lane_select = (7'(shift) > 7'(lane)) ? second_select : first_select;
-
-    always_comb begin
-      lane_byte = '0;
-      for (int entry = 0; entry < WINDOW_BEATS; entry++) begin
-        lane_byte = lane_byte | (entry_data[entry][lane*8 +: 8] & {8{lane_select[entry]}});
-      end
-    end
-
-    assign merged[lane*8 +: 8] = lane_byte;
-  end
-
-  // ==========================================================================
-  // Stage register
-  // ==========================================================================
-
-  logic                 stage_load;
-  logic                 stage_clk;
-  logic [BEAT_BITS-1:0] stage_data;
-  logic [5:0]           stage_shift;
-  logic                 stage_first_last;
-  logic                 stage_second_last;
-  logic [6:0]           stage_first_bytes;
-  logic [6:0]           stage_second_bytes;
-
-  // Loaded whenever a beat can be built, and marked valid only if one was
-  assign stage_load = stage_free && (starting ? verdict_valid : state == PASS_FRAME);
-
-  clock_gate u_stage_gate (
-    .clk        (clk),
-    .enable     (stage_load),
-    .test_enable(scan_en),
-    .gated_clk  (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_data <= merged;
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage_shift        <= shift;
-      stage_first_last   <= first_last;
-      stage_second_last  <= need_second && second_last;
-      stage_first_bytes  <= first_bytes;
-      stage_second_bytes <= second_bytes;
-      out_first          <= starting;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else if (stage_free) begin
-      out_valid <= produce;
-    end
-  end
-
-  // ==========================================================================
-  // Byte rotation
-  // ==========================================================================
-
-  // Output lane i takes stage lane (i + s) mod 64, in six steps of 1, 2, 4,
-  // 8, 16 and 32 lanes
-  logic [BEAT_BITS-1:0] rotate_step [7];
-
-  assign rotate_step[0] = stage_data;
-
-  for (genvar lane = 0; lane < BEAT_BYTES; lane++) begin : g_rotate
-    for (genvar step = 0; step < 6; step++) begin : g_step
-      localparam int FROM_LANE = (lane + (1 << step)) % BEAT_BYTES;
-
-      assign rotate_step[step+1][lane*8 +: 8] = stage_shift[step] ? rotate_step[step][FROM_LANE*8 +: 8]
-                                                                  : rotate_step[step][lane*8 +: 8];
-    end
-
-    assign out_data[lane*8 +: 8] = rotate_step[6][lane*8 +: 8];
-  end
-
-  // ==========================================================================
-  // Frame end and byte count
-  // ==========================================================================
-
   logic       tail_in_second;
-  logic [6:0] out_bytes;
+  logic       beat_ready;
+  logic       started;
+  logic       produce;
+  logic       discard;
+  logic       discard_end;
+  logic       produce_end;
 
-  assign tail_in_second = stage_second_last && (stage_second_bytes <= 7'(stage_shift));
-  assign out_last       = stage_first_last || tail_in_second;
+  assign first_valid  = count != 2'd0;
+  assign second_valid = count[1];
+
+  function automatic logic header_beat(input logic [1:0] position, input logic [2:0] beats);
+    return ((position == 2'd0) && (beats != 3'd0)) || ((position == 2'd1) && (beats > 3'd1));
+  endfunction
+
+  assign first_header = !entry_last[0] && header_beat(entry_position[0], shift_beats);
+  assign first_skip   = first_valid && strip_valid && !entry_last[0] && header_beat(entry_position[0], strip_beats);
+  assign second_skip  = first_skip && (entry_position[0] == 2'd0) && second_valid && (strip_beats > 3'd1)
+                     && !entry_last[1];
+  assign first_used   = first_valid && shift_valid && !first_header;
+
+  assign shift_zero   = shift[0] == 6'd0;
+  assign shift_bytes  = {1'b0, shift[0]};
+  assign second_bytes = {entry_bytes[1] == 6'd0, entry_bytes[1]};
+
+  // Output beat j takes bytes s to 63 of the head beat and bytes 0 to s - 1
+  // of the next. A last beat whose bytes all fit goes out with the beat
+  // before it.
+  assign need_second    = !shift_zero && !entry_last[0];
+  assign tail_in_second = need_second && entry_last[1] && (second_bytes <= shift_bytes);
+  assign beat_ready     = first_used && (!need_second || second_valid);
+
+  assign out_valid   = beat_ready && verdict_valid && verdict_pass;
+  assign produce     = out_valid && out_ready;
+  assign produce_end = entry_last[0] || tail_in_second;
+  assign discard     = first_valid && verdict_valid && !verdict_pass;
+  assign discard_end = entry_last[0] || (second_valid && entry_last[1]);
+  assign frame_take  = (discard && discard_end) || (produce && produce_end);
 
   always_comb begin
-    if (stage_first_last) begin
-      out_bytes = stage_first_bytes - 7'(stage_shift);
-    end else if (tail_in_second) begin
-      out_bytes = 7'd64 - 7'(stage_shift) + stage_second_bytes;
-    end else begin
-      out_bytes = 7'd64;
+    pops = 2'd0;
+    if (discard) begin
+      pops = (entry_last[0] || !second_valid) ? 2'd1 : 2'd2;
+    end else if (first_skip) begin
+      pops = second_skip ? 2'd2 : 2'd1;
+    end else if (produce) begin
+      pops = tail_in_second ? 2'd2 : 2'd1;
     end
   end
 
-  for (genvar lane = 0; lane < BEAT_BYTES; lane++) begin : g_keep
-    assign out_keep[lane] = out_bytes > 7'(lane);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started <= 1'b0;
+    end else if (frame_take) begin
+      started <= 1'b0;
+    end else if (produce) begin
+      started <= 1'b1;
+    end
   end
+
+  assign out_first = !started;
+
+  // ==========================================================================
+  // Byte funnel
+  // ==========================================================================
+
+  // Output lane i takes byte i + s of the head beat and the next beat side
+  // by side, in steps of 32, 16, 8, 4, 2 and 1 lanes. Each step narrows the
+  // span by its size, and each group of lanes has its own copy of the shift.
+  localparam int SPAN = 2 * BEAT_BYTES;
+
+  logic [7:0] level [7][SPAN];
+
+  for (genvar lane = 0; lane < SPAN; lane++) begin : g_span
+    if (lane < BEAT_BYTES) begin : g_head
+      assign level[0][lane] = entry_data[0][lane*8 +: 8];
+    end else begin : g_next
+      assign level[0][lane] = entry_data[1][(lane - BEAT_BYTES)*8 +: 8];
+    end
+  end
+
+  for (genvar step = 0; step < 6; step++) begin : g_step
+    localparam int BIT   = 5 - step;
+    localparam int SIZE  = 1 << BIT;
+    localparam int WIDTH = BEAT_BYTES + SIZE - 1;
+
+    for (genvar lane = 0; lane < SPAN; lane++) begin : g_lane
+      localparam int COPY = (lane * SHIFT_COPIES) / WIDTH;
+
+      if (lane < WIDTH) begin : g_used
+        assign level[step+1][lane] = shift[COPY][BIT] ? level[step][lane + SIZE] : level[step][lane];
+      end else begin : g_unused
+        assign level[step+1][lane] = 8'd0;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < BEAT_BYTES; lane++) begin : g_out
+    assign out_data[lane*8 +: 8] = level[6][lane];
+  end
+
+  // ==========================================================================
+  // Frame end and byte enables
+  // ==========================================================================
+
+  // The byte enables pass through the same steps as the data. A last beat
+  // keeps its own bytes, any other beat all 64, and the next beat adds
+  // nothing when the head beat is last.
+  logic [SPAN-1:0] keep_level [7];
+
+  for (genvar lane = 0; lane < SPAN; lane++) begin : g_keep_span
+    if (lane < BEAT_BYTES) begin : g_head
+      assign keep_level[0][lane] = !entry_last[0] || (entry_bytes[0] == 6'd0) || (6'(lane) < entry_bytes[0]);
+    end else begin : g_next
+      assign keep_level[0][lane] = need_second
+                                && (!entry_last[1] || (entry_bytes[1] == 6'd0) || (6'(lane - BEAT_BYTES) < entry_bytes[1]));
+    end
+  end
+
+  for (genvar step = 0; step < 6; step++) begin : g_keep_step
+    localparam int BIT   = 5 - step;
+    localparam int SIZE  = 1 << BIT;
+    localparam int WIDTH = BEAT_BYTES + SIZE - 1;
+
+    for (genvar lane = 0; lane < SPAN; lane++) begin : g_lane
+      localparam int COPY = (lane * SHIFT_COPIES) / WIDTH;
+
+      if (lane < WIDTH) begin : g_used
+        assign keep_level[step+1][lane] = shift[COPY][BIT] ? keep_level[step][lane + SIZE] : keep_level[step][lane];
+      end else begin : g_unused
+        assign keep_level[step+1][lane] = 1'b0;
+      end
+    end
+  end
+
+  assign out_keep = keep_level[6][BEAT_BYTES-1:0];
+  assign out_last = produce_end;
 
 endmodule

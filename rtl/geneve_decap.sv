@@ -461,109 +461,129 @@ module geneve_decap
   // Back end
   // ==========================================================================
 
-  logic                  verdict_valid;
-  logic                  verdict_pass;
-  logic [8:0]            verdict_strip;
-  logic                  verdict_take;
-  logic                  frame_done;
-  logic                  buffer_low;
-  logic                  desc_push_valid;
-  logic                  desc_push_waiting;
-  logic [BEAT_BITS-1:0]  desc_push_data;
-  logic                  desc_push_ready;
-  logic                  desc_out_valid;
-  logic [BEAT_BITS-1:0]  desc_out_data;
-  logic                  desc_out_take;
-  logic [3:0]            window_count;
-  logic                  fill_valid;
-  logic                  fill_hint;
-  logic [BEAT_BITS-1:0]  fill_data;
-  logic                  fill_last;
-  logic [5:0]            fill_bytes;
-  logic                  realign_valid;
-  logic [BEAT_BITS-1:0]  realign_data;
-  logic [BEAT_BYTES-1:0] realign_keep;
-  logic                  realign_last;
-  logic                  realign_first;
-  logic                  realign_ready;
+  localparam int SHIFT_COPIES = 16;
 
-  frame_control u_frame_control (
-    .clk          (core_clk),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .result_valid (result_valid),
-    .result       (result),
-    .beat_valid   (beat_valid),
-    .beat_first   (beat_first),
-    .back_hold    (back_hold),
-    .drop_rules   (drop_rules),
-    .count_event  (count_event),
-    .verdict_valid(verdict_valid),
-    .verdict_pass (verdict_pass),
-    .verdict_strip(verdict_strip),
-    .verdict_take (verdict_take),
-    .frame_done   (frame_done),
-    .buffer_low   (buffer_low),
-    .desc_valid   (desc_push_valid),
-    .desc_waiting (desc_push_waiting),
-    .desc_data    (desc_push_data),
-    .desc_ready   (desc_push_ready)
+  logic [2:0]                   bus_strip_beats;
+  logic                         strip_valid;
+  logic [2:0]                   strip_beats;
+  logic                         shift_valid;
+  logic [2:0]                   shift_beats;
+  logic [SHIFT_COPIES-1:0][5:0] shift;
+  logic                         verdict_valid;
+  logic                         verdict_pass;
+  logic                         frame_take;
+  logic                         buffer_low;
+  logic                         desc_push_valid;
+  logic [BEAT_BITS-1:0]         desc_push_data;
+  logic                         desc_out_valid;
+  logic [BEAT_BITS-1:0]         desc_out_data;
+  logic                         desc_out_take;
+  logic                         window_room;
+  logic                         window_room_two;
+  logic                         fill_valid;
+  logic                         fill_hint;
+  logic [BEAT_BITS-1:0]         fill_data;
+  logic                         fill_last;
+  logic [5:0]                   fill_bytes;
+  logic                         realign_valid;
+  logic [BEAT_BITS-1:0]         realign_data;
+  logic [BEAT_BYTES-1:0]        realign_keep;
+  logic                         realign_last;
+  logic                         realign_first;
+  logic                         realign_ready;
+
+  frame_control #(
+    .SHIFT_COPIES(SHIFT_COPIES)
+  ) u_frame_control (
+    .clk                (core_clk),
+    .rst                (core_rst),
+    .scan_en            (scan_en),
+    .header_valid       (header_valid),
+    .header_tunnel      (header_tunnel),
+    .header_strip_offset(header_strip_offset),
+    .result_valid       (result_valid),
+    .result             (result),
+    .beat_valid         (beat_valid),
+    .beat_first         (beat_first),
+    .back_hold          (back_hold),
+    .drop_rules         (drop_rules),
+    .count_event        (count_event),
+    .bus_strip_beats    (bus_strip_beats),
+    .strip_valid        (strip_valid),
+    .strip_beats        (strip_beats),
+    .shift_valid        (shift_valid),
+    .shift_beats        (shift_beats),
+    .shift              (shift),
+    .verdict_valid      (verdict_valid),
+    .verdict_pass       (verdict_pass),
+    .frame_take         (frame_take),
+    .buffer_low         (buffer_low),
+    .desc_valid         (desc_push_valid),
+    .desc_data          (desc_push_data)
   );
 
   descriptor_queue u_descriptor_queue (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .push_valid  (desc_push_valid),
-    .push_waiting(desc_push_waiting),
-    .push_data   (desc_push_data),
-    .push_ready  (desc_push_ready),
-    .out_valid   (desc_out_valid),
-    .out_data    (desc_out_data),
-    .out_take    (desc_out_take)
+    .clk       (core_clk),
+    .rst       (core_rst),
+    .push_valid(desc_push_valid),
+    .push_data (desc_push_data),
+    .out_valid (desc_out_valid),
+    .out_data  (desc_out_data),
+    .out_take  (desc_out_take)
   );
 
   skid_buffer u_skid_buffer (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .beat_keep   (beat_keep),
-    .beat_last   (beat_last),
-    .window_count(window_count),
-    .fill_valid  (fill_valid),
-    .fill_hint   (fill_hint),
-    .fill_data   (fill_data),
-    .fill_last   (fill_last),
-    .fill_bytes  (fill_bytes),
-    .buffer_low  (buffer_low)
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_keep      (beat_keep),
+    .beat_first     (beat_first),
+    .beat_last      (beat_last),
+    .bus_strip_beats(bus_strip_beats),
+    .window_room    (window_room),
+    .window_room_two(window_room_two),
+    .fill_valid     (fill_valid),
+    .fill_hint      (fill_hint),
+    .fill_data      (fill_data),
+    .fill_last      (fill_last),
+    .fill_bytes     (fill_bytes),
+    .buffer_low     (buffer_low)
   );
 
-  frame_realign u_frame_realign (
-    .clk          (core_clk),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .fill_valid   (fill_valid),
-    .fill_hint    (fill_hint),
-    .fill_data    (fill_data),
-    .fill_last    (fill_last),
-    .fill_bytes   (fill_bytes),
-    .window_count (window_count),
-    .verdict_valid(verdict_valid),
-    .verdict_pass (verdict_pass),
-    .verdict_strip(verdict_strip),
-    .verdict_take (verdict_take),
-    .frame_done   (frame_done),
-    .out_valid    (realign_valid),
-    .out_data     (realign_data),
-    .out_keep     (realign_keep),
-    .out_last     (realign_last),
-    .out_first    (realign_first),
-    .out_ready    (realign_ready)
+  frame_realign #(
+    .SHIFT_COPIES(SHIFT_COPIES)
+  ) u_frame_realign (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .scan_en        (scan_en),
+    .fill_valid     (fill_valid),
+    .fill_hint      (fill_hint),
+    .fill_data      (fill_data),
+    .fill_last      (fill_last),
+    .fill_bytes     (fill_bytes),
+    .window_room    (window_room),
+    .window_room_two(window_room_two),
+    .strip_valid    (strip_valid),
+    .strip_beats    (strip_beats),
+    .shift_valid    (shift_valid),
+    .shift_beats    (shift_beats),
+    .shift          (shift),
+    .verdict_valid  (verdict_valid),
+    .verdict_pass   (verdict_pass),
+    .frame_take     (frame_take),
+    .out_valid      (realign_valid),
+    .out_data       (realign_data),
+    .out_keep       (realign_keep),
+    .out_last       (realign_last),
+    .out_first      (realign_first),
+    .out_ready      (realign_ready)
   );
 
   stream_output u_stream_output (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .open_flag_clear(open_flag_clear),
     .beat_valid     (realign_valid),
     .beat_data      (realign_data),

@@ -50,14 +50,28 @@ module header_parser
     return data[8*index +: 8];
   endfunction
 
-  // Length of a last beat, its keep being contiguous from lane 0
+  // Whether a beat holds its frame's byte (bytes - 1), that is whether its
+  // length is at least bytes. Taken from the keep bits at and above that lane,
+  // which is shorter than a compare of the beat's length.
+  function automatic logic beat_reaches(input logic last, input logic [BEAT_BYTES-1:0] keep, input int bytes);
+    return !last || (|(keep >> (bytes - 1)));
+  endfunction
+
+  // Length of a last beat, the highest lane in its keep plus one. The lanes
+  // above each lane are ORed in a prefix tree, so that the encoder is a few
+  // levels deep rather than a chain through all 64 lanes.
   function automatic logic [6:0] keep_length(input logic [BEAT_BYTES-1:0] keep);
-    logic [6:0] length;
-    length = 7'd0;
+    logic [BEAT_BYTES-1:0] above;
+    logic [BEAT_BYTES-1:0] highest;
+    logic [6:0]            length;
+    above = keep;
+    for (int span = 1; span < BEAT_BYTES; span = span * 2) begin
+      above = above | (above >> span);
+    end
+    highest = above & ~(above >> 1);
+    length  = 7'd0;
     for (int i = 0; i < BEAT_BYTES; i++) begin
-      if (keep[i]) begin
-        length = 7'(i + 1);
-      end
+      length = length | ({7{highest[i]}} & 7'(i + 1));
     end
     return length;
   endfunction
@@ -104,6 +118,9 @@ module header_parser
   logic [15:0] ip6_payload_length;
   logic [7:0]  ip6_next_header;
   logic [3:0]  ip_header_words;
+  logic        short_ethernet;
+  logic        short_ipv4;
+  logic        short_ipv6;
   logic [1:0]  first_kind;
   logic        first_ipv6;
   logic        first_fragment;
@@ -113,7 +130,7 @@ module header_parser
   assign first_beat   = beat_valid && beat_first;
   assign first_length = beat_last ? keep_length(beat_keep) : 7'd127;
 
-  assign first_vlan      = (first_length >= 7'd14) && ({bus_byte(beat_data, 12), bus_byte(beat_data, 13)} == 16'h8100);
+  assign first_vlan      = beat_reaches(beat_last, beat_keep, 14) && ({bus_byte(beat_data, 12), bus_byte(beat_data, 13)} == 16'h8100);
   assign first_ethertype = first_vlan ? {bus_byte(beat_data, 16), bus_byte(beat_data, 17)}
                                       : {bus_byte(beat_data, 12), bus_byte(beat_data, 13)};
 
@@ -129,17 +146,20 @@ module header_parser
   assign ip6_next_header    = first_vlan ? bus_byte(beat_data, 24) : bus_byte(beat_data, 20);
   assign ip_header_words    = ip_byte0[3:0];
 
+  // Length checks of steps 2, 4a and 5a
+  assign short_ethernet = first_vlan ? !beat_reaches(beat_last, beat_keep, 18) : !beat_reaches(beat_last, beat_keep, 14);
+  assign short_ipv4     = first_vlan ? !beat_reaches(beat_last, beat_keep, 38) : !beat_reaches(beat_last, beat_keep, 34);
+  assign short_ipv6     = first_vlan ? !beat_reaches(beat_last, beat_keep, 58) : !beat_reaches(beat_last, beat_keep, 54);
+
   // Classification steps 1 to 6, in order
   always_comb begin
     first_kind     = KIND_OPEN;
     first_ipv6     = 1'b0;
     first_fragment = 1'b0;
-    first_udp      = 7'd0;
-    first_payload  = 16'd0;
-    if (first_length < (first_vlan ? 7'd18 : 7'd14)) begin
+    if (short_ethernet) begin
       first_kind = KIND_NONTUNNEL;
     end else if (first_ethertype == 16'h0800) begin
-      if (first_length < (first_vlan ? 7'd38 : 7'd34)) begin
+      if (short_ipv4) begin
         first_kind = KIND_MALFORMED;
       end else if ((ip_byte0[7:4] != 4'd4) || (ip_header_words < 4'd5)) begin
         first_kind = KIND_NONTUNNEL;
@@ -149,21 +169,24 @@ module header_parser
       end else if (ip_protocol != 8'd17) begin
         first_kind = KIND_NONTUNNEL;
       end
-      first_udp     = (first_vlan ? 7'd18 : 7'd14) + {1'b0, ip_header_words, 2'b00};
-      first_payload = ip_total_length - {10'd0, ip_header_words, 2'b00};
     end else if (first_ethertype == 16'h86DD) begin
       first_ipv6 = 1'b1;
-      if (first_length < (first_vlan ? 7'd58 : 7'd54)) begin
+      if (short_ipv6) begin
         first_kind = KIND_MALFORMED;
       end else if ((ip_byte0[7:4] != 4'd6) || (ip6_next_header != 8'd17)) begin
         first_kind = KIND_NONTUNNEL;
       end
-      first_udp     = first_vlan ? 7'd58 : 7'd54;
-      first_payload = ip6_payload_length;
     end else begin
       first_kind = KIND_NONTUNNEL;
     end
   end
+
+  // The UDP start and payload length are taken whatever the kind, because
+  // only a tunnel frame uses them
+  assign first_udp     = (first_ethertype == 16'h86DD) ? (first_vlan ? 7'd58 : 7'd54)
+                                                       : (first_vlan ? 7'd18 : 7'd14) + {1'b0, ip_header_words, 2'b00};
+  assign first_payload = (first_ethertype == 16'h86DD) ? ip6_payload_length
+                                                       : ip_total_length - {10'd0, ip_header_words, 2'b00};
 
   // ==========================================================================
   // First beat record

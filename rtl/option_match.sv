@@ -71,18 +71,25 @@ module option_match (
   // Way compare and action select
   // ==========================================================================
 
-  logic        way0_hit;
-  logic        way1_hit;
-  logic [15:0] action;
-  logic [2:0]  action_words;
-  logic [2:0]  extract_words;
+  logic            way0_hit;
+  logic            way1_hit;
+  logic [3:0]      first_slot;
+  logic [1:0][2:0] way_words;
+  logic [1:0][2:0] way_extract;
+  logic [2:0]      extract_words;
 
   assign way0_hit = bucket_rdata[31] && (bucket_rdata[23:0] == lane_key);
   assign way1_hit = bucket_rdata[63] && (bucket_rdata[55:32] == lane_key);
-  assign action   = way0_hit ? action_rdata[15:0] : action_rdata[31:16];
 
-  assign action_words  = {1'b0, action[5:4]} + 3'd1;
-  assign extract_words = (lane_length < {2'b00, action_words}) ? lane_length[2:0] : action_words;
+  // Both ways' word counts are worked out while the key is compared, so that
+  // the compare only steers the last select
+  for (genvar way = 0; way < 2; way++) begin : g_way
+    assign way_words[way]   = {1'b0, action_rdata[16*way+4 +: 2]} + 3'd1;
+    assign way_extract[way] = (lane_length < {2'b00, way_words[way]}) ? lane_length[2:0] : way_words[way];
+  end
+
+  assign first_slot    = way0_hit ? action_rdata[3:0] : action_rdata[19:16];
+  assign extract_words = way0_hit ? way_extract[0] : way_extract[1];
 
   // ==========================================================================
   // Match register
@@ -110,7 +117,7 @@ module option_match (
   always_ff @(posedge data_clk) begin
     match_critical   <= lane_key[7];
     match_past_end   <= lane_past_end;
-    match_first_slot <= action[3:0];
+    match_first_slot <= first_slot;
     match_words      <= extract_words;
     match_data       <= lane_data;
   end

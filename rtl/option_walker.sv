@@ -5,7 +5,7 @@
 module option_walker
   import geneve_decap_pkg::*;
 #(
-  parameter int HOLD_LIMIT = 7
+  parameter int HOLD_LIMIT = 8
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -70,17 +70,53 @@ module option_walker
     return (word + 1) % 16;
   endfunction
 
-  // The table hash, with its rotated sum split into halves: both are the same
-  // 12-bit sum, the upper one plus the lower one's carry. Shorter than one
-  // 24-bit add on the bus path.
+  // The table hash. The rotated sum {a, b} + {b, a} is the 12-bit sum a + b
+  // in its lower half and the same sum plus its own carry in its upper half,
+  // so one 12-bit prefix adder gives both. It is written out because the
+  // adder that synthesis picks for the 24-bit sum is a ripple chain.
   function automatic logic [7:0] option_hash(input logic [23:0] key, input logic [23:0] seed);
     logic [23:0] mixed;
-    logic [12:0] half_sum;
-    logic [11:0] upper_sum;
-    mixed     = key ^ seed;
-    half_sum  = {1'b0, mixed[11:0]} + {1'b0, mixed[23:12]};
-    upper_sum = half_sum[12] ? (mixed[11:0] + mixed[23:12] + 12'd1) : half_sum[11:0];
-    return half_sum[7:0] ^ {upper_sum[3:0], half_sum[11:8]} ^ upper_sum[11:4];
+    logic [11:0] propagate;
+    logic [11:0] generate_all;
+    logic [11:0] propagate_all;
+    logic [11:0] lower;
+    logic [11:0] upper;
+    logic        carry;
+    logic [7:0]  early;
+    logic [7:0]  late;
+
+    mixed         = key ^ seed;
+    propagate     = mixed[23:12] ^ mixed[11:0];
+    generate_all  = mixed[23:12] & mixed[11:0];
+    propagate_all = propagate;
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int i = 11; i >= span; i--) begin
+        generate_all[i]  = generate_all[i] | (propagate_all[i] & generate_all[i - span]);
+        propagate_all[i] = propagate_all[i] & propagate_all[i - span];
+      end
+    end
+
+    // Carries into each bit of both halves
+    carry    = generate_all[11];
+    lower[0] = 1'b0;
+    upper[0] = carry;
+    for (int i = 1; i < 12; i++) begin
+      lower[i] = generate_all[i - 1];
+      upper[i] = generate_all[i - 1] | (carry & propagate_all[i - 1]);
+    end
+
+    // The fold of the three sum bytes, with the early propagate bits folded
+    // apart from the late carries
+    for (int k = 0; k < 8; k++) begin
+      if (k < 4) begin
+        early[k] = propagate[k] ^ propagate[k + 8] ^ propagate[k + 4];
+        late[k]  = lower[k] ^ lower[k + 8] ^ upper[k + 4];
+      end else begin
+        early[k] = propagate[k] ^ propagate[k - 4] ^ propagate[k + 4];
+        late[k]  = lower[k] ^ upper[k - 4] ^ upper[k + 4];
+      end
+    end
+    return early ^ late;
   endfunction
 
   // ==========================================================================
@@ -116,17 +152,17 @@ module option_walker
   // Word fields from the bus
   // ==========================================================================
 
-  logic [23:0]      hash_seed;
+  logic [3:0][23:0] hash_seed;
   logic [15:0]      beat_tail;
   logic [15:0][31:0] bus_word;
   logic [15:0][6:0]  bus_next;
   logic [15:0][2:0]  bus_ready;
   logic [15:0][7:0]  bus_hash;
 
-  // The seed is registered here to keep the register's fan-out off the hash
-  // path; a seed change takes effect a cycle later
+  // The seed is registered here, one copy for every four bus words, to keep
+  // the fan-out off the hash path. A seed change takes effect a cycle later.
   always_ff @(posedge clk) begin
-    hash_seed <= option_seed;
+    hash_seed <= {4{option_seed}};
   end
 
   always_ff @(posedge clk) begin
@@ -156,7 +192,7 @@ module option_walker
 
     assign bus_next[q]  = {beat_index, 4'd0} + 7'(q) + {2'b00, length};
     assign bus_ready[q] = beat_index + {2'b00, head_carry};
-    assign bus_hash[q]  = option_hash(bus_word[q][31:8], hash_seed);
+    assign bus_hash[q]  = option_hash(bus_word[q][31:8], hash_seed[q / 4]);
   end
 
   // ==========================================================================
@@ -203,33 +239,42 @@ module option_walker
   // Window records
   // ==========================================================================
 
-  logic [1:0]      record_valid;
-  logic [1:0]      parsed;
-  logic [1:0]      walk_ok;
-  logic [1:0]      walk_done;
-  logic [1:0]      final_known;
-  logic [1:0]      final_bad;
-  logic [1:0]      ended;
-  logic [1:0][2:0] beats;
-  logic [1:0][6:0] end_word;
-  logic [1:0][6:0] pointer;
+  logic [1:0]                       record_valid;
+  logic [1:0]                       parsed;
+  logic [1:0]                       walk_ok;
+  logic [1:0]                       walk_done;
+  logic [1:0]                       final_known;
+  logic [1:0]                       final_bad;
+  logic [1:0]                       ended;
+  logic [1:0][2:0]                  beats;
+  logic [1:0][6:0]                  end_word;
+  logic [1:0][LAST_WORD:FIRST_WORD] place;
+  logic [1:0][LAST_WORD:FIRST_WORD] place_copy;
 
-  logic [1:0]      new_frame;
-  logic [1:0]      frame_beat;
-  logic [1:0]      header_here;
-  logic [1:0]      final_here;
-  logic [1:0]      complete;
-  logic [1:0]      closing;
-  logic [1:0]      walking;
-  logic [1:0]      walk_last;
-  logic [1:0]      walk_ok_next;
-  logic [1:0]      ended_next;
-  logic [1:0][2:0] beats_next;
-  logic [1:0][6:0] end_word_next;
-  logic [1:0][6:0] second_step;
+  logic [1:0]                       new_frame;
+  logic [1:0]                       frame_beat;
+  logic [1:0]                       header_here;
+  logic [1:0]                       final_here;
+  logic [1:0]                       complete;
+  logic [1:0]                       closing;
+  logic [1:0]                       walking;
+  logic [1:0]                       walk_last;
+  logic [1:0]                       both_go;
+  logic [1:0]                       walk_ok_next;
+  logic [1:0]                       ended_next;
+  logic [1:0][2:0]                  beats_next;
+  logic [1:0][6:0]                  end_word_next;
+  logic [1:0][LAST_WORD:FIRST_WORD] place_two;
+  logic [LAST_WORD:FIRST_WORD]      start_place;
 
-  logic            active;
-  logic            frame_done;
+  logic                             active;
+  logic                             frame_done;
+
+  always_comb begin
+    for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+      start_place[w] = (header_start_word == 7'(w));
+    end
+  end
 
   for (genvar x = 0; x < 2; x++) begin : g_record
     assign new_frame[x]   = beat_valid && beat_first && (bus_window == 1'(x));
@@ -275,7 +320,8 @@ module option_walker
         ended[x]        <= 1'b0;
         beats[x]        <= 3'd0;
         end_word[x]     <= 7'd0;
-        pointer[x]      <= 7'd0;
+        place[x]        <= '0;
+        place_copy[x]   <= '0;
       end else begin
         walk_ok[x]  <= walk_ok_next[x];
         ended[x]    <= ended_next[x];
@@ -296,14 +342,23 @@ module option_walker
           walk_done[x]   <= (header_end_word == header_start_word);
           final_known[x] <= header_final;
           final_bad[x]   <= header_malformed;
-          pointer[x]     <= header_start_word;
         end else if (walking[x]) begin
           walk_done[x] <= walk_last[x];
-          pointer[x]   <= second_step[x];
         end
         if (final_here[x]) begin
           final_known[x] <= 1'b1;
           final_bad[x]   <= final_malformed;
+        end
+
+        // The parser's start word belongs to this window's frame from its
+        // first beat to its header, so the position follows it until the
+        // header is in. That keeps the parser's timing off these flops.
+        if (!parsed[x]) begin
+          place[x]      <= start_place;
+          place_copy[x] <= start_place;
+        end else if (walking[x]) begin
+          place[x]      <= place_two[x];
+          place_copy[x] <= place_two[x];
         end
       end
     end
@@ -314,10 +369,11 @@ module option_walker
   // ==========================================================================
 
   // A word can be walked once it and its first data words are in the window,
-  // or once the frame has ended, and while it lies before the option end.
-  // A word is last when its option reaches the option end or runs past it.
-  // A closed window keeps these bits until its next frame starts, because
-  // nothing walks a window without a record.
+  // or once the frame has ended. The option end and the parser's verdict are
+  // left out, so that the late header fields stay off these 148 flops. The
+  // walk stops at the option end through the last bits, and a frame without
+  // a walk through walk_ok. A closed window keeps these bits until its next
+  // frame starts, because nothing walks a window without a record.
   logic [1:0][LAST_WORD:FIRST_WORD] go;
   logic [1:0][LAST_WORD:FIRST_WORD] last;
 
@@ -327,7 +383,6 @@ module option_walker
       logic [2:0] stored_words;
       logic [2:0] stored_ready;
       logic [2:0] ready_next;
-      logic [6:0] next_next;
       logic       written_next;
       logic       go_next;
 
@@ -337,11 +392,8 @@ module option_walker
       assign stored_ready  = 3'((7'(w) + {4'd0, stored_words} + 7'd1) >> 4);
 
       assign ready_next   = group_write[x][word_group(w)] ? bus_ready[word_position(w)] : stored_ready;
-      assign next_next    = group_write[x][word_group(w)] ? bus_next[word_position(w)] : store_next[x][w];
       assign written_next = (3'(word_group(w)) < beats_next[x]);
-      assign go_next      = walk_ok_next[x] && written_next
-                         && (ended_next[x] || (ready_next < beats_next[x]))
-                         && (7'(w) < end_word_next[x]);
+      assign go_next      = written_next && (ended_next[x] || (ready_next < beats_next[x]));
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -351,9 +403,8 @@ module option_walker
         end
       end
 
-      always_ff @(posedge clk) begin
-        last[x][w] <= (next_next >= end_word_next[x]);
-      end
+      // A word is last when its option reaches the option end or runs past it
+      assign last[x][w] = (store_next[x][w] >= end_word[x]);
     end
   end
 
@@ -361,63 +412,118 @@ module option_walker
   // Walk loop
   // ==========================================================================
 
-  // Each window's loop register moves by two chained selects of its next-word
-  // table, in which a word that cannot be walked points at itself. An option
-  // that ends past the window sets the walk done, so the select needs no
-  // case for a pointer outside it.
-  logic [1:0][6:0] first_step;
-  logic [1:0]      first_go;
-  logic [1:0]      second_go;
-  logic [1:0][7:0] first_hash;
-  logic [1:0][7:0] second_hash;
-  logic            walk_window;
-  logic            walk_enable;
+  // Each window's position is one-hot over the header words, so that neither
+  // step of a cycle has a decoder in it. A step moves the position by the
+  // word's length, taken from its high and low decoded bits, and a word that
+  // cannot be walked holds it. An option that ends past the window sets the
+  // walk done, so a position outside the window is never walked.
+  logic [1:0][LAST_WORD:FIRST_WORD] place_one;
+  logic [1:0]                       first_go;
+  logic [1:0]                       second_go;
+  logic [1:0][7:0]                  first_hash;
+  logic [1:0][7:0]                  second_hash;
+  logic [1:0][6:0]                  first_position;
+  logic [1:0][4:0]                  first_length;
+  logic [1:0][6:0]                  second_position;
+  logic                             walk_window;
+  logic                             walk_enable;
 
   for (genvar x = 0; x < 2; x++) begin : g_chain
-    logic [LAST_WORD:FIRST_WORD][6:0] step;
+    logic [LAST_WORD:FIRST_WORD][3:0] length_high;
+    logic [LAST_WORD:FIRST_WORD][7:0] length_low;
+    logic [LAST_WORD:FIRST_WORD][3:0] place_moves;
+    logic [LAST_WORD:FIRST_WORD][3:0] place_one_moves;
     logic                             first_last;
     logic                             second_last;
 
     always_comb begin
       for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
-        step[w] = go[x][w] ? store_next[x][w] : 7'(w);
+        for (int h = 0; h < 4; h++) begin
+          length_high[w][h] = (store_word[x][w][4:3] == 2'(h));
+        end
+        for (int l = 0; l < 8; l++) begin
+          length_low[w][l] = (store_word[x][w][2:0] == 3'(l));
+        end
       end
     end
 
+    // First step
     always_comb begin
-      first_step[x] = 7'd0;
-      first_go[x]   = 1'b0;
-      first_last    = 1'b0;
-      first_hash[x] = 8'd0;
       for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
-        first_step[x] = first_step[x] | ({7{pointer[x] == 7'(w)}} & step[w]);
-        first_go[x]   = first_go[x] | ((pointer[x] == 7'(w)) && go[x][w]);
-        first_last    = first_last | ((pointer[x] == 7'(w)) && last[x][w]);
-        first_hash[x] = first_hash[x] | ({8{pointer[x] == 7'(w)}} & store_hash[x][w]);
+        for (int h = 0; h < 4; h++) begin
+          place_moves[w][h] = place[x][w] && go[x][w] && length_high[w][h];
+        end
+      end
+      for (int v = FIRST_WORD; v <= LAST_WORD; v++) begin
+        place_one[x][v] = place[x][v] && !go[x][v];
+        for (int w = v - 32; w < v; w++) begin
+          if (w >= FIRST_WORD) begin
+            place_one[x][v] = place_one[x][v] || (place_moves[w][(v - w - 1) / 8] && length_low[w][(v - w - 1) % 8]);
+          end
+        end
       end
     end
 
+    // Second step
     always_comb begin
-      second_step[x] = 7'd0;
-      second_go[x]   = 1'b0;
+      for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+        for (int h = 0; h < 4; h++) begin
+          place_one_moves[w][h] = place_one[x][w] && go[x][w] && length_high[w][h];
+        end
+      end
+      for (int v = FIRST_WORD; v <= LAST_WORD; v++) begin
+        place_two[x][v] = place_one[x][v] && !go[x][v];
+        for (int w = v - 32; w < v; w++) begin
+          if (w >= FIRST_WORD) begin
+            place_two[x][v] = place_two[x][v] || (place_one_moves[w][(v - w - 1) / 8] && length_low[w][(v - w - 1) % 8]);
+          end
+        end
+      end
+    end
+
+    // Flags and hashes at both positions. The first hash is taken from the
+    // copy of the position, to keep the loop's own flops lightly loaded.
+    always_comb begin
+      first_last     = 1'b0;
       second_last    = 1'b0;
+      first_go[x]    = 1'b0;
+      second_go[x]   = 1'b0;
+      first_hash[x]  = 8'd0;
       second_hash[x] = 8'd0;
       for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
-        second_step[x] = second_step[x] | ({7{first_step[x] == 7'(w)}} & step[w]);
-        second_go[x]   = second_go[x] | ((first_step[x] == 7'(w)) && go[x][w]);
-        second_last    = second_last | ((first_step[x] == 7'(w)) && last[x][w]);
-        second_hash[x] = second_hash[x] | ({8{first_step[x] == 7'(w)}} & store_hash[x][w]);
+        first_last     = first_last || (place[x][w] && last[x][w]);
+        second_last    = second_last || (place_one[x][w] && go[x][w] && last[x][w]);
+        first_go[x]    = first_go[x] || (place[x][w] && go[x][w]);
+        second_go[x]   = second_go[x] || (place_one[x][w] && go[x][w]);
+        first_hash[x]  = first_hash[x] | ({8{place_copy[x][w]}} & store_hash[x][w]);
+        second_hash[x] = second_hash[x] | ({8{place_one[x][w]}} & store_hash[x][w]);
       end
     end
 
+    // Positions of both lanes, for the data words and the input hold
+    always_comb begin
+      first_position[x] = 7'd0;
+      first_length[x]   = 5'd0;
+      for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+        first_position[x] = first_position[x] | ({7{place_copy[x][w]}} & 7'(w));
+        first_length[x]   = first_length[x] | ({5{place_copy[x][w]}} & store_word[x][w][4:0]);
+      end
+    end
+
+    assign second_position[x] = first_position[x] + 7'd1 + {2'b00, first_length[x]};
+
+    // The second option is walked only if the first one ends before the
+    // option end, and its last flag counts only if it can be walked
+    assign both_go[x]   = first_go[x] && second_go[x] && !first_last;
     assign walking[x]   = walk_enable && (walk_window == 1'(x));
-    assign walk_last[x] = first_go[x] && (second_go[x] ? second_last : first_last);
+    assign walk_last[x] = first_go[x] && (first_last || second_last);
   end
 
   // The closing cycle already walks the other window
   assign frame_done  = complete[active];
   assign walk_window = frame_done ? !active : active;
-  assign walk_enable = record_valid[walk_window] && parsed[walk_window] && !walk_done[walk_window] && !table_stall;
+  assign walk_enable = record_valid[walk_window] && parsed[walk_window] && walk_ok[walk_window]
+                    && !walk_done[walk_window] && !table_stall;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -434,8 +540,17 @@ module option_walker
   // Lookups
   // ==========================================================================
 
-  assign lookup_valid[0] = walk_enable && first_go[walk_window];
-  assign lookup_valid[1] = walk_enable && first_go[walk_window] && second_go[walk_window];
+  // The table enables are kept off the walk loop: both lanes read while any
+  // window has a parsed frame, and a read that walks nothing is ignored.
+  // The enable then meets the table's setup from registers.
+  logic [1:0] walk_lane;
+  logic       lookup_read;
+
+  assign walk_lane[0] = walk_enable && first_go[walk_window];
+  assign walk_lane[1] = walk_enable && both_go[walk_window];
+  assign lookup_read  = |(record_valid & parsed);
+
+  assign lookup_valid    = {2{lookup_read}};
   assign lookup_hash[0]  = first_hash[walk_window];
   assign lookup_hash[1]  = second_hash[walk_window];
 
@@ -443,42 +558,63 @@ module option_walker
   // Option fields and data words
   // ==========================================================================
 
-  logic [1:0]      walked;
-  logic [1:0][6:0] walked_pointer;
-  logic            walked_window;
-  logic [6:0]      walked_end;
+  // Five-word rows from the header on, read while the window still holds them.
+  // A row lies in two aligned four-word blocks, which are selected first and
+  // then shifted by the pointer's low bits. The window, block and shift
+  // selects are decoded in the walk cycle and held in copies that drive 16 or
+  // 32 bits each, because one register would drive up to 256.
+  localparam int FIRST_BLOCK = FIRST_WORD / 4;
+  localparam int LAST_BLOCK  = LAST_WORD / 4;
+  localparam int COPIES      = 8;
+
+  logic [1:0]                                            walked;
+  logic [1:0][6:0]                                       walked_pointer;
+  logic [6:0]                                            walked_end;
+  logic [LAST_WORD:FIRST_WORD][1:0]                      walked_window;
+  logic [1:0][COPIES-1:0][LAST_BLOCK:FIRST_BLOCK]        walked_block;
+  logic [1:0][4:0][3:0]                                  walked_shift;
+  logic [LAST_BLOCK+1:FIRST_BLOCK][3:0][31:0]            block;
+  logic [1:0][7:0][31:0]                                 pair;
+  logic [1:0][4:0][31:0]                                 row;
+  logic [1:0][6:0]                                       lane_position;
+
+  assign lane_position[0] = first_position[walk_window];
+  assign lane_position[1] = second_position[walk_window];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walked <= 2'b00;
     end else begin
-      walked <= lookup_valid;
+      walked <= walk_lane;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_valid[0]) begin
-      walked_pointer[0] <= pointer[walk_window];
-      walked_pointer[1] <= first_step[walk_window];
-      walked_window     <= walk_window;
-      walked_end        <= end_word[walk_window];
+    if (walk_lane[0]) begin
+      walked_pointer <= lane_position;
+      walked_end     <= end_word[walk_window];
+      walked_window  <= {(2 * (LAST_WORD - FIRST_WORD + 1)){walk_window}};
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int c = 0; c < COPIES; c++) begin
+          for (int b = FIRST_BLOCK; b <= LAST_BLOCK; b++) begin
+            walked_block[lane][c][b] <= (lane_position[lane][6:2] == 5'(b));
+          end
+        end
+        for (int j = 0; j < 5; j++) begin
+          for (int r = 0; r < 4; r++) begin
+            walked_shift[lane][j][r] <= (lane_position[lane][1:0] == 2'(r));
+          end
+        end
+      end
     end
   end
-
-  // Five-word rows from the header on, read while the window still holds them.
-  // A row lies in two aligned four-word blocks, which are selected first and
-  // then shifted by the pointer's low bits.
-  localparam int FIRST_BLOCK = FIRST_WORD / 4;
-  localparam int LAST_BLOCK  = LAST_WORD / 4;
-
-  logic [LAST_BLOCK+1:FIRST_BLOCK][3:0][31:0] block;
-  logic [1:0][7:0][31:0]                      pair;
-  logic [1:0][4:0][31:0]                      row;
 
   always_comb begin
     block = '0;
     for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
-      block[w / 4][w % 4] = walked_window ? store_word[1][w] : store_word[0][w];
+      for (int h = 0; h < 2; h++) begin
+        block[w / 4][w % 4][16*h +: 16] = walked_window[w][h] ? store_word[1][w][16*h +: 16] : store_word[0][w][16*h +: 16];
+      end
     end
   end
 
@@ -486,15 +622,20 @@ module option_walker
     pair = '0;
     for (int lane = 0; lane < 2; lane++) begin
       for (int b = FIRST_BLOCK; b <= LAST_BLOCK; b++) begin
-        pair[lane] = pair[lane] | ({256{walked_pointer[lane][6:2] == 5'(b)}} & {block[b + 1], block[b]});
+        for (int i = 0; i < 8; i++) begin
+          pair[lane][i] = pair[lane][i] | ({32{walked_block[lane][i][b]}} & (i < 4 ? block[b][i % 4] : block[b + 1][i % 4]));
+        end
       end
     end
   end
 
   always_comb begin
+    row = '0;
     for (int lane = 0; lane < 2; lane++) begin
       for (int j = 0; j < 5; j++) begin
-        row[lane][j] = pair[lane][j + 32'(walked_pointer[lane][1:0])];
+        for (int r = 0; r < 4; r++) begin
+          row[lane][j] = row[lane][j] | ({32{walked_shift[lane][j][r]}} & pair[lane][j + r]);
+        end
       end
     end
   end
@@ -525,8 +666,8 @@ module option_walker
     logic [6:0] limit;
     logic [6:0] from;
 
-    assign limit = parsed[x] ? end_word[x] : ended[x] ? 7'(LAST_WORD + 1) : ({beats[x], 4'd0} - 7'd1);
-    assign from  = parsed[x] ? pointer[x] : 7'(FIRST_WORD);
+    assign limit = parsed[x] ? end_word[x] : ({beats[x], 4'd0} - 7'd1);
+    assign from  = parsed[x] ? first_position[x] : 7'(FIRST_WORD);
 
     assign owed_words[x] = (record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]) && (limit > from)) ? (limit - from) : 7'd0;
   end

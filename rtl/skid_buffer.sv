@@ -5,8 +5,7 @@
 module skid_buffer
   import geneve_decap_pkg::*;
 #(
-  parameter int WINDOW_BEATS = 8,
-  parameter int FRAME_SLOTS  = 32
+  parameter int FRAME_SLOTS = 32
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -15,10 +14,15 @@ module skid_buffer
   input  logic                  beat_valid,
   input  logic [BEAT_BITS-1:0]  beat_data,
   input  logic [BEAT_BYTES-1:0] beat_keep,
+  input  logic                  beat_first,
   input  logic                  beat_last,
 
+  // Strip of the frame on the bus
+  input  logic [2:0]            bus_strip_beats,
+
   // Realigner window
-  input  logic [3:0]            window_count,
+  input  logic                  window_room,
+  input  logic                  window_room_two,
   output logic                  fill_valid,
   output logic                  fill_hint,
   output logic [BEAT_BITS-1:0]  fill_data,
@@ -34,11 +38,35 @@ module skid_buffer
   localparam int COUNT_BITS   = $clog2(FRAME_SLOTS);
 
   // ==========================================================================
+  // Header beats
+  // ==========================================================================
+
+  // Beats from the third up to the one holding the strip offset are never
+  // needed, and the strip is known by the time the third beat arrives. The
+  // first two wait for the realigner, which drops them at its head.
+  logic [2:0] bus_position;
+  logic [2:0] beat_position;
+  logic       beat_dropped;
+  logic       beat_kept;
+
+  assign beat_position = beat_first ? 3'd0 : bus_position;
+  assign beat_dropped  = (beat_position >= 3'd2) && (beat_position < bus_strip_beats) && !beat_last;
+  assign beat_kept     = beat_valid && !beat_dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_position <= 3'd0;
+    end else if (beat_valid && (beat_position != 3'd7)) begin
+      bus_position <= beat_position + 3'd1;
+    end
+  end
+
+  // ==========================================================================
   // Beat pointers
   // ==========================================================================
 
-  // Beat n goes to half n mod 2 at word n / 2. A beat that finds the buffer
-  // empty and the window open bypasses the SRAMs.
+  // Written beat n goes to half n mod 2 at word n / 2. A beat that finds the
+  // buffer empty and room in the window bypasses the SRAMs.
   logic [7:0] write_ptr;
   logic [7:0] read_ptr;
   logic [7:0] stored;
@@ -50,36 +78,50 @@ module skid_buffer
   logic       write_now;
   logic       write_half;
   logic       read_now;
-  logic       window_room;
+  logic       read_room;
 
-  logic [7:0] stored_next;
-
-  assign stored       = write_ptr - read_ptr;
   assign buffer_empty = stored == 8'd0;
-  assign stored_next  = stored + 8'(write_now) - 8'(read_now);
-  assign buffer_low   = stored_next > 8'(LOW_MARK);
+  assign read_room    = read_pending ? window_room_two : window_room;
 
-  // Room in the window for the word landing now and one more
-  assign window_room = (window_count + 4'(read_pending)) < 4'(WINDOW_BEATS);
-
-  assign bypass     = beat_valid && buffer_empty && !read_pending && (window_count < 4'(WINDOW_BEATS));
-  assign write_now  = beat_valid && !bypass;
+  assign bypass     = beat_kept && buffer_empty && !read_pending && window_room;
+  assign write_now  = beat_kept && !bypass;
   assign write_half = write_ptr[0];
 
   // A write takes its half in its arrival cycle, so a read of that half waits
-  assign read_now = !buffer_empty && window_room && !(write_now && (write_half == read_ptr[0]));
+  assign read_now = !buffer_empty && read_room && !(write_now && (write_half == read_ptr[0]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr    <= '0;
       read_ptr     <= '0;
+      stored       <= '0;
       read_pending <= 1'b0;
     end else begin
-      write_ptr    <= write_ptr + 8'(beat_valid);
-      read_ptr     <= read_ptr + 8'(bypass || read_now);
       read_pending <= read_now;
+      if (write_now) begin
+        write_ptr <= write_ptr + 8'd1;
+      end
+      if (read_now) begin
+        read_ptr <= read_ptr + 8'd1;
+      end
+      if (write_now != read_now) begin
+        stored <= write_now ? stored + 8'd1 : stored - 8'd1;
+      end
     end
   end
+
+  // The fill level after this cycle, for the three outcomes of the late
+  // read decision
+  logic low_if_write;
+  logic low_if_level;
+  logic low_if_read;
+
+  assign low_if_write = stored > 8'(LOW_MARK - 1);
+  assign low_if_level = stored > 8'(LOW_MARK);
+  assign low_if_read  = stored > 8'(LOW_MARK + 1);
+  assign buffer_low   = (write_now && !read_now) ? low_if_write
+                      : (read_now && !write_now) ? low_if_read
+                      :                            low_if_level;
 
   // ==========================================================================
   // SRAM halves
@@ -87,14 +129,19 @@ module skid_buffer
 
   logic [BEAT_BITS-1:0] half_rdata [2];
 
+  // A half takes the write address whenever a kept beat is due there. A
+  // bypass then leaves it unused, and no read can be issued, because the
+  // buffer is empty. This keeps the window's late room off the address.
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic       half_write;
     logic       half_read;
+    logic       half_due;
     logic [5:0] half_addr;
 
+    assign half_due   = beat_kept && (write_half == 1'(half));
     assign half_write = write_now && (write_half == 1'(half));
     assign half_read  = read_now && (read_ptr[0] == 1'(half));
-    assign half_addr  = half_write ? write_ptr[6:1] : read_ptr[6:1];
+    assign half_addr  = half_due ? write_ptr[6:1] : read_ptr[6:1];
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       sram_64x256 u_sram (
@@ -108,10 +155,9 @@ module skid_buffer
     end
   end
 
+  // Used only in the cycle after a read, so loaded every cycle
   always_ff @(posedge clk) begin
-    if (read_now) begin
-      read_half <= read_ptr[0];
-    end
+    read_half <= read_ptr[0];
   end
 
   // ==========================================================================
@@ -132,16 +178,17 @@ module skid_buffer
     end
   end
 
+  // Slots and queue entries are written for every kept beat, and a bypass
+  // leaves its pointer in place, so that the next write overwrites it. This
+  // keeps the write enables off the window's late room.
   always_ff @(posedge clk) begin
-    if (write_now) begin
+    if (beat_kept) begin
       slot_last[write_ptr[6:0]] <= beat_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_now) begin
-      read_last <= slot_last[read_ptr[6:0]];
-    end
+    read_last <= slot_last[read_ptr[6:0]];
   end
 
   logic [5:0]          end_bytes [FRAME_SLOTS];
@@ -154,7 +201,7 @@ module skid_buffer
   assign end_pop  = read_pending && read_last;
 
   always_ff @(posedge clk) begin
-    if (end_push) begin
+    if (beat_kept && beat_last) begin
       end_bytes[end_write[COUNT_BITS-1:0]] <= keep_bytes;
     end
   end
@@ -164,8 +211,12 @@ module skid_buffer
       end_write <= '0;
       end_read  <= '0;
     end else begin
-      end_write <= end_write + (COUNT_BITS + 1)'(end_push);
-      end_read  <= end_read + (COUNT_BITS + 1)'(end_pop);
+      if (end_push) begin
+        end_write <= end_write + (COUNT_BITS + 1)'(1);
+      end
+      if (end_pop) begin
+        end_read <= end_read + (COUNT_BITS + 1)'(1);
+      end
     end
   end
 

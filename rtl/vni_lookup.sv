@@ -30,6 +30,55 @@ module vni_lookup
   output logic [1:0][31:0] vni_context
 );
 
+  // The table hash. The rotated sum {a, b} + {b, a} is the 12-bit sum a + b
+  // in its lower half and the same sum plus its own carry in its upper half,
+  // so one 12-bit prefix adder gives both. It is written out because the
+  // adder that synthesis picks for the 24-bit sum is a ripple chain.
+  function automatic logic [7:0] vni_hash(input logic [23:0] key, input logic [23:0] seed);
+    logic [23:0] mixed;
+    logic [11:0] propagate;
+    logic [11:0] generate_all;
+    logic [11:0] propagate_all;
+    logic [11:0] lower;
+    logic [11:0] upper;
+    logic        carry;
+    logic [7:0]  early;
+    logic [7:0]  late;
+
+    mixed         = key ^ seed;
+    propagate     = mixed[23:12] ^ mixed[11:0];
+    generate_all  = mixed[23:12] & mixed[11:0];
+    propagate_all = propagate;
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int i = 11; i >= span; i--) begin
+        generate_all[i]  = generate_all[i] | (propagate_all[i] & generate_all[i - span]);
+        propagate_all[i] = propagate_all[i] & propagate_all[i - span];
+      end
+    end
+
+    // Carries into each bit of both halves
+    carry    = generate_all[11];
+    lower[0] = 1'b0;
+    upper[0] = carry;
+    for (int i = 1; i < 12; i++) begin
+      lower[i] = generate_all[i - 1];
+      upper[i] = generate_all[i - 1] | (carry & propagate_all[i - 1]);
+    end
+
+    // The fold of the three sum bytes, with the early propagate bits folded
+    // apart from the late carries
+    for (int k = 0; k < 8; k++) begin
+      if (k < 4) begin
+        early[k] = propagate[k] ^ propagate[k + 8] ^ propagate[k + 4];
+        late[k]  = lower[k] ^ lower[k + 8] ^ upper[k + 4];
+      end else begin
+        early[k] = propagate[k] ^ propagate[k - 4] ^ propagate[k + 4];
+        late[k]  = lower[k] ^ upper[k - 4] ^ upper[k + 4];
+      end
+    end
+    return early ^ late;
+  endfunction
+
   // ==========================================================================
   // Lookup order
   // ==========================================================================
@@ -42,13 +91,14 @@ module vni_lookup
   logic [7:0]       second_address;
   logic [23:0]      lookup_vni;
   logic             first_data;
-  logic             second_data;
-  logic             data_window;
+  logic [1:0]       data_write;
   logic [1:0]       ready_flag;
   logic             issue_first;
   logic             issue_second;
   logic [23:0]      issue_vni;
   logic [7:0]       first_address;
+  logic [1:0][7:0]  window_address0;
+  logic [1:0][7:0]  window_address1;
 
   logic [23:0] seed0;
   logic [23:0] seed1;
@@ -62,7 +112,7 @@ module vni_lookup
   assign issue_second  = second_pending && !table_claim;
   assign issue_first   = !second_pending && wanted[next_window] && !table_claim;
   assign issue_vni     = wanted_vni[next_window];
-  assign first_address = table_hash(issue_vni, seed0);
+  assign first_address = window_address0[next_window];
 
   for (genvar x = 0; x < 2; x++) begin : g_window
     always_ff @(posedge clk) begin
@@ -89,6 +139,10 @@ module vni_lookup
     end
 
     assign vni_ready[x] = ready_flag[x];
+
+    // Both windows are hashed, so that the window select comes last
+    assign window_address0[x] = vni_hash(wanted_vni[x], seed0);
+    assign window_address1[x] = vni_hash(wanted_vni[x], seed1);
   end
 
   always_ff @(posedge clk) begin
@@ -96,10 +150,11 @@ module vni_lookup
       next_window    <= 1'b0;
       second_pending <= 1'b0;
       first_data     <= 1'b0;
-      second_data    <= 1'b0;
+      data_write     <= 2'b00;
     end else begin
-      first_data  <= issue_first;
-      second_data <= issue_second;
+      first_data    <= issue_first;
+      data_write[0] <= issue_second && (second_window == 1'b0);
+      data_write[1] <= issue_second && (second_window == 1'b1);
       if (issue_first) begin
         next_window    <= !next_window;
         second_pending <= 1'b1;
@@ -112,11 +167,8 @@ module vni_lookup
   always_ff @(posedge clk) begin
     if (issue_first) begin
       second_window  <= next_window;
-      second_address <= table_hash(issue_vni, seed1);
+      second_address <= window_address1[next_window];
       lookup_vni     <= issue_vni;
-    end
-    if (issue_second) begin
-      data_window <= second_window;
     end
   end
 
@@ -159,6 +211,10 @@ module vni_lookup
   logic        first_bank1_hit;
   logic [31:0] first_bank0_context;
   logic [31:0] first_bank1_context;
+  logic        bank0_found;
+  logic        bank1_found;
+  logic [31:0] bank0_context;
+  logic [31:0] bank1_context;
   logic        found;
   logic [31:0] found_context;
 
@@ -174,25 +230,18 @@ module vni_lookup
     end
   end
 
-  always_comb begin
-    found         = 1'b1;
-    found_context = 32'd0;
-    if (first_bank0_hit) begin
-      found_context = first_bank0_context;
-    end else if (bank0_match) begin
-      found_context = bank0_rdata[31:0];
-    end else if (first_bank1_hit) begin
-      found_context = first_bank1_context;
-    end else if (bank1_match) begin
-      found_context = bank1_rdata[31:0];
-    end else begin
-      found = 1'b0;
-    end
-  end
+  // Each bank's pick comes from its registered hit first, so the late
+  // compares only steer the last select
+  assign bank0_found   = first_bank0_hit || bank0_match;
+  assign bank1_found   = first_bank1_hit || bank1_match;
+  assign bank0_context = first_bank0_hit ? first_bank0_context : bank0_rdata[31:0];
+  assign bank1_context = first_bank1_hit ? first_bank1_context : bank1_rdata[31:0];
+  assign found         = bank0_found || bank1_found;
+  assign found_context = bank0_found ? bank0_context : ({32{bank1_found}} & bank1_context);
 
   for (genvar x = 0; x < 2; x++) begin : g_result
     always_ff @(posedge clk) begin
-      if (second_data && (data_window == 1'(x))) begin
+      if (data_write[x]) begin
         vni_hit[x]     <= found;
         vni_context[x] <= found_context;
       end

@@ -44,6 +44,10 @@ global_placement -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# Setup is repaired here already, so that the tree and the router start from a
+# placement that meets the clock on estimated wires
+repair_timing -setup -setup_margin 0
+
 detailed_placement
 optimize_mirroring
 global_connect

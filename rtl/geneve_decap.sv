@@ -5,7 +5,7 @@
 module geneve_decap
   import geneve_decap_pkg::*;
 #(
-  parameter int METADATA_SLOTS = 8
+  parameter int METADATA_SLOTS = 4
 ) (
   // Clocks and resets
   input  logic         core_clk,

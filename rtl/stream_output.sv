@@ -154,14 +154,15 @@ module stream_output
 
   // Data, keep and flags. The register is loaded whenever it is free, and
   // m_axis_tvalid alone says whether the load was a beat, so that the ready
-  // input meets one gate ahead of the clock gate. A repair beat is 0 with
+  // input meets one gate ahead of the clock gate. The last flag is qualified
+  // by the beat's valid, so it is known from the first free cycle after reset. A repair beat is 0 with
   // lane 0 kept, and is loaded only while repair is high, when no source beat
   // can be.
   logic main_free;
   logic main_clk;
   logic skid_clk;
 
-  assign main_free = !m_axis_tvalid || m_axis_tready;
+  assign main_free = !m_axis_tvalid || m_axis_tready || rst;
 
   clock_gate u_main_gate (
     .clk        (clk),
@@ -171,7 +172,9 @@ module stream_output
   );
 
   always_ff @(posedge main_clk) begin
-    if (repair) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (repair) begin
       m_axis_tdata <= '0;
       m_axis_tkeep <= BEAT_BYTES'(1);
       m_axis_tlast <= 1'b1;
@@ -184,7 +187,7 @@ module stream_output
     end else begin
       m_axis_tdata <= beat_data;
       m_axis_tkeep <= beat_keep;
-      m_axis_tlast <= beat_last;
+      m_axis_tlast <= beat_valid && beat_last;
       main_first   <= beat_first;
     end
   end
@@ -202,7 +205,7 @@ module stream_output
   always_ff @(posedge skid_clk) begin
     skid_data  <= beat_data;
     skid_keep  <= beat_keep;
-    skid_last  <= beat_last;
+    skid_last  <= beat_valid && beat_last;
     skid_first <= beat_first;
   end
 

@@ -199,7 +199,7 @@ Both tables are hashed by the function *H(k, s)* of a 24-bit key *k* and a
 .. code-block:: text
 
    x = k ^ s
-   y = (x + {x[11:0], x[23:12]}) mod 2^24
+   y = (x + {x[16:0], x[23:17]}) mod 2^24
    H = y[7:0] ^ y[15:8] ^ y[23:16]
 
 An option's key is {class, type}. It is looked up in bucket
@@ -392,8 +392,9 @@ entry is invalid.
 
 A bucket holds two rules. With a random seed, a set of 16 rules places in its
 buckets without a third rule in any bucket with a chance of about 99%, 32 rules
-with about 93% and 64 rules with about 58%, for keys spread evenly over the
-buckets. When a rule does not fit, software
+with about 93% and 64 rules with about 57%. The hash reaches all 256 buckets,
+and up to 64 types of one class never share a bucket three ways. When a rule
+does not fit, software
 chooses a new ``OPTION_SEED``, clears the table and loads it again. VNI entries
 are placed by cuckoo insertion over the four candidates, which loads about 90%
 of the 512 entries.

@@ -2,6 +2,8 @@
 // geneve_model_pkg.sv   Frame-level reference model of geneve_decap
 // ----------------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 package geneve_model_pkg;
 
   typedef byte unsigned frame_bytes_t[$];
@@ -79,7 +81,7 @@ package geneve_model_pkg;
     bit [23:0] mixed;
     bit [23:0] summed;
     mixed  = key ^ seed;
-    summed = mixed + {mixed[11:0], mixed[23:12]};
+    summed = mixed + {mixed[16:0], mixed[23:17]};
     return summed[7:0] ^ summed[15:8] ^ summed[23:16];
   endfunction
 
@@ -336,7 +338,7 @@ package geneve_model_pkg;
           return finish(result, frame);
         end
         if (frame[network+9] != 17) return finish(result, frame);
-        ihl     = frame[network][3:0];
+        ihl     = int'(frame[network][3:0]);
         udp     = network + 4 * ihl;
         payload = int'(be16(frame, network + 2)) - 4 * ihl;
       end else if (ethertype == 16'h86DD) begin
@@ -378,7 +380,7 @@ package geneve_model_pkg;
         at           = option_start + position;
         option_class = be16(frame, at);
         option_type  = frame[at+2];
-        words        = frame[at+3][4:0];
+        words        = int'(frame[at+3][4:0]);
         if (position + 4 + 4 * words > area) begin
           void'(malformed(result));
           result.short_frame = 0;

@@ -91,12 +91,29 @@ package geneve_decap_pkg;
   localparam int COUNT_CRITICAL    = 6;
   localparam int COUNTERS          = 7;
 
-  // Table hash
+  // Table hash. The sum of the key and its rotation is built as a prefix
+  // adder, because synthesis maps a plain 24-bit sum to a ripple chain.
   function automatic logic [7:0] table_hash(input logic [23:0] key, input logic [23:0] seed);
     logic [23:0] mixed;
+    logic [23:0] rotated;
+    logic [23:0] propagate;
+    logic [23:0] generate_all;
+    logic [23:0] propagate_all;
     logic [23:0] summed;
-    mixed  = key ^ seed;
-    summed = mixed + {mixed[11:0], mixed[23:12]};
+
+    mixed         = key ^ seed;
+    rotated       = {mixed[16:0], mixed[23:17]};
+    propagate     = mixed ^ rotated;
+    generate_all  = mixed & rotated;
+    propagate_all = propagate;
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int i = 23; i >= span; i--) begin
+        generate_all[i]  = generate_all[i] | (propagate_all[i] & generate_all[i - span]);
+        propagate_all[i] = propagate_all[i] & propagate_all[i - span];
+      end
+    end
+
+    summed = propagate ^ {generate_all[22:0], 1'b0};
     return summed[7:0] ^ summed[15:8] ^ summed[23:16];
   endfunction
 

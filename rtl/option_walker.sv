@@ -70,55 +70,6 @@ module option_walker
     return (word + 1) % 16;
   endfunction
 
-  // The table hash. The rotated sum {a, b} + {b, a} is the 12-bit sum a + b
-  // in its lower half and the same sum plus its own carry in its upper half,
-  // so one 12-bit prefix adder gives both. It is written out because the
-  // adder that synthesis picks for the 24-bit sum is a ripple chain.
-  function automatic logic [7:0] option_hash(input logic [23:0] key, input logic [23:0] seed);
-    logic [23:0] mixed;
-    logic [11:0] propagate;
-    logic [11:0] generate_all;
-    logic [11:0] propagate_all;
-    logic [11:0] lower;
-    logic [11:0] upper;
-    logic        carry;
-    logic [7:0]  early;
-    logic [7:0]  late;
-
-    mixed         = key ^ seed;
-    propagate     = mixed[23:12] ^ mixed[11:0];
-    generate_all  = mixed[23:12] & mixed[11:0];
-    propagate_all = propagate;
-    for (int span = 1; span < 12; span = span * 2) begin
-      for (int i = 11; i >= span; i--) begin
-        generate_all[i]  = generate_all[i] | (propagate_all[i] & generate_all[i - span]);
-        propagate_all[i] = propagate_all[i] & propagate_all[i - span];
-      end
-    end
-
-    // Carries into each bit of both halves
-    carry    = generate_all[11];
-    lower[0] = 1'b0;
-    upper[0] = carry;
-    for (int i = 1; i < 12; i++) begin
-      lower[i] = generate_all[i - 1];
-      upper[i] = generate_all[i - 1] | (carry & propagate_all[i - 1]);
-    end
-
-    // The fold of the three sum bytes, with the early propagate bits folded
-    // apart from the late carries
-    for (int k = 0; k < 8; k++) begin
-      if (k < 4) begin
-        early[k] = propagate[k] ^ propagate[k + 8] ^ propagate[k + 4];
-        late[k]  = lower[k] ^ lower[k + 8] ^ upper[k + 4];
-      end else begin
-        early[k] = propagate[k] ^ propagate[k - 4] ^ propagate[k + 4];
-        late[k]  = lower[k] ^ upper[k - 4] ^ upper[k + 4];
-      end
-    end
-    return early ^ late;
-  endfunction
-
   // ==========================================================================
   // Frame windows on the bus
   // ==========================================================================
@@ -192,7 +143,7 @@ module option_walker
 
     assign bus_next[q]  = {beat_index, 4'd0} + 7'(q) + {2'b00, length};
     assign bus_ready[q] = beat_index + {2'b00, head_carry};
-    assign bus_hash[q]  = option_hash(bus_word[q][31:8], hash_seed[q / 4]);
+    assign bus_hash[q]  = table_hash(bus_word[q][31:8], hash_seed[q / 4]);
   end
 
   // ==========================================================================

@@ -30,55 +30,6 @@ module vni_lookup
   output logic [1:0][31:0] vni_context
 );
 
-  // The table hash. The rotated sum {a, b} + {b, a} is the 12-bit sum a + b
-  // in its lower half and the same sum plus its own carry in its upper half,
-  // so one 12-bit prefix adder gives both. It is written out because the
-  // adder that synthesis picks for the 24-bit sum is a ripple chain.
-  function automatic logic [7:0] vni_hash(input logic [23:0] key, input logic [23:0] seed);
-    logic [23:0] mixed;
-    logic [11:0] propagate;
-    logic [11:0] generate_all;
-    logic [11:0] propagate_all;
-    logic [11:0] lower;
-    logic [11:0] upper;
-    logic        carry;
-    logic [7:0]  early;
-    logic [7:0]  late;
-
-    mixed         = key ^ seed;
-    propagate     = mixed[23:12] ^ mixed[11:0];
-    generate_all  = mixed[23:12] & mixed[11:0];
-    propagate_all = propagate;
-    for (int span = 1; span < 12; span = span * 2) begin
-      for (int i = 11; i >= span; i--) begin
-        generate_all[i]  = generate_all[i] | (propagate_all[i] & generate_all[i - span]);
-        propagate_all[i] = propagate_all[i] & propagate_all[i - span];
-      end
-    end
-
-    // Carries into each bit of both halves
-    carry    = generate_all[11];
-    lower[0] = 1'b0;
-    upper[0] = carry;
-    for (int i = 1; i < 12; i++) begin
-      lower[i] = generate_all[i - 1];
-      upper[i] = generate_all[i - 1] | (carry & propagate_all[i - 1]);
-    end
-
-    // The fold of the three sum bytes, with the early propagate bits folded
-    // apart from the late carries
-    for (int k = 0; k < 8; k++) begin
-      if (k < 4) begin
-        early[k] = propagate[k] ^ propagate[k + 8] ^ propagate[k + 4];
-        late[k]  = lower[k] ^ lower[k + 8] ^ upper[k + 4];
-      end else begin
-        early[k] = propagate[k] ^ propagate[k - 4] ^ propagate[k + 4];
-        late[k]  = lower[k] ^ upper[k - 4] ^ upper[k + 4];
-      end
-    end
-    return early ^ late;
-  endfunction
-
   // ==========================================================================
   // Lookup order
   // ==========================================================================
@@ -141,8 +92,8 @@ module vni_lookup
     assign vni_ready[x] = ready_flag[x];
 
     // Both windows are hashed, so that the window select comes last
-    assign window_address0[x] = vni_hash(wanted_vni[x], seed0);
-    assign window_address1[x] = vni_hash(wanted_vni[x], seed1);
+    assign window_address0[x] = table_hash(wanted_vni[x], seed0);
+    assign window_address1[x] = table_hash(wanted_vni[x], seed1);
   end
 
   always_ff @(posedge clk) begin

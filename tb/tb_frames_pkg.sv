@@ -2,6 +2,8 @@
 // tb_frames_pkg.sv   Outer and inner frame builder for the testbench
 // ----------------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 package tb_frames_pkg;
 
   import geneve_model_pkg::*;
@@ -37,7 +39,7 @@ package tb_frames_pkg;
     int           ip_length        = -1;
     int           udp_port         = 6081;
     int           geneve_version   = 0;
-    int           geneve_protocol  = 16'h6558;
+    int           geneve_protocol  = 'h6558;
     bit           oam              = 0;
     bit           critical         = 0;
     bit [23:0]    vni              = '0;
@@ -92,7 +94,7 @@ package tb_frames_pkg;
       end
 
       area       = option_area();
-      type_field = (ethertype >= 0) ? ethertype : (ipv6 ? 16'h86DD : 16'h0800);
+      type_field = (ethertype >= 0) ? ethertype : (ipv6 ? 'h86DD : 'h0800);
 
       // Ethernet
       for (int k = 0; k < 12; k++) frame.push_back(8'($urandom));
@@ -171,7 +173,7 @@ package tb_frames_pkg;
   endclass
 
   // Frame that is not a tunnel, with a chosen EtherType
-  function automatic frame_recipe plain_recipe(int length, int ethertype = 16'h88B5, bit vlan = 0);
+  function automatic frame_recipe plain_recipe(int length, int ethertype = 'h88B5, bit vlan = 0);
     frame_recipe recipe;
     recipe              = new();
     recipe.plain        = 1;

@@ -15,15 +15,15 @@ module tb_geneve_decap;
   // Clocks
   // ==========================================================================
 
-  logic core_clk = 1'b0;
-  logic cfg_clk  = 1'b0;
+  logic core_clk   = 1'b0;
+  logic cfg_clk    = 1'b0;
   logic core_rst_n = 1'b0;
   logic cfg_rst_n  = 1'b0;
 
   real period_ns = 0.8333;
   int  period_ps = 0;
-  int  high_ps = 0;
-  int  low_ps = 0;
+  int  high_ps   = 0;
+  int  low_ps    = 0;
 
   longint core_edges = 0;
 
@@ -83,9 +83,9 @@ module tb_geneve_decap;
   logic [15:0]  s_axil_awaddr  = '0;
   logic         s_axil_awvalid = 1'b0;
   logic         s_axil_awready;
-  logic [31:0]  s_axil_wdata   = '0;
-  logic [3:0]   s_axil_wstrb   = '0;
-  logic         s_axil_wvalid  = 1'b0;
+  logic [31:0]  s_axil_wdata  = '0;
+  logic [3:0]   s_axil_wstrb  = '0;
+  logic         s_axil_wvalid = 1'b0;
   logic         s_axil_wready;
   logic [1:0]   s_axil_bresp;
   logic         s_axil_bvalid;
@@ -149,9 +149,9 @@ module tb_geneve_decap;
   string       test_name = "workload";
   int          seed      = 1;
   bit          trace     = 0;
-  int          errors = 0;
-  geneve_model model = null;
-  table_image  image = null;
+  int          errors    = 0;
+  geneve_model model     = null;
+  table_image  image     = null;
 
   function automatic void fail(string message);
     errors++;
@@ -172,7 +172,7 @@ module tb_geneve_decap;
   longint core_rise_edge = -1;
   longint cfg_fall_edge  = 1;
   longint cfg_rise_edge  = -1;
-  bit     monitors_on = 0;
+  bit     monitors_on    = 0;
 
   function automatic bit core_edge_in(longint after_fall, longint after_rise);
     longint edge_index;
@@ -206,7 +206,7 @@ module tb_geneve_decap;
     core_rise_edge = cycle_now() + 1;
   endtask
 
-  // cfg_rst_n changes at a falling core edge that is not a cfg_clk edge
+  // cfg_rst_n changes while cfg_clk is low, midway between its edges
   task automatic assert_cfg_reset();
     @(negedge core_clk);
     while (cfg_clk) @(negedge core_clk);
@@ -226,16 +226,22 @@ module tb_geneve_decap;
   // ==========================================================================
 
   stream_frame source_queue [$];
-  stream_frame source_frame = null;
-  int          source_beat = 0;
-  int          source_idle = 0;
+  stream_frame source_frame       = null;
+  int          source_beat        = 0;
+  int          source_idle        = 0;
   int          source_gap_percent = 0;
-  int          next_frame_id = 0;
-  bit          rate_window = 0;
-  longint      rate_offered = 0;
-  longint      rate_accepted = 0;
+  int          next_frame_id      = 0;
+  bit          rate_window        = 0;
+  longint      rate_offered       = 0;
+  longint      rate_accepted      = 0;
+  longint      rate_stall_edge    = 0;
 
+  int          previous_length = 0;
+
+  // A timed frame starts at least two cycles after the previous frame's start
   function automatic void send(stream_frame frame);
+    if (frame.timed && previous_length <= 64 && frame.gap_before == 0) frame.gap_before = 1;
+    previous_length = frame.bytes.size();
     frame.id = next_frame_id++;
     source_queue.push_back(frame);
   endfunction
@@ -289,8 +295,8 @@ module tb_geneve_decap;
     SINK_HOLD
   } sink_mode_e;
 
-  sink_mode_e data_sink_mode = SINK_READY;
-  sink_mode_e desc_sink_mode = SINK_READY;
+  sink_mode_e data_sink_mode     = SINK_READY;
+  sink_mode_e desc_sink_mode     = SINK_READY;
   int         sink_ready_percent = 60;
 
   function automatic logic next_ready(sink_mode_e mode, logic valid, logic ready);
@@ -312,30 +318,30 @@ module tb_geneve_decap;
 
   expected_frame expected_frames [$];
   expected_frame expected_descriptors [$];
-  expected_frame output_frame = null;
-  int            output_offset = 0;
-  bit            output_open = 0;
-  int            repair_beats = 0;
+  expected_frame output_frame        = null;
+  int            output_offset       = 0;
+  bit            output_open         = 0;
+  int            repair_beats        = 0;
   int            aborted_descriptors = 0;
-  longint        frames_started = 0;
-  longint        descriptors_taken = 0;
-  longint        frames_accepted = 0;
-  longint        frames_completed = 0;
-  bit            latency_checked = 0;
-  int            latency_max = 0;
-  int            latency_frames = 0;
-  int            repairs_closed = 0;
-  int            repairs_framed = 0;
-  int            repairs_aborted = 0;
-  int            input_discards = 0;
+  longint        frames_started      = 0;
+  longint        descriptors_taken   = 0;
+  longint        frames_accepted     = 0;
+  longint        frames_completed    = 0;
+  bit            latency_checked     = 0;
+  int            latency_max         = 0;
+  int            latency_frames      = 0;
+  int            repairs_closed      = 0;
+  int            repairs_framed      = 0;
+  int            repairs_aborted     = 0;
+  int            input_discards      = 0;
   int            strip_seen [int];
 
-  logic [511:0]  last_m_data = '0;
-  logic [63:0]   last_m_keep = '0;
-  logic          last_m_last = '0;
+  logic [511:0]  last_m_data  = '0;
+  logic [63:0]   last_m_keep  = '0;
+  logic          last_m_last  = '0;
   logic          last_m_valid = '0;
   logic          last_m_ready = '0;
-  logic [511:0]  last_d_data = '0;
+  logic [511:0]  last_d_data  = '0;
   logic          last_d_valid = '0;
   logic          last_d_ready = '0;
 
@@ -539,6 +545,7 @@ module tb_geneve_decap;
       check_pairing();
       check_stable();
       if (rate_window && s_axis_tvalid) rate_offered++;
+      if (rate_window && s_axis_tvalid && !s_axis_tready && rate_stall_edge == 0) rate_stall_edge = cycle_now();
       discarding = 0;
       if (source_frame != null) discarding = source_frame.discarded;
       if (discarding && s_axis_tvalid && s_axis_tready) begin
@@ -572,8 +579,8 @@ module tb_geneve_decap;
   localparam int AXIL_ABORTED = -2;
   localparam int AXIL_TIMED_OUT = -1;
 
-  int     bready_delay = 0;
-  int     rready_delay = 0;
+  int     bready_delay        = 0;
+  int     rready_delay        = 0;
   longint axil_handshake_edge = 0;
 
   // The master samples at cfg_clk rising edges and changes its outputs at the
@@ -729,17 +736,17 @@ module tb_geneve_decap;
   endtask
 
   // Slave-side checks: responses, stability, reset behaviour
-  int     writes_open = 0;
-  int     write_addresses = 0;
-  int     write_data = 0;
-  int     reads_open = 0;
-  logic   last_bvalid = '0;
-  logic   last_bready = '0;
-  logic   [1:0] last_bresp = '0;
-  logic   last_rvalid = '0;
-  logic   last_rready = '0;
+  int     writes_open       = 0;
+  int     write_addresses   = 0;
+  int     write_data        = 0;
+  int     reads_open        = 0;
+  logic   last_bvalid       = '0;
+  logic   last_bready       = '0;
+  logic   [1:0] last_bresp  = '0;
+  logic   last_rvalid       = '0;
+  logic   last_rready       = '0;
   logic   [31:0] last_rdata = '0;
-  logic   [1:0] last_rresp = '0;
+  logic   [1:0] last_rresp  = '0;
 
   always @(posedge cfg_clk) begin
     if (monitors_on) begin
@@ -920,7 +927,6 @@ module tb_geneve_decap;
   function automatic void add_unknown_option(frame_recipe recipe, int words, bit critical);
     bit [15:0] option_class;
     bit [7:0]  option_type;
-    int        bucket;
     bit        known;
     do begin
       option_class = 16'($urandom);
@@ -981,10 +987,10 @@ module tb_geneve_decap;
   function automatic frame_recipe random_plain(int max_beats);
     frame_recipe recipe;
     int          choice;
-    recipe = plain_recipe($urandom_range(60, 64 * max_beats), 16'h88B5, $urandom_range(1));
+    recipe = plain_recipe($urandom_range(60, 64 * max_beats), 'h88B5, $urandom_range(1) == 1);
     choice = $urandom_range(3);
-    if (choice == 1) recipe.ethertype = 16'h0806;
-    if (choice == 2) recipe.ethertype = 16'h8847;
+    if (choice == 1) recipe.ethertype = 'h0806;
+    if (choice == 2) recipe.ethertype = 'h8847;
     return recipe;
   endfunction
 
@@ -995,11 +1001,6 @@ module tb_geneve_decap;
     recipe.udp_port = 6082 + $urandom_range(100);
     recipe.name = "udp";
     return recipe;
-  endfunction
-
-  // Frame starts at least two cycles apart
-  function automatic int spacing_gap(frame_recipe recipe);
-    return (recipe.plain ? recipe.plain_length : recipe.strip_offset() + recipe.inner_length) <= 64 ? 1 : 0;
   endfunction
 
   task automatic wait_idle(int limit = 20000);
@@ -1050,7 +1051,7 @@ module tb_geneve_decap;
     if (waited != 0 || config_word[31:4] != 0 || config_word[3:0] < 4 || config_word[3:0] > 12) begin
       fail($sformatf("CONFIG reads %h with response %0d", config_word, waited));
     end else begin
-      model.metadata_slots = config_word[3:0];
+      model.metadata_slots = int'(config_word[3:0]);
     end
     check_all_registers();
   endtask
@@ -1124,7 +1125,8 @@ module tb_geneve_decap;
     figure("line_rate_pct", 100.0 * real'(rate_accepted) / real'(rate_offered));
     $display("FIGURE cycles %0d", last_edge - first_edge);
     if (rate_accepted < rate_offered) begin
-      fail($sformatf("line rate: %0d beats accepted in %0d offered cycles", rate_accepted, rate_offered));
+      fail($sformatf("line rate: %0d beats accepted in %0d offered cycles, first stall at edge %0d",
+                     rate_accepted, rate_offered, rate_stall_edge));
     end
     wait_idle();
     figure("workload_latency_cycles", latency_max);
@@ -1145,7 +1147,7 @@ module tb_geneve_decap;
     recipe.ihl  = ihl;
     recipe.vni  = vnis[$urandom_range(vnis.size() - 1)];
     foreach (sizes[i]) begin
-      if ($urandom_range(1)) add_rule_option(recipe, sizes[i]);
+      if ($urandom_range(1) == 1) add_rule_option(recipe, sizes[i]);
       else add_unknown_option(recipe, sizes[i], 0);
     end
     recipe.inner_length = inner_length;
@@ -1172,7 +1174,7 @@ module tb_geneve_decap;
       bucket = 8'($urandom);
       used   = 0;
       foreach (recipe.options[i]) begin
-        if (image.option_bucket_of(recipe.options[i].option_class, recipe.options[i].option_type) == bucket) used = 1;
+        if (image.option_bucket_of(recipe.options[i].option_class, recipe.options[i].option_type) == int'(bucket)) used = 1;
       end
     end while (used);
     return bucket;
@@ -1223,7 +1225,7 @@ module tb_geneve_decap;
     // Random traffic within the rates
     for (int f = 0; f < 300; f++) begin
       recipe = ($urandom_range(4) == 0) ? random_plain(4) : random_tunnel(8, 8);
-      send(make_frame(recipe, spacing_gap(recipe) + (($urandom_range(3) == 0) ? $urandom_range(1, 6) : 0)));
+      send(make_frame(recipe, ($urandom_range(3) == 0) ? $urandom_range(1, 6) : 0));
     end
     finish_run_latency();
   endtask
@@ -1266,8 +1268,8 @@ module tb_geneve_decap;
         frame_recipe recipe;
         longint      start;
         case (round)
-          0: recipe = plain_recipe(64 * sizes[i] - $urandom_range(0, 63), 16'h88B5, 0);
-          1: recipe = plain_recipe(64 * sizes[i], 16'h0806, 1);
+          0: recipe = plain_recipe(64 * sizes[i] - $urandom_range(0, 63), 'h88B5, 0);
+          1: recipe = plain_recipe(64 * sizes[i], 'h0806, 1);
           default: recipe = sized_tunnel(sizes[i]);
         endcase
         recipe.name = $sformatf("single %0d-beat", sizes[i]);
@@ -1306,7 +1308,7 @@ module tb_geneve_decap;
         recipe = new();
         recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
         for (int i = 0; i < 63; i++) begin
-          if ($urandom_range(1)) add_rule_option(recipe, 0);
+          if ($urandom_range(1) == 1) add_rule_option(recipe, 0);
           else add_unknown_option(recipe, 0, 0);
         end
         recipe.inner_length = 384 - $urandom_range(0, 50) - recipe.strip_offset();
@@ -1315,7 +1317,7 @@ module tb_geneve_decap;
       end
       for (int k = 0; k < 12; k++) begin
         recipe = ($urandom_range(3) == 0) ? random_plain(2) : random_tunnel(3, 6);
-        send(make_frame(recipe, spacing_gap(recipe)));
+        send(make_frame(recipe, 0));
       end
       if (burst % 5 == 4) wait_idle();
     end
@@ -1329,17 +1331,17 @@ module tb_geneve_decap;
   // ==========================================================================
 
   // Keys that share one bucket under the given seed
-  function automatic void colliding_keys(bit [23:0] seed, output bit [23:0] keys [3]);
+  function automatic void colliding_keys(bit [23:0] option_seed, output bit [23:0] keys [3]);
     int       count;
     bit [7:0] bucket;
     bit [23:0] key;
     key    = 24'($urandom);
-    bucket = table_hash(key, seed);
+    bucket = table_hash(key, option_seed);
     keys[0] = key;
     count  = 1;
     while (count < 3) begin
       key = 24'($urandom);
-      if (table_hash(key, seed) == bucket && key != keys[0] && (count < 2 || key != keys[1])) keys[count++] = key;
+      if (table_hash(key, option_seed) == bucket && key != keys[0] && (count < 2 || key != keys[1])) keys[count++] = key;
     end
   endfunction
 
@@ -1408,7 +1410,7 @@ module tb_geneve_decap;
       recipe = new();
       set_encapsulation(recipe, $urandom_range(3));
       recipe.vni = vnis[i];
-      if ($urandom_range(1)) add_rule_option(recipe, 1);
+      if ($urandom_range(1) == 1) add_rule_option(recipe, 1);
       recipe.inner_length = $urandom_range(1, 40);
       recipe.name = "vni";
       send(make_frame(recipe, $urandom_range(1)));
@@ -1444,12 +1446,12 @@ module tb_geneve_decap;
     for (int burst = 0; burst < 6; burst++) begin
       for (int f = 0; f < 40 + 20 * burst; f++) begin
         frame_recipe recipe;
-        if ($urandom_range(1)) begin
-          recipe = plain_recipe($urandom_range(1, 64), 16'h88B5, $urandom_range(1));
+        if ($urandom_range(1) == 1) begin
+          recipe = plain_recipe($urandom_range(1, 64), 'h88B5, $urandom_range(1) == 1);
         end else begin
           recipe = new();
           recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
-          if ($urandom_range(1)) add_rule_option(recipe, 0);
+          if ($urandom_range(1) == 1) add_rule_option(recipe, 0);
           recipe.inner_length = $urandom_range(1, 64 - recipe.strip_offset());
           recipe.name = "one-beat tunnel";
         end
@@ -1527,7 +1529,7 @@ module tb_geneve_decap;
         1:       recipe = random_bypass(3);
         default: recipe = random_tunnel(6, 8);
       endcase
-      send(make_frame(recipe, spacing_gap(recipe) + $urandom_range(0, max_gap), 0));
+      send(make_frame(recipe, $urandom_range(0, max_gap), 0));
     end
   endtask
 
@@ -1640,15 +1642,15 @@ module tb_geneve_decap;
 
     // Wrong version, protocol, next header, port
     recipe = random_tunnel(2, 2); recipe.geneve_version = 1;  send_corner(recipe, "Geneve version 1");
-    recipe = random_tunnel(2, 2); recipe.geneve_protocol = 16'h0800; send_corner(recipe, "Geneve protocol");
+    recipe = random_tunnel(2, 2); recipe.geneve_protocol = 'h0800; send_corner(recipe, "Geneve protocol");
     recipe = random_tunnel(2, 2); recipe.ip_protocol = 6;     send_corner(recipe, "not UDP");
     recipe = random_tunnel(2, 2); recipe.udp_port = 4789;     send_corner(recipe, "UDP port");
     recipe = random_tunnel(2, 2); recipe.ipv6 = 0; recipe.ihl = 4; send_corner(recipe, "IHL 4");
     recipe = random_tunnel(2, 2); recipe.ip_version = 5;      send_corner(recipe, "IP version");
-    recipe = random_tunnel(2, 2); recipe.ethertype = 16'h8847; send_corner(recipe, "EtherType");
-    send_corner(plain_recipe(13, 16'h0800, 0), "13 bytes");
-    send_corner(plain_recipe(17, 16'h0800, 1), "17 bytes with VLAN");
-    send_corner(plain_recipe(1, 16'h0800, 0), "one byte");
+    recipe = random_tunnel(2, 2); recipe.ethertype = 'h8847; send_corner(recipe, "EtherType");
+    send_corner(plain_recipe(13, 'h0800, 0), "13 bytes");
+    send_corner(plain_recipe(17, 'h0800, 1), "17 bytes with VLAN");
+    send_corner(plain_recipe(1, 'h0800, 0), "one byte");
 
     // Flags and options
     recipe = random_tunnel(2, 2); recipe.oam = 1; send_corner(recipe, "OAM");
@@ -1752,7 +1754,15 @@ module tb_geneve_decap;
 
   bit write_done = 0;
 
+  function automatic bit [7:0] free_vni_index(int bank);
+    bit [7:0] index;
+    do index = 8'($urandom); while (image.vni_entry[bank][index][63]);
+    return index;
+  endfunction
+
   task automatic core_reset_case(int scenario);
+    bit [7:0] first_index;
+    bit [7:0] second_index;
 
     // Set-up: state worth clearing
     write_seeds(24'h0F0F0F, 24'h010203, 24'h0A0B0C);
@@ -1778,9 +1788,13 @@ module tb_geneve_decap;
     endcase
     wait_core(30 + 7 * scenario);
 
-    // A table command just before the pin falls, then a second that must wait
+    // A table command just before the pin falls, then a second that must wait.
+    // Both go to free entries, because a frame in flight may look up a changed
+    // entry either before or after the command.
+    first_index  = free_vni_index(0);
+    second_index = free_vni_index(1);
     @(posedge cfg_clk);
-    write_reg(REG_TABLE_CMD, {22'd0, TABLE_VNI0, 8'd3});
+    write_reg(REG_TABLE_CMD, {22'd0, TABLE_VNI0, first_index});
     write_done = 0;
     fork
       begin
@@ -1788,7 +1802,7 @@ module tb_geneve_decap;
         assert_core_reset();
       end
       begin
-        write_across_core_reset(REG_TABLE_CMD, {22'd0, TABLE_VNI1, 8'd5});
+        write_across_core_reset(REG_TABLE_CMD, {22'd0, TABLE_VNI1, second_index});
         write_done = 1;
       end
     join_none
@@ -1797,7 +1811,6 @@ module tb_geneve_decap;
 
     // An access in the first cycle after the reset ends, and a frame right after
     while (cycle_now() < core_rise_edge + 3) @(posedge core_clk);
-    @(posedge cfg_clk);
     send(make_frame(random_tunnel(2, 2), 0, 0));
     check_reg(REG_VNI_SEED1);
     while (!write_done) @(posedge cfg_clk);
@@ -1808,7 +1821,8 @@ module tb_geneve_decap;
     // Reset values, cleared tables, a loaded VNI now misses
     @(posedge cfg_clk);
     check_all_registers();
-    check_table_entry(TABLE_VNI0, 8'd3);
+    check_table_entry(TABLE_VNI0, first_index);
+    check_table_entry(TABLE_VNI1, second_index);
     check_table_entry(TABLE_VNI1, table_hash(vnis[0], image.vni_seed1));
     image = new();
     begin

@@ -115,6 +115,12 @@ def main():
         file.write("\n".join(job) + "\n")
 
     result = subprocess.run([EQCHECK, "--config", "in/job.yaml"], cwd=work)
+    verdict = os.path.join(work, "verdict.txt")
+    if os.path.exists(verdict):
+        os.remove(verdict)
+    if result.returncode == 0:
+        with open(verdict, "w") as file:
+            file.write(f"equivalent {args.netlist}\n")
     return result.returncode
 
 

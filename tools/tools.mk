@@ -22,7 +22,7 @@ PROVE_THREADS ?= 4
 SYNTHESIZE      = $(GATESYN) tools/synthesis.tcl $(SYNTH_THREADS)
 
 # $(PROVE) WORK_DIR NETLIST STAGE_DIR SOURCES..
-PROVE           = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) python3 tools/prove.py --threads $(PROVE_THREADS)
+PROVE           = env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) python3 tools/prove.py --threads $(PROVE_THREADS)
 
 # $(PLACE_ROUTE) SCRIPT
 PLACE_ROUTE     = $(LAYPNR) -no_init -no_splash -exit

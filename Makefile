@@ -11,6 +11,7 @@ SYNTH_DIR    := build/synth
 LAYOUT_DIR   := build/layout
 NETLIST      := $(SYNTH_DIR)/geneve_decap.v
 STAGE        := scripts/stage.sh
+LAYOUT_TAG   := $(subst /,_,$(LAYOUT_DIR))
 SIGNOFF_JOBS ?= 4
 
 export LAYOUT_DIR
@@ -51,23 +52,23 @@ synth:
 
 # The last netlist of the CI flow is the placed one, with its scan chains
 equiv: place
-	$(STAGE) equiv -o build/equiv/verdict.txt $(LAYOUT_DIR)/3_place.v tools/prove.py $(RTL_FILES) -- \
-	  $(PROVE) build/equiv $(LAYOUT_DIR)/3_place.v - $(RTL_FILES)
+	$(STAGE) $(LAYOUT_TAG)_equiv -o $(LAYOUT_DIR)/equiv/verdict.txt $(LAYOUT_DIR)/3_place.v tools/prove.py $(RTL_FILES) -- \
+	  $(PROVE) $(LAYOUT_DIR)/equiv $(LAYOUT_DIR)/3_place.v - $(RTL_FILES)
 
 # ============================================================================
 # Layout
 # ============================================================================
 
 floorplan: synth
-	$(STAGE) floorplan -o $(LAYOUT_DIR)/1_floorplan.odb $(NETLIST) constraints/func.sdc flow/settings.tcl flow/floorplan.tcl -- \
+	$(STAGE) $(LAYOUT_TAG)_floorplan -o $(LAYOUT_DIR)/1_floorplan.odb $(NETLIST) constraints/func.sdc flow/settings.tcl flow/floorplan.tcl -- \
 	  $(PLACE_ROUTE) flow/floorplan.tcl
 
 pdn: floorplan
-	$(STAGE) pdn -o $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/1_floorplan.def flow/settings.tcl flow/pdn.tcl -- \
+	$(STAGE) $(LAYOUT_TAG)_pdn -o $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/1_floorplan.def flow/settings.tcl flow/pdn.tcl -- \
 	  $(PLACE_ROUTE) flow/pdn.tcl
 
 bumps: pdn
-	$(STAGE) bumps -o $(LAYOUT_DIR)/bumps.toml $(LAYOUT_DIR)/2_pdn.def flow/settings.tcl flow/bumps.tcl -- \
+	$(STAGE) $(LAYOUT_TAG)_bumps -o $(LAYOUT_DIR)/bumps.toml $(LAYOUT_DIR)/2_pdn.def flow/settings.tcl flow/bumps.tcl -- \
 	  $(PLACE_ROUTE) flow/bumps.tcl
 
 # The sign-off configuration includes the feed points; refresh them after an outline change
@@ -76,14 +77,15 @@ bump-config: bumps
 	mv build/bumps.toml.new signoff/bumps.toml
 
 place: pdn
-	$(STAGE) place -o $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/2_pdn.def constraints/func.sdc flow/settings.tcl flow/scan.tcl flow/place.tcl -- \
+	$(STAGE) $(LAYOUT_TAG)_place -o $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/2_pdn.def constraints/func.sdc flow/settings.tcl flow/scan.tcl flow/place.tcl -- \
 	  $(PLACE_ROUTE) flow/place.tcl
 
 check-layout: place
-	CHECK_DEF=3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	scripts/check_placed.sh
 
 early: place
-	signoff run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 picture: place
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl

@@ -208,3 +208,49 @@ them in the same form.
        unchanged, with FRAGMENT set in its descriptor (Geneve Decapsulation
        Engine Interface, section 3.2, step 4c).
      - corners run
+
+3. Findings during implementation
+=================================
+
+Two more faults of the specification were found while the design was built
+and tested. The following table gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5
+     - The table hash summed the key and its 12-bit rotation. That sum repeats
+       its lower half in its upper half, so the folded hash reached only 128
+       of the 256 buckets for any seed, one bucket took 3.2% of keys, and the
+       VNI table could hold at most half its 512 entries. The reference model's
+       own placement helper loaded only 175 of 460 VNI entries.
+     - high
+     - The rotation is 7 bits. Every bucket is reached, a collision under one
+       seed does not carry over to another, and 64 types of one class never
+       share a bucket three ways (Geneve Decapsulation Engine Interface,
+       section 3.3).
+     - tables run, which loads VNI entries by cuckoo insertion and looks each
+       one up under traffic; its insertion placed 175 of 460 entries before
+       the fix and 324 after
+   * - R6
+     - The input hold bounds the walk still owed by half the unwalked option
+       words. The power virus carries four options in up to 72 bytes of option
+       area, for which the bound reads 8 or 9 cycles while the walk takes 2.
+       A limit of 7 cost the workload 0.3% of line rate. A limit of 8 keeps
+       line rate, but a frame behind 63-option frames then left after 15
+       cycles in one stream.
+     - medium
+     - The hold counts only the words that a frame has delivered and allows 8
+       owed cycles. The workload keeps line rate and the overload run passes
+       on the current hash. A stream that puts a frame with few options right
+       behind a long walk can still exceed 14 cycles, because the bound cannot
+       tell long options from short ones before the walk. The fix is an
+       owed-walk count that runs ahead of the walk along the stored next
+       offsets.
+     - overload run and workload run; the weakness stands open

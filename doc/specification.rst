@@ -109,26 +109,28 @@ cycles apart.
 
 The outline is a rectangle at 1.5:1 with its long edges west and east, sized
 for a starting utilization of 53% that counts macros and cells. The following
-table derives it from the cell estimate.
+table derives it from the plan's cell estimate and from the synthesized
+netlist, which sets the floorplan now in use.
 
-=============================== =============================== ===============
-Quantity                        Formula                         Estimate
-=============================== =============================== ===============
-Scan flops *F*                                                  10,000
-Flop area *a_F*                                                 0.36 um2
-Other cells *G*                                                 37,000
-Gate area *a_G*                                                 0.09 um2
-Cell area *A_C*                 *F a_F* + *G a_G*, rounded up   7,000 um2
-Macro area *A_M*                6 x 33.25 x 46.8 + 4 x 16.72    12,848 um2
+=============================== =============================== ============ ==============
+Quantity                        Formula                         Plan         Synthesis
+=============================== =============================== ============ ==============
+Scan flops *F*                                                  10,000       15,833
+Other cells *G*                                                 37,000       48,273
+Cell area *A_C*                 with every flop at its scan     7,000 um2    10,883 um2
+                                twin's area
+Macro area *A_M*                6 x 33.25 x 46.8 + 4 x 16.72    12,848 um2   12,848 um2
                                 x 42.0 + 2 x 8.36 x 42.0
-Utilization *u*                                                 0.53
-Core area *A*                   (*A_C* + *A_M*) / *u*           37,449 um2
-Core width *W*                  sqrt(*A* / 1.5)                 158.0 um
-Core height *H*                 1.5 *W*                         237.0 um
-Die                             core + 2.16 um on each side     162.3 x 241.4 um
-=============================== =============================== ===============
+Utilization *u*                                                 0.53         0.53
+Core area *A*                   (*A_C* + *A_M*) / *u*           37,449 um2   44,835 um2
+Core width *W*                  sqrt(*A* / 1.5)                 158.0 um     172.8 um
+Core height *H*                 1.5 *W*                         237.0 um     259.5 um
+Die                             core + 2.16 um on each side     162.3 x      177.1 x
+                                                                241.4 um     263.8 um
+=============================== =============================== ============ ==============
 
-The width is rounded up to the 0.054 um site and the height to the 0.27 um row.
+The synthesis column is the netlist of run r04 (64,106 cells with four metadata
+slots). The width is rounded up to the 0.054 um site and the height to the 0.27 um row.
 The outline is recomputed with the same formulas from the first synthesized
 netlist, with every flop counted at the area of its scan twin, and is fixed at
 RTL freeze. The bands of section 4 follow the width. SLVT cells are at most 35%

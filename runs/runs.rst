@@ -1,0 +1,31 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst   Table of implementation runs of geneve_decap
+   ----------------------------------------------------------------------------
+
+=================
+Runs of the Block
+=================
+
+The following table lists every run that decided something. Timing is at SS
+in the ``func`` mode with 5% derates and 25 ps setup uncertainty, on estimated
+parasitics at placement. Overflow is the global router's estimate on the
+placed design. Area is the synthesized cell area; utilization is the placed
+figure with taps. A dash means the stage was not reached.
+
+===== ========= ============== ========== ============= ====== ========== ===== ============= ========
+Run   Commit    Stage reached  WNS (ps)   TNS (ps)      Hold   Overflow   DRC   Area (um2)    Cells
+===== ========= ============== ========== ============= ====== ========== ===== ============= ========
+r01   80b596f   placement      -250.1     -186,694      \-     160        \-    9,953         59,755
+r02   dd651ae   placement      -251.4     -38,944       \-     363        \-    9,691         63,869
+r03   11ac306   placement      +58.0      0             \-     250        \-    9,557         62,933
+r04   a406dfe   placement      +26.3      0             \-     339        \-    9,729         64,106
+===== ========= ============== ========== ============= ====== ========== ===== ============= ========
+
+Runs r01 and r02 placed without setup repair, r03 with it. Each record
+below gives its cause and fix.
+
+* Run r01: First Synthesis and Placement
+* Run r02: Restructured RTL at Placement
+* Run r03: Metadata Slots and Placed Timing
+* Run r04: New Table Hash and the CI Flow

@@ -53,6 +53,17 @@ clock tree and hold repair.
 3. Congestion
 =============
 
+The following pictures are the router's congestion estimate and the cell
+density of this placement.
+
+.. image:: images/r03_congestion.png
+   :width: 300
+   :alt: Congestion estimate of run r03
+
+.. image:: images/r03_density.png
+   :width: 300
+   :alt: Cell density of run r03
+
 The global router's estimate leaves 250 tracks of overflow on 241 gcell edges,
 all horizontal, most of them at x = 112 um between y = 100 and 110 um, which is
 the pin edge of the skid-buffer column facing the realigner band. The pin

@@ -18,7 +18,7 @@ export LAYOUT_DIR
 export NETLIST
 export SIMULATE
 
-.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place layout \
+.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place layout activity \
         check-layout early xcheck picture power signoff clean
 
 all: place
@@ -90,8 +90,12 @@ early: place
 picture: place
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
-power: place
-	$(PLACE_ROUTE) scripts/layout_power.tcl
+# Early power and static drop at placement, with the workload's activity
+activity: place
+	NETLIST_FILE=$(LAYOUT_DIR)/3_place.v scripts/workload_activity.sh
+
+power: activity
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_power.tcl
 
 layout: place check-layout picture
 

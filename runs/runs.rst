@@ -29,3 +29,4 @@ below gives its cause and fix.
 * Run r02: Restructured RTL at Placement
 * Run r03: Metadata Slots and Placed Timing
 * Run r04: New Table Hash and the CI Flow
+* Run r05: Early Power and Static Drop

@@ -18,12 +18,42 @@ foreach control {Layers/M8 Layers/M9 Layers/V7 Layers/V8} {
 }
 save_image -width 1400 {*}$hidden $image_dir/${stage}_layout.png
 
-# Density and estimated congestion over the cells alone
+# Density and estimated congestion over the cells alone, each with its legend
 lappend hidden -display_option {Nets/Power false} -display_option {Nets/Ground false}
-foreach {map file} {
-  "Placement Density"            density
-  "Estimated Congestion (RUDY)"  congestion
+foreach {map name file} {
+  "Placement Density"            Placement  density
+  "Estimated Congestion (RUDY)"  RUDY       congestion
 } {
+  gui::set_heatmap $name ShowLegend 1
+  gui::set_heatmap $name rebuild
   save_image -width 1400 {*}$hidden -display_option [list "Heat Maps/$map" true] \
     $image_dir/${stage}_$file.png
+  gui::dump_heatmap $name $image_dir/${stage}_$file.csv
+}
+
+# Share of tiles by estimated routing demand, from the congestion map
+set bins {50 80 100}
+set counts [dict create 50 0 80 0 100 0]
+set total 0
+set peak 0.0
+set file [open $image_dir/${stage}_congestion.csv]
+gets $file
+while {[gets $file line] >= 0} {
+  set value [lindex [split $line ,] end]
+  if {![string is double -strict $value]} {
+    continue
+  }
+  incr total
+  set peak [expr {max($peak, $value)}]
+  foreach bin $bins {
+    if {$value > $bin} {
+      dict incr counts $bin
+    }
+  }
+}
+close $file
+puts [format "congestion: %d tiles, peak %.1f%%" $total $peak]
+foreach bin $bins {
+  puts [format "congestion: %5.1f%% of tiles above %d%%" \
+    [expr {100.0 * [dict get $counts $bin] / max($total, 1)}] $bin]
 }

@@ -223,3 +223,154 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set signal_layers       M2-M7
 set clock_layers        M4-M7
 set layer_adjustment    0.25
+
+# ============================================================================
+# Timing modes and corners
+# ============================================================================
+
+# Setup is repaired at SS, hold at SS and FF, in both modes
+set timing_modes {
+  func   constraints/func.sdc
+  shift  constraints/shift.sdc
+}
+set timing_corners {
+  slow   SS
+  fast   FF
+}
+
+# The SRAM views are typical only, so they are read once and serve both corners
+proc read_corner_libraries {} {
+  set files {}
+  foreach {corner lib_corner} $::timing_corners {
+    foreach file [liberty_files $lib_corner] {
+      if {$file ni $files} {
+        lappend files $file
+      }
+    }
+  }
+  foreach file $files {
+    read_liberty $file
+  }
+}
+
+# Modes first, so that each scene finds its mode's constraints
+proc read_mode_constraints {} {
+  foreach {mode file} $::timing_modes {
+    read_sdc -mode $mode $::project_dir/$file
+  }
+}
+
+proc define_timing_scenes {} {
+  foreach {mode file} $::timing_modes {
+    foreach {corner lib_corner} $::timing_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [liberty_files $lib_corner]
+    }
+  }
+  set_scene func_slow
+}
+
+# Worst and total slack of each scene, in ps
+proc report_stage_timing {stage} {
+  set report [open $::report_dir/${stage}_timing.rpt w]
+  puts $report [format "%-12s %10s %12s %10s %12s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach scene [get_scenes *] {
+    set values {}
+    foreach side {max min} {
+      lappend values [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      lappend values [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+    }
+    puts $report [format "%-12s %10.1f %12.1f %10.1f %12.1f" [get_name $scene] {*}$values]
+  }
+  close $report
+  puts [exec cat $::report_dir/${stage}_timing.rpt]
+  report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} \
+    -format full_clock_expanded >> $::report_dir/${stage}_timing.rpt
+  report_checks -path_delay min -scenes func_fast -fields {slew cap fanout} \
+    -format full_clock_expanded >> $::report_dir/${stage}_timing.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    >> $::report_dir/${stage}_timing.rpt
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers        {BUFx12_ASAP7_75t_L}
+set clock_root_buffer    BUFx24_ASAP7_75t_L
+set clock_estimate_layer M5
+set clock_max_skew       40
+set clock_max_slew       55
+set clock_max_sink_slew  70
+set clock_sink_cluster   30
+
+# Trunk nets above the leaf level. The width tables of M5 and M6 have no
+# double width, so the rule doubles the spacing alone.
+set clock_trunk_rule     clock_trunk
+set clock_trunk_layers   M5-M6
+set clock_trunk_spacing  *2
+
+# SRAM clock pins join the tree after it is built, about 50 ps ahead of the
+# register leaves, so that their inputs' 50 ps hold comes from the tree
+set sram_clock_pin       clk
+set sram_tap_lead        50
+set sram_tap_buffer      BUFx12_ASAP7_75t_L
+set sram_tap_delay       40.0
+set sram_tap_wire_delay  0.85
+set sram_tap_tolerance   8.0
+set sram_tap_reach       150.0
+set sram_tap_tries       8
+
+# cfg_clk follows core_clk to within 15 ps at its register leaves
+set clock_reference      core_clk
+set clock_follower       cfg_clk
+set clock_balance_limit  15
+set clock_delay_buffer   BUFx4_ASAP7_75t_L
+
+# Hold slack kept in hand by repair. Extraction reads some port paths about
+# 10 ps worse than the global routes, so the repair there aims further.
+set hold_margin          5
+set route_hold_margin    12
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global route capacity held back per layer. Over the macros only M5 to M7
+# are free, and the skid column's pin edge draws its data across on M6, so
+# the upper layers keep less in hand than the crowded lower ones.
+set route_layer_adjustments {
+  M2  0.30
+  M3  0.25
+  M4  0.25
+  M5  0.15
+  M6  0.10
+  M7  0.10
+}
+
+# Keep-outs beyond the halo where the gaps of the skid column meet its pin
+# edge. Wires through the gaps and the pins beside them crowd that corner.
+set skid_keepout_width   5.0
+set skid_keepout_reach   10.0
+
+set route_end_iteration  64
+set extraction_rules     $platform_dir/rcx_patterns.rules
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# Fillers of every Vt, since a gap takes the implant of its neighbours
+set fill_cells {}
+foreach suffix $vt_suffixes {
+  lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+set final_name       final
+
+# Layouts of the cells for the GDS; the SRAMs ship none
+set klayout_tech     $platform_dir/KLayout/asap7.lyt
+set cell_gds_files {}
+foreach suffix $vt_suffixes {
+  lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_${suffix}_220121a.gds
+}
+set gds_allow_empty  {fakeram.*}
+set python_command   [setting_from_env PYTHON_EXE python3]

@@ -1,0 +1,310 @@
+# ----------------------------------------------------------------------------
+# cts.tcl   Clock trees and post-tree repair of geneve_decap
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+
+read_physical_libraries
+read_corner_libraries
+read_db $build_dir/3_place.odb
+
+read_mode_constraints
+define_timing_scenes
+
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ============================================================================
+# Skid column keep-outs
+# ============================================================================
+
+proc to_um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# The row ends beside the halo keep their end caps
+set endcap_width [to_um [[[ord::get_db] findMaster $tap_master] getWidth]]
+
+foreach {group master pattern count} $macro_groups {
+  if {$group ne "skid_ram"} {
+    continue
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [to_um [$box yMin]] [to_um [$box yMax]] [to_um [$box xMin]] [to_um [$box xMax]]]
+    }
+  }
+  set boxes [lsort -real -index 0 $boxes]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    lassign [lindex $boxes [expr {$index - 1}]] lower_y0 lower_y1 lower_x0 lower_x1
+    lassign [lindex $boxes $index] upper_y0 upper_y1 upper_x0 upper_x1
+    set x0 [expr {$lower_x1 + $macro_halo + $endcap_width + 2 * $site_width}]
+    set x1 [expr {$x0 + $skid_keepout_width}]
+    create_blockage -region [list $x0 [expr {$lower_y1 - $skid_keepout_reach}] \
+                                  $x1 [expr {$upper_y0 + $skid_keepout_reach}]]
+  }
+}
+detailed_placement
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The platform prices clock wires at the mean of all layers; the tree is
+# built on M5, whose resistance is less than half of that
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# SRAM clock pins come off the net, so that the tree builder does not put the
+# macros on a tree of their own. They are tapped from the register tree later.
+set sram_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_insts $inst
+    [$inst findITerm $sram_clock_pin] disconnect
+  }
+}
+
+estimate_parasitics -placement
+
+clock_tree_synthesis \
+  -buf_list             $clock_buffers \
+  -root_buf             $clock_root_buffer \
+  -max_skew             $clock_max_skew \
+  -max_slew             $clock_max_slew \
+  -max_sink_slew        $clock_max_sink_slew \
+  -sink_clustering_size $clock_sink_cluster \
+  -apply_ndr            none
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock taps
+# ============================================================================
+
+# Midpoint of the early and late rising arrival at a pin, in ps
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [to_um $x] [to_um $y]]
+}
+
+# Tree buffers of a clock near the SRAM clock pins, with the arrival at
+# their inputs
+proc tree_buffers {clock scene} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    lassign [iterm_location $input] x y
+    set near 0
+    foreach {pin_x pin_y} $::sram_pin_locations {
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= $::sram_tap_reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    set net [$input getNet]
+    set pin [get_pins -quiet [$inst getName]/A]
+    if {$net eq "NULL" || $pin eq "" || ![sta::is_clock $pin]} {
+      continue
+    }
+    set arrival [clock_arrival $pin $clock $scene]
+    if {$arrival ne ""} {
+      lappend found [list $inst $net $arrival [list $x $y]]
+    }
+  }
+  return $found
+}
+
+set sram_pin_locations {}
+foreach inst $sram_insts {
+  lappend sram_pin_locations {*}[iterm_location [$inst findITerm $sram_clock_pin]]
+}
+
+# Each SRAM gets a buffer of its own, standing beside a tree buffer nearby and
+# fed from that buffer's input net. Nets are ranked by their arrival plus a
+# rough delay of the tap and its wire, and the first few are tried in turn
+# until the SRAM pin lands within the tolerance of its aim.
+set tap_master   [[ord::get_db] findMaster $sram_tap_buffer]
+set leaf_arrival [mean_clock_arrival $clock_reference func_slow]
+set tap_target   [expr {$leaf_arrival - $sram_tap_lead}]
+set candidates   [tree_buffers $clock_reference func_slow]
+
+proc sram_lead {name} {
+  set arrival [clock_arrival [get_pins $name/$::sram_clock_pin] $::clock_reference func_slow]
+  return [expr {$::leaf_arrival - $arrival}]
+}
+
+proc move_tap {tap net x y} {
+  set input [$tap findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $tap setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $tap setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Later taps load the tree a little, so a second pass mends those that moved
+set taps {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  foreach inst $sram_insts {
+    set name [$inst getName]
+    if {[dict exists $taps $name] && abs([sram_lead $name] - $sram_tap_lead) <= $sram_tap_tolerance} {
+      continue
+    }
+    set clock_iterm [$inst findITerm $sram_clock_pin]
+    lassign [iterm_location $clock_iterm] pin_x pin_y
+
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate buffer net arrival location
+      lassign $location x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $sram_tap_reach} {
+        continue
+      }
+      set guess [expr {abs($arrival + $sram_tap_delay + $sram_tap_wire_delay * $distance - $tap_target)}]
+      lappend ranked [list $guess $net $x $y]
+    }
+    if {![llength $ranked]} {
+      error "cts: no tree net within $sram_tap_reach um of $name"
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_tries - 1}]]
+
+    if {![dict exists $taps $name]} {
+      regsub -all {[^A-Za-z0-9_]} $name _ stem
+      set tap_net [odb::dbNet_create $block sram_clock_$stem]
+      $tap_net setSigType CLOCK
+      set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$stem]
+      [$tap findITerm Y] connect $tap_net
+      $clock_iterm connect $tap_net
+      global_connect
+      dict set taps $name $tap
+    }
+    set tap [dict get $taps $name]
+
+    set best ""
+    set best_miss 1e9
+    foreach entry $ranked {
+      lassign $entry guess net x y
+      move_tap $tap $net $x $y
+      set miss [expr {abs([sram_lead $name] - $sram_tap_lead)}]
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best [list $net $x $y]
+      }
+      if {$miss <= $sram_tap_tolerance} {
+        break
+      }
+    }
+    if {$miss > $best_miss} {
+      move_tap $tap {*}$best
+    }
+  }
+}
+
+set leaf_arrival [mean_clock_arrival $clock_reference func_slow]
+set tap_report [open $report_dir/cts_sram_taps.rpt w]
+puts $tap_report [format "%-64s %10s %10s" SRAM "arrival" "lead"]
+foreach inst $sram_insts {
+  set arrival [clock_arrival [get_pins [$inst getName]/$sram_clock_pin] $clock_reference func_slow]
+  puts $tap_report [format "%-64s %10.1f %10.1f" [$inst getName] $arrival [expr {$leaf_arrival - $arrival}]]
+}
+puts $tap_report [format "%-64s %10.1f" "register leaves, mean" $leaf_arrival]
+close $tap_report
+puts [exec cat $report_dir/cts_sram_taps.rpt]
+
+# ============================================================================
+# cfg_clk balance
+# ============================================================================
+
+# The cfg_clk tree is small and early. Buffers at its root delay every
+# leaf alike until it lands within the limit of core_clk.
+set root_net [[$block findBTerm $clock_follower] getNet]
+set delay_count 0
+while 1 {
+  set reference [mean_clock_arrival $clock_reference func_slow]
+  set follower  [mean_clock_arrival $clock_follower func_slow]
+  puts [format "clock balance: %s %.1f ps, %s %.1f ps" $clock_reference $reference $clock_follower $follower]
+  if {$reference - $follower <= $clock_balance_limit || $delay_count >= 20} {
+    break
+  }
+  lassign [iterm_location [lindex [$root_net getITerms] 0]] x y
+  insert_buffer -net [$root_net getName] -buffer_cell $clock_delay_buffer \
+    -buffer_name ${clock_follower}_delay -net_name ${clock_follower}_delay \
+    -location [list $x $y]
+  incr delay_count
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_design
+repair_timing -setup -setup_margin 0
+
+# Hold misses by kind of path, to tell the buffers apart
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
+  -filter "direction == input"]
+set hold_kinds [list \
+  "from input ports" [list -from [all_inputs]] \
+  "into SRAM inputs" [list -to $sram_inputs] \
+  "all"              {}]
+set hold_report [open $report_dir/cts_hold_misses.rpt w]
+puts $hold_report [format "%-20s %10s" "paths" "ends at FF"]
+foreach {label filter} $hold_kinds {
+  with_output_to_variable text [list report_checks -path_delay min -scenes func_fast -format end \
+    -group_path_count 100000 -slack_max $hold_margin {*}$filter]
+  puts $hold_report [format "%-20s %10d" $label [regexp -all -line {\((VIOLATED|MET)\)\s*$} $text]]
+}
+close $hold_report
+puts [exec cat $report_dir/cts_hold_misses.rpt]
+
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [rsz::hold_buffer_count]
+puts "hold buffers: $hold_buffers ([expr {[llength [$block getInsts]] - $cells_before}] cells added)"
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_stage_timing cts
+report_cts -out_file $report_dir/cts_tree.rpt
+
+write_stage 4_cts

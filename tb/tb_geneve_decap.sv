@@ -1024,6 +1024,21 @@ module tb_geneve_decap;
     wait_core(24);
   endtask
 
+  // Source queue down to a depth, so that long runs keep few frames ahead
+  task automatic wait_queue(int depth, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (source_queue.size() > depth) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("input stalled with %0d frames queued", source_queue.size()));
+        source_queue.delete();
+        return;
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Start-up
   // ==========================================================================
@@ -1293,6 +1308,19 @@ module tb_geneve_decap;
   // Test: overload by 63-option frames
   // ==========================================================================
 
+  function automatic frame_recipe many_option_frame();
+    frame_recipe recipe;
+    recipe = new();
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    for (int i = 0; i < 63; i++) begin
+      if ($urandom_range(1) == 1) add_rule_option(recipe, 0);
+      else add_unknown_option(recipe, 0, 0);
+    end
+    recipe.inner_length = 384 - $urandom_range(0, 50) - recipe.strip_offset();
+    recipe.name = "63 options";
+    return recipe;
+  endfunction
+
   task automatic test_overload();
     start_up();
     void'(load_rules(16));
@@ -1304,17 +1332,7 @@ module tb_geneve_decap;
       frame_recipe recipe;
       int          count;
       count = $urandom_range(1, 3);
-      for (int k = 0; k < count; k++) begin
-        recipe = new();
-        recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
-        for (int i = 0; i < 63; i++) begin
-          if ($urandom_range(1) == 1) add_rule_option(recipe, 0);
-          else add_unknown_option(recipe, 0, 0);
-        end
-        recipe.inner_length = 384 - $urandom_range(0, 50) - recipe.strip_offset();
-        recipe.name = "63 options";
-        send(make_frame(recipe, 0, 0));
-      end
+      for (int k = 0; k < count; k++) send(make_frame(many_option_frame(), 0, 0));
       for (int k = 0; k < 12; k++) begin
         recipe = ($urandom_range(3) == 0) ? random_plain(2) : random_tunnel(3, 6);
         send(make_frame(recipe, 0));
@@ -1435,6 +1453,20 @@ module tb_geneve_decap;
   // Test: one-beat frames every cycle
   // ==========================================================================
 
+  function automatic frame_recipe one_beat_frame();
+    frame_recipe recipe;
+    if ($urandom_range(1) == 1) begin
+      recipe = plain_recipe($urandom_range(1, 64), 'h88B5, $urandom_range(1) == 1);
+    end else begin
+      recipe = new();
+      recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+      if ($urandom_range(1) == 1) add_rule_option(recipe, 0);
+      recipe.inner_length = $urandom_range(1, 64 - recipe.strip_offset());
+      recipe.name = "one-beat tunnel";
+    end
+    return recipe;
+  endfunction
+
   task automatic test_spacing();
     longint burst_end;
     bit     recovered;
@@ -1444,19 +1476,7 @@ module tb_geneve_decap;
     load_image();
     wait_core(20);
     for (int burst = 0; burst < 6; burst++) begin
-      for (int f = 0; f < 40 + 20 * burst; f++) begin
-        frame_recipe recipe;
-        if ($urandom_range(1) == 1) begin
-          recipe = plain_recipe($urandom_range(1, 64), 'h88B5, $urandom_range(1) == 1);
-        end else begin
-          recipe = new();
-          recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
-          if ($urandom_range(1) == 1) add_rule_option(recipe, 0);
-          recipe.inner_length = $urandom_range(1, 64 - recipe.strip_offset());
-          recipe.name = "one-beat tunnel";
-        end
-        send(make_frame(recipe, 0, 0));
-      end
+      for (int f = 0; f < 40 + 20 * burst; f++) send(make_frame(one_beat_frame(), 0, 0));
       while (source_queue.size() > 0 || source_frame != null) @(posedge core_clk);
       burst_end = cycle_now();
       recovered = 0;
@@ -1474,8 +1494,166 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
-  // Test: all strip offsets
+  // Test: all strip offsets and option placements
   // ==========================================================================
+
+  // Word w of a frame holds bytes 4w+2 to 4w+5, so every option header fills
+  // one word. Headers lie in words 12 to 85.
+  localparam int FIRST_OPTION_WORD = 12;
+  localparam int LAST_OPTION_WORD  = 85;
+
+  // Placements still to send: an option of each length at each header word,
+  // as an even and an odd option of its frame, with another option after it
+  bit sweep_open [FIRST_OPTION_WORD:LAST_OPTION_WORD][32][2];
+  int sweep_left [FIRST_OPTION_WORD:LAST_OPTION_WORD][2];
+
+  function automatic void sweep_init();
+    for (int word = FIRST_OPTION_WORD; word <= LAST_OPTION_WORD; word++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        sweep_left[word][parity] = 0;
+        for (int length = 0; length < 32; length++) begin
+          sweep_open[word][length][parity] = (word + 1 + length <= LAST_OPTION_WORD);
+          if (sweep_open[word][length][parity]) sweep_left[word][parity]++;
+        end
+      end
+    end
+  endfunction
+
+  // Open placements at a word that leave room for one more option
+  function automatic int sweep_fits(int word, int parity, int area_end);
+    int count;
+    count = 0;
+    if (word > LAST_OPTION_WORD) return 0;
+    for (int length = 0; length < 32 && word + 2 + length <= area_end; length++) begin
+      if (sweep_open[word][length][parity]) count++;
+    end
+    return count;
+  endfunction
+
+  // Encapsulation whose option area starts at the given word (12 to 23)
+  function automatic void set_option_start(frame_recipe recipe, int word);
+    recipe.vlan = (word == 23) || (word > 12 && $urandom_range(1) == 1);
+    recipe.ipv6 = 0;
+    recipe.ihl  = word - (recipe.vlan ? 8 : 7);
+    if ((word == 17 || word == 18) && $urandom_range(2) == 0) begin
+      recipe.vlan = (word == 18);
+      recipe.ipv6 = 1;
+      recipe.ihl  = 5;
+    end
+  endfunction
+
+  // A frame whose options take open placements; the start word is the one
+  // with the most placements left within reach, now and then a random one
+  function automatic frame_recipe sweep_frame(output int placed);
+    frame_recipe recipe;
+    int          start;
+    int          best;
+    int          area_end;
+    int          word;
+    int          parity;
+    int          length;
+    int          choices [$];
+
+    best  = -1;
+    start = FIRST_OPTION_WORD;
+    for (int first = FIRST_OPTION_WORD; first <= 23; first++) begin
+      int score;
+      score = 0;
+      for (int word_index = first; word_index < first + 62 && word_index <= LAST_OPTION_WORD; word_index++) begin
+        score += sweep_left[word_index][0] + sweep_left[word_index][1];
+      end
+      if (score > best) begin
+        best  = score;
+        start = first;
+      end
+    end
+    if ($urandom_range(3) == 0) start = $urandom_range(FIRST_OPTION_WORD, 23);
+
+    recipe = new();
+    set_option_start(recipe, start);
+    if ((recipe.header_length() - 2) / 4 != start) fail($sformatf("option start word %0d not met", start));
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    area_end = start + 63;
+    word     = start;
+    parity   = 0;
+    placed   = 0;
+
+    // Empty options first hold the walk back until the frame is in, so that
+    // the later options are walked two a cycle in frame order
+    for (int prefix = $urandom_range(0, 8); prefix > 0; prefix--) begin
+      if (sweep_open[word][0][parity]) begin
+        sweep_open[word][0][parity] = 0;
+        sweep_left[word][parity]--;
+        placed++;
+      end
+      add_unknown_option(recipe, 0, 0);
+      word++;
+      parity = 1 - parity;
+    end
+
+    forever begin
+      choices.delete();
+      for (int n = 0; n < 32 && word + 2 + n <= area_end; n++) begin
+        if (sweep_open[word][n][parity]) choices.push_back(n);
+      end
+      if (choices.size() > 0) begin
+        length = choices[$urandom_range(choices.size() - 1)];
+        sweep_open[word][length][parity] = 0;
+        sweep_left[word][parity]--;
+        placed++;
+      end else begin
+        // Step to the word ahead with the most open placements
+        best   = 0;
+        length = -1;
+        for (int n = 0; n < 32 && word + 3 + n <= area_end; n++) begin
+          int count;
+          count = sweep_fits(word + 1 + n, 1 - parity, area_end);
+          if (count > best) begin
+            best   = count;
+            length = n;
+          end
+        end
+        if (length < 0) break;
+      end
+      if ($urandom_range(1) == 1) add_rule_option(recipe, length);
+      else add_unknown_option(recipe, length, 0);
+      word   = word + 1 + length;
+      parity = 1 - parity;
+    end
+
+    // Closing option, within the area
+    length = area_end - word - 1;
+    if (length > 3) length = 3;
+    add_rule_option(recipe, $urandom_range(0, length));
+    recipe.inner_length = $urandom_range(1, 48);
+    recipe.name = $sformatf("placements from word %0d", start);
+    return recipe;
+  endfunction
+
+  // Each frame goes twice, so that its placements fall in both option windows
+  task automatic option_sweep();
+    int placed;
+    int idle;
+    int total;
+    int frames;
+    sweep_init();
+    idle   = 0;
+    total  = 0;
+    frames = 0;
+    while (idle < 8 && frames < 1500) begin
+      frame_recipe recipe;
+      recipe = sweep_frame(placed);
+      total += placed;
+      frames++;
+      idle = (placed == 0) ? idle + 1 : 0;
+      send(make_frame(recipe, 0, 0));
+      send(make_frame(recipe, 0, 0));
+      if (source_queue.size() > 64) wait_queue(16);
+    end
+    wait_idle();
+    $display("FIGURE option_placements %0d", total);
+    $display("FIGURE option_sweep_frames %0d", 2 * frames);
+  endtask
 
   task automatic test_offsets();
     start_up();
@@ -1514,6 +1692,7 @@ module tb_geneve_decap;
     end
     if (!strip_seen.exists(-1)) fail("no non-tunnel frame left");
     figure("strip_offsets_seen", strip_seen.num());
+    option_sweep();
     finish_run();
   endtask
 
@@ -1559,6 +1738,17 @@ module tb_geneve_decap;
     sink_ready_percent = 25;
     traffic_mix(60, 0);
     wait_idle(40000);
+
+    // One sink stalled for 70 one-beat frames, then released
+    for (int held = 0; held < 2; held++) begin
+      data_sink_mode = (held == 1) ? SINK_HOLD : SINK_READY;
+      desc_sink_mode = (held == 0) ? SINK_HOLD : SINK_READY;
+      for (int f = 0; f < 70; f++) send(make_frame(one_beat_frame(), 0, 0));
+      wait_core(300);
+      data_sink_mode = SINK_READY;
+      desc_sink_mode = SINK_READY;
+      wait_idle(40000);
+    end
 
     data_sink_mode = SINK_RANDOM;
     desc_sink_mode = SINK_AFTER_VALID;
@@ -1778,8 +1968,11 @@ module tb_geneve_decap;
     load_image();
     write_reg(REG_TABLE_DATA2, 32'hFEED_0001);
 
-    // Traffic with long frames so both streams are mid-frame
+    // Traffic with long frames so both streams are mid-frame, and from
+    // scenario 4 on with 63-option frames so the pin falls during a walk
+    if (scenario >= 4) send(make_frame(many_option_frame(), 0, 0));
     long_traffic(10);
+    if (scenario >= 4) for (int f = 0; f < 3; f++) send(make_frame(many_option_frame(), 0, 0));
     case (scenario)
       0: begin data_sink_mode = SINK_READY;  desc_sink_mode = SINK_READY;  end
       1: begin data_sink_mode = SINK_HOLD;   desc_sink_mode = SINK_READY;  end
@@ -1809,9 +2002,11 @@ module tb_geneve_decap;
     wait_core(16);
     release_core_reset();
 
-    // An access in the first cycle after the reset ends, and a frame right after
+    // An access in the first cycle after the reset ends, and traffic right after
     while (cycle_now() < core_rise_edge + 3) @(posedge core_clk);
     send(make_frame(random_tunnel(2, 2), 0, 0));
+    send(make_frame(many_option_frame(), 0, 0));
+    for (int f = 0; f < 4; f++) send(make_frame(random_tunnel(6, 12), 0, 0));
     check_reg(REG_VNI_SEED1);
     while (!write_done) @(posedge cfg_clk);
     data_sink_mode = SINK_READY;

@@ -18,8 +18,8 @@ export LAYOUT_DIR
 export NETLIST
 export SIMULATE
 
-.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place layout activity \
-        check-layout early xcheck picture power signoff clean
+.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place cts route finish clock-report scan-shift signoff layout activity \
+        check-layout early xcheck picture power clean
 
 all: place
 
@@ -80,6 +80,21 @@ place: pdn
 	$(STAGE) $(LAYOUT_TAG)_place -o $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/2_pdn.def constraints/func.sdc flow/settings.tcl flow/scan.tcl flow/place.tcl -- \
 	  $(PLACE_ROUTE) flow/place.tcl
 
+cts: place
+	$(STAGE) $(LAYOUT_TAG)_cts -o $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/3_place.def constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/cts.tcl -- \
+	  $(PLACE_ROUTE) flow/cts.tcl
+
+route: cts
+	$(STAGE) $(LAYOUT_TAG)_route -o $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/4_cts.def constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/route.tcl -- \
+	  $(PLACE_ROUTE) flow/route.tcl
+
+finish: route
+	$(STAGE) $(LAYOUT_TAG)_finish -o $(LAYOUT_DIR)/final.def -o $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/5_route.def flow/settings.tcl flow/finish.tcl flow/gds_merge.py -- \
+	  $(PLACE_ROUTE) flow/finish.tcl
+
+clock-report: finish
+	LAYOUT_STAGE=6_final $(PLACE_ROUTE) scripts/clock_report.tcl
+
 check-layout: place
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	scripts/check_placed.sh
@@ -98,6 +113,25 @@ power: activity
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_power.tcl
 
 layout: place check-layout picture
+
+scan-shift: finish
+	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off run, then the project's own checks on the routed design.
+# Every check runs even when an earlier one fails, and the target fails if any
+# did.
+signoff: finish
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	LAYOUT_STAGE=6_final $(PLACE_ROUTE) scripts/clock_report.tcl || status=1; \
+	CHECK_DEF=$(LAYOUT_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v || status=1; \
+	scripts/xcheck_reset.sh || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -170,14 +170,17 @@ module option_walker
     end
 
     for (genvar w = FIRST_WORD; w <= LAST_WORD; w++) begin : g_word
+      localparam int GROUP    = word_group(w);
+      localparam int POSITION = word_position(w);
+
       logic [31:0] word_q;
       logic [6:0]  next_q;
       logic [7:0]  hash_q;
 
-      always_ff @(posedge group_clk[x][word_group(w)]) begin
-        word_q <= bus_word[word_position(w)];
-        next_q <= bus_next[word_position(w)];
-        hash_q <= bus_hash[word_position(w)];
+      always_ff @(posedge group_clk[x][GROUP]) begin
+        word_q <= bus_word[POSITION];
+        next_q <= bus_next[POSITION];
+        hash_q <= bus_hash[POSITION];
       end
 
       assign store_word[x][w] = word_q;
@@ -330,6 +333,9 @@ module option_walker
 
   for (genvar x = 0; x < 2; x++) begin : g_go
     for (genvar w = FIRST_WORD; w <= LAST_WORD; w++) begin : g_word
+      localparam int GROUP    = word_group(w);
+      localparam int POSITION = word_position(w);
+
       logic [4:0] stored_length;
       logic [2:0] stored_words;
       logic [2:0] stored_ready;
@@ -342,8 +348,8 @@ module option_walker
       assign stored_words  = (stored_length > 5'd4) ? 3'd4 : stored_length[2:0];
       assign stored_ready  = 3'((7'(w) + {4'd0, stored_words} + 7'd1) >> 4);
 
-      assign ready_next   = group_write[x][word_group(w)] ? bus_ready[word_position(w)] : stored_ready;
-      assign written_next = (3'(word_group(w)) < beats_next[x]);
+      assign ready_next   = group_write[x][GROUP] ? bus_ready[POSITION] : stored_ready;
+      assign written_next = (3'(GROUP) < beats_next[x]);
       assign go_next      = written_next && (ended_next[x] || (ready_next < beats_next[x]));
 
       always_ff @(posedge clk) begin

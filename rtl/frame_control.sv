@@ -197,8 +197,8 @@ module frame_control
   // frame at the realigner head has its entry copied into head registers,
   // and a record or verdict for it that arrives this cycle is passed on
   // directly.
-  logic [8:0]          strip_entry [FRAME_SLOTS];
-  logic                pass_entry  [FRAME_SLOTS];
+  logic [FRAME_SLOTS-1:0][8:0] strip_entry;
+  logic [FRAME_SLOTS-1:0]      pass_entry;
   logic [INDEX_BITS:0] strip_write;
   logic [INDEX_BITS:0] pass_write;
   logic [INDEX_BITS:0] head;

@@ -47,10 +47,10 @@ module frame_realign
 
   // Entry 0 is the oldest beat. Output beats are built from entries 0 and 1,
   // and entry 2 takes the beat of a read issued while both were full.
-  logic [BEAT_BITS-1:0] entry_data     [ENTRIES];
+  logic [ENTRIES-1:0][BEAT_BITS-1:0] entry_data;
   logic [ENTRIES-1:0]   entry_last;
-  logic [5:0]           entry_bytes    [ENTRIES];
-  logic [1:0]           entry_position [ENTRIES];
+  logic [ENTRIES-1:0][5:0]           entry_bytes;
+  logic [ENTRIES-1:0][1:0]           entry_position;
   logic [1:0]           count;
   logic [1:0]           pops;
   logic [1:0]           remaining;
@@ -158,7 +158,7 @@ module frame_realign
   assign second_valid = count[1];
 
   function automatic logic header_beat(input logic [1:0] position, input logic [2:0] beats);
-    return ((position == 2'd0) && (beats != 3'd0)) || ((position == 2'd1) && (beats > 3'd1));
+    header_beat = ((position == 2'd0) && (beats != 3'd0)) || ((position == 2'd1) && (beats > 3'd1));
   endfunction
 
   assign first_header = !entry_last[0] && header_beat(entry_position[0], shift_beats);

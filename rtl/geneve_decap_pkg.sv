@@ -114,7 +114,7 @@ package geneve_decap_pkg;
     end
 
     summed = propagate ^ {generate_all[22:0], 1'b0};
-    return summed[7:0] ^ summed[15:8] ^ summed[23:16];
+    table_hash = summed[7:0] ^ summed[15:8] ^ summed[23:16];
   endfunction
 
 endpackage

@@ -47,14 +47,14 @@ module header_parser
   localparam int HEADER_BYTES = 60;
 
   function automatic logic [7:0] bus_byte(input logic [BEAT_BITS-1:0] data, input int index);
-    return data[8*index +: 8];
+    bus_byte = data[8*index +: 8];
   endfunction
 
   // Whether a beat holds its frame's byte (bytes - 1), that is whether its
   // length is at least bytes. Taken from the keep bits at and above that lane,
   // which is shorter than a compare of the beat's length.
   function automatic logic beat_reaches(input logic last, input logic [BEAT_BYTES-1:0] keep, input int bytes);
-    return !last || (|(keep >> (bytes - 1)));
+    beat_reaches = !last || (|(keep >> (bytes - 1)));
   endfunction
 
   // Length of a last beat, the highest lane in its keep plus one. The lanes
@@ -73,7 +73,7 @@ module header_parser
     for (int i = 0; i < BEAT_BYTES; i++) begin
       length = length | ({7{highest[i]}} & 7'(i + 1));
     end
-    return length;
+    keep_length = length;
   endfunction
 
   // ==========================================================================

@@ -63,11 +63,11 @@ module option_walker
   localparam int GROUPS     = 6;
 
   function automatic int word_group(input int word);
-    return (word + 1) / 16;
+    word_group = (word + 1) / 16;
   endfunction
 
   function automatic int word_position(input int word);
-    return (word + 1) % 16;
+    word_position = (word + 1) % 16;
   endfunction
 
   // ==========================================================================

@@ -191,7 +191,7 @@ module skid_buffer
     read_last <= slot_last[read_ptr[6:0]];
   end
 
-  logic [5:0]          end_bytes [FRAME_SLOTS];
+  logic [FRAME_SLOTS-1:0][5:0] end_bytes;
   logic [COUNT_BITS:0] end_write;
   logic [COUNT_BITS:0] end_read;
   logic                end_push;

@@ -14,7 +14,7 @@ module stat_counters
   output logic [31:0]         read_value
 );
 
-  logic [31:0] count [COUNTERS];
+  logic [COUNTERS-1:0][31:0] count;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin

@@ -73,6 +73,25 @@ stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between cfg_clk and core_clk flops"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
+reason = "registers are word aligned with address bits 1 and 0 ignored, and every write writes all 32 bits"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
@@ -82,12 +101,6 @@ from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 stages = 2
 reason = "reset pins are asynchronous; the second stage is the synchronized reset of the port ready flops and feeds the third"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "in shift both clock ports carry the tester clock and the resets are held inactive"
 
 # ----------------------------------------------------------------------------
 # Power

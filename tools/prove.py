@@ -15,6 +15,9 @@ TOP = "geneve_decap"
 CLOCKS = ["core_clk", "cfg_clk"]
 SCAN_OUTPUTS = ["scan_out"]
 WALL_SECONDS = 3600
+
+# Both resets are held through the three synchronizer stages and beyond
+RESET_CYCLES = 8
 GATESYN = os.environ.get("GATESYN", "gatesyn")
 EQCHECK = os.environ.get("EQCHECK", "eqcheck")
 
@@ -104,6 +107,8 @@ def main():
         "coarse_cells: true",
         f"clock: {quoted(CLOCKS)}",
         "constants: {scan_en: 0}",
+        "reset: {core_rst_n: 0, cfg_rst_n: 0}",
+        f"reset_cycles: {RESET_CYCLES}",
         "control_rule: off",
         f"hints: {quoted(hints)}",
         f"threads: {args.threads}",

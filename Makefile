@@ -18,7 +18,7 @@ export LAYOUT_DIR
 export NETLIST
 export SIMULATE
 
-.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place cts route finish clock-report scan-shift signoff layout activity \
+.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place cts route finish clock-report scan-shift signoff layout activity equiv-synth equiv-place \
         check-layout early xcheck picture power clean
 
 all: place
@@ -50,10 +50,19 @@ synth:
 	$(STAGE) synth -o $(NETLIST) tools/synthesis.tcl constraints/func.sdc $(RTL_FILES) -- \
 	  $(SYNTHESIZE) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES)
 
-# The last netlist of the CI flow is the placed one, with its scan chains
-equiv: place
-	$(STAGE) $(LAYOUT_TAG)_equiv -o $(LAYOUT_DIR)/equiv/verdict.txt $(LAYOUT_DIR)/3_place.v tools/prove.py $(RTL_FILES) -- \
-	  $(PROVE) $(LAYOUT_DIR)/equiv $(LAYOUT_DIR)/3_place.v - $(RTL_FILES)
+# The last netlist of the CI flow is the placed one, with its scan chains. It
+# is proved equal to the RTL in two steps: the synthesized netlist against the
+# RTL, with synthesis's own record of its steps as hints, and the placed
+# netlist against the synthesized one, which keeps each proof short.
+equiv: equiv-synth equiv-place
+
+equiv-synth: synth
+	$(STAGE) equiv_synth -o $(SYNTH_DIR)/prove/verdict.txt $(NETLIST) tools/prove.py $(RTL_FILES) -- \
+	  $(PROVE) $(SYNTH_DIR)/prove $(NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+
+equiv-place: place
+	$(STAGE) $(LAYOUT_TAG)_equiv -o $(LAYOUT_DIR)/equiv/verdict.txt $(LAYOUT_DIR)/3_place.v $(NETLIST) tools/prove.py -- \
+	  $(PROVE) $(LAYOUT_DIR)/equiv $(LAYOUT_DIR)/3_place.v - $(NETLIST)
 
 # ============================================================================
 # Layout

@@ -106,6 +106,36 @@ proc iterm_location {iterm} {
   return [list [to_um $x] [to_um $y]]
 }
 
+# A tap may hang only on the free core_clk tree: a net reached from the
+# core_clk port through buffers and inverters alone, never through a clock gate
+proc free_clock_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "core_clk"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # Tree buffers of a clock near the SRAM clock pins, with the arrival at
 # their inputs
 proc tree_buffers {clock scene} {
@@ -129,7 +159,7 @@ proc tree_buffers {clock scene} {
     }
     set net [$input getNet]
     set pin [get_pins -quiet [$inst getName]/A]
-    if {$net eq "NULL" || $pin eq "" || ![sta::is_clock $pin]} {
+    if {$net eq "NULL" || $pin eq "" || ![sta::is_clock $pin] || ![free_clock_net $net]} {
       continue
     }
     set arrival [clock_arrival $pin $clock $scene]

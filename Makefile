@@ -37,7 +37,7 @@ check-tools:
 # ============================================================================
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 xcheck:
 	scripts/xcheck_reset.sh

@@ -53,6 +53,12 @@ set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
+set computed_width  $core_width
+set computed_height $core_height
+if {[info exists frozen_core_width]} {
+  set core_width  $frozen_core_width
+  set core_height $frozen_core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -264,6 +270,7 @@ puts $report [format "  %-28s %s" netlist $netlist_file]
 puts $report [format "  %-28s %10.1f um2" "cell area with scan flops" $cell_area]
 puts $report [format "  %-28s %10.1f um2" "macro area" $macro_area]
 puts $report [format "  %-28s %10.2f" "starting utilization" $core_utilization]
+puts $report [format "  %-28s %10.3f x %.3f um" "core, computed" $computed_width $computed_height]
 puts $report [format "  %-28s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $report [format "  %-28s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $report [format "  %-28s %10.3f um" "core margin" $core_margin]

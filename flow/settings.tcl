@@ -94,6 +94,11 @@ set site_width         0.054
 set row_height         0.270
 set core_utilization   0.53
 set aspect_ratio       1.5
+
+# Outline fixed at RTL freeze, from the frozen RTL's synthesized netlist at the
+# utilization and aspect above; the floorplan reports the computed one beside it
+set frozen_core_width  172.800
+set frozen_core_height 259.470
 set core_margin        2.16
 
 set tap_master         TAPCELL_ASAP7_75t_R

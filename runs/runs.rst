@@ -9,8 +9,9 @@ Runs of the Block
 
 The following table lists every run that decided something. Timing is at SS
 in the ``func`` mode with 5% derates and 25 ps setup uncertainty, on estimated
-parasitics at placement. Overflow is the global router's estimate on the
-placed design. Area is the synthesized cell area; utilization is the placed
+parasitics at placement, or extracted parasitics for a routed run, whose hold
+is at FF. Overflow is the global router's figure before detailed routing, and
+DRC the router's markers on the final database. Area is the synthesized cell area; utilization is the placed
 figure with taps. A dash means the stage was not reached.
 
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
@@ -20,6 +21,7 @@ r01   80b596f   placement      -250.1     -186,694      \-     160        \-    
 r02   dd651ae   placement      -251.4     -38,944       \-     363        \-    9,691         63,869
 r03   11ac306   placement      +58.0      0             \-     250        \-    9,557         62,933
 r04   a406dfe   placement      +26.3      0             \-     339        \-    9,729         64,106
+r06   14cfef8   GDS            +16.8      0             +4.1   43         0     9,729         64,106
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Each record
@@ -30,3 +32,4 @@ below gives its cause and fix.
 * Run r03: Metadata Slots and Placed Timing
 * Run r04: New Table Hash and the CI Flow
 * Run r05: Early Power and Static Drop
+* Run r06: First Clock Tree, Route and GDS

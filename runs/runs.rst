@@ -33,3 +33,4 @@ below gives its cause and fix.
 * Run r04: New Table Hash and the CI Flow
 * Run r05: Early Power and Static Drop
 * Run r06: First Clock Tree, Route and GDS
+* Run r07: First Whole Sign-off Run

@@ -42,6 +42,10 @@ global_placement -incremental -density $place_density
 # ============================================================================
 
 estimate_parasitics -placement
+
+# Every input port gets its own buffer, so that no port pin drives flops or
+# logic directly and the port's load is one known cell
+buffer_ports -inputs
 repair_design
 
 # Setup is repaired here already, so that the tree and the router start from a

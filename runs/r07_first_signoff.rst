@@ -16,9 +16,10 @@ the database was rebuilt.
 1. Verdict
 ==========
 
-The run was still in its DRC, clock and constraint-audit checks, and in the
-mutant check, when this record was written; the checks below are those it had
-judged. The following table lists them.
+The run was stopped after 53 minutes, with its DRC, clock and
+constraint-audit checks and its mutant check still at work, to free the
+machine for the last CI run. The checks below are those it had judged, so the
+run gave no verdict. The following table lists them.
 
 =============== ========= =====================================================
 Check           Result    Figure or note

@@ -178,8 +178,10 @@ Skid buffer 0 to 3      67.50 to 100.75  0 to 202.2       MY
 Descriptor queue 0, 1   105.75 to 139.00 138.4 to 237.0   MY
 ======================= ================ ================ ======
 
-The skid macros are stacked 5 um apart from the south edge, and the queue
-macros 5 um apart from the north edge.
+The skid macros are stacked 10 um apart from the south edge, and the queue
+macros 5 um apart from the north edge. The skid gaps are twice the others
+because every net between the west half and the realigner crosses the skid
+column through them or over the macros on M6 (run r08).
 
 4.2 Width budget
 ----------------
@@ -210,15 +212,17 @@ Stream output, spill                         22.25        22.25
 Total                           158.00       158.00       158.00
 =============================== ============ ============ ============
 
-The skid column ends at 202.2 um, so the rows above it (207 to 237 um) have its
-43 um free for logic. The table block is 136 um tall, which leaves the input
+With 10 um gaps the skid column ends at 219.4 um, so the rows above its halo
+(224.4 um to the core's top) have its width free for logic. The table block is 136 um tall, which leaves the input
 band 96 um of rows below its halo. Outside macros, gaps and halos about 18,200
 um2 is left for 7,000 um2 of cells, a mean placement density of about 38%.
 
 The upper two skid macros face the descriptor queue across one 5 um gap. Their
 pins escape on M4 into that gap and climb to M5 to M7 over the skid column on
-their way to the realigner. The first placement's congestion map decides
-whether that gap widens to 10 um, taken from the descriptor output strip.
+their way to the realigner. Along the whole pin edge of the skid column, a
+strip of 6 um beyond the halo is held to 50% cell density during global
+placement, so that the read-data wires, which gather one pin from each bank
+for every bit, find tracks beside the pins (run r08).
 
 4.3 Pins
 --------

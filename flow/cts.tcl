@@ -20,39 +20,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# ============================================================================
-# Skid column keep-outs
-# ============================================================================
-
 proc to_um {value} {
   return [expr {double($value) / $::dbu}]
 }
-
-# The row ends beside the halo keep their end caps
-set endcap_width [to_um [[[ord::get_db] findMaster $tap_master] getWidth]]
-
-foreach {group master pattern count} $macro_groups {
-  if {$group ne "skid_ram"} {
-    continue
-  }
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
-      set box [$inst getBBox]
-      lappend boxes [list [to_um [$box yMin]] [to_um [$box yMax]] [to_um [$box xMin]] [to_um [$box xMax]]]
-    }
-  }
-  set boxes [lsort -real -index 0 $boxes]
-  for {set index 1} {$index < [llength $boxes]} {incr index} {
-    lassign [lindex $boxes [expr {$index - 1}]] lower_y0 lower_y1 lower_x0 lower_x1
-    lassign [lindex $boxes $index] upper_y0 upper_y1 upper_x0 upper_x1
-    set x0 [expr {$lower_x1 + $macro_halo + $endcap_width + 2 * $site_width}]
-    set x1 [expr {$x0 + $skid_keepout_width}]
-    create_blockage -region [list $x0 [expr {$lower_y1 - $skid_keepout_reach}] \
-                                  $x1 [expr {$upper_y0 + $skid_keepout_reach}]]
-  }
-}
-detailed_placement
 
 # ============================================================================
 # Clock tree

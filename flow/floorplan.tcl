@@ -174,7 +174,7 @@ set y $core_y0
 set bank 0
 foreach inst [dict get $macros skid_ram] {
   place_on_grid $inst $skid_x $y [facing_orient skid_ram $bank]
-  set y [expr {$y + [macro_height $inst] + $macro_gap}]
+  set y [expr {$y + [macro_height $inst] + $skid_gap}]
   incr bank
 }
 set skid_east [expr {$skid_x + $skid_width}]

@@ -27,6 +27,48 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # ============================================================================
+# Skid column pin edge
+# ============================================================================
+
+# The skid SRAMs stand in one column with all their pins on its east edge, and
+# every net between the west half and the realigner passes that edge or the
+# gaps in the column. Cells along the edge are held to part density during
+# placement, so that the wires into the pins find tracks beside them.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set skid_x1 ""
+set skid_y0 ""
+set skid_y1 ""
+foreach {group master pattern count} $macro_groups {
+  if {$group ne "skid_ram"} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    set skid_x1 [expr {$skid_x1 eq "" ? $x1 : max($skid_x1, $x1)}]
+    set skid_y0 [expr {$skid_y0 eq "" ? $y0 : min($skid_y0, $y0)}]
+    set skid_y1 [expr {$skid_y1 eq "" ? $y1 : max($skid_y1, $y1)}]
+  }
+}
+if {$skid_x1 eq ""} {
+  error "place: no skid SRAM found"
+}
+# The rows beside the halo start with their end caps, which stay outside
+set endcap_width [expr {double([[[ord::get_db] findMaster $tap_master] getWidth]) / $dbu}]
+set strip_x0 [expr {$skid_x1 + $macro_halo + $endcap_width + 2 * $site_width}]
+set strip_x1 [expr {$strip_x0 + $skid_strip_width}]
+create_blockage -region [list $strip_x0 $skid_y0 $strip_x1 [expr {$skid_y1 + $macro_halo}]] \
+  -max_density $skid_strip_density
+puts [format "skid pin edge strip: x %.2f to %.2f um, y %.2f to %.2f um, %d%% density" \
+  $strip_x0 $strip_x1 $skid_y0 [expr {$skid_y1 + $macro_halo}] $skid_strip_density]
+
+# ============================================================================
 # Global placement and scan chains
 # ============================================================================
 
@@ -46,6 +88,27 @@ estimate_parasitics -placement
 # Every input port gets its own buffer, so that no port pin drives flops or
 # logic directly and the port's load is one known cell
 buffer_ports -inputs
+
+# Outputs driven straight from a flop, as the last flop of a scan chain drives
+# its scan_out port, get a buffer of their own in front of the port alone, so
+# that the flop's other loads keep their timing
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$driver eq "" || [string match BUF* $driver] || [string match INV* $driver]} {
+    continue
+  }
+  insert_buffer -buffer_cell $output_port_buffer -load_pins [get_ports [$bterm getName]] \
+    -buffer_name output_port_buffer -net_name output_port_net
+  puts "output port [$bterm getName] buffered after $driver"
+}
 repair_design
 
 # Setup is repaired here already, so that the tree and the router start from a

@@ -123,6 +123,11 @@ set macro_gap          5.0
 set table_channel      40.0
 set table_channel_min  24.0
 set skid_desc_gap      5.0
+# The skid column walls off the west half from the realigner, and every net
+# between them crosses it over the macros on M6 or through the gaps on M2 to
+# M6. Gaps twice the table column's carry the crossing nets that the 5 um
+# gaps overflowed with (run r08).
+set skid_gap           10.0
 set desc_strip         19.0
 set realign_band_min   30.0
 
@@ -222,6 +227,12 @@ set scan_twins {
 # ============================================================================
 
 set place_density       0.62
+set output_port_buffer  BUFx2_ASAP7_75t_R
+
+# Strip beside the skid column's pin edge, beyond its halo, held to part
+# density during placement (run r08)
+set skid_strip_width    6.0
+set skid_strip_density  50
 set clock_uncertainty   25
 set ocv_derate          0.05
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
@@ -351,11 +362,6 @@ set route_layer_adjustments {
   M6  0.10
   M7  0.10
 }
-
-# Keep-outs beyond the halo where the gaps of the skid column meet its pin
-# edge. Wires through the gaps and the pins beside them crowd that corner.
-set skid_keepout_width   5.0
-set skid_keepout_reach   10.0
 
 set route_end_iteration  64
 set extraction_rules     $platform_dir/rcx_patterns.rules

@@ -14,7 +14,7 @@ ASSIGN   = re.compile(r'^\s*assign\s+(\S+(?: \S+)?)\s*=\s*(\S+(?: \S+)?)\s*$', r
 SCAN_FLOP   = re.compile(r'^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$')
 LOCKUP      = re.compile(r'^D[HL]Lx\d+_ASAP7_75t_(R|L|SL)$')
 BUFFER      = re.compile(r'^(BUFx\w+|HB\dx\w+)_ASAP7_75t_(R|L|SL)$')
-INVERTER    = re.compile(r'^INVx\w+_ASAP7_75t_(R|L|SL)$')
+INVERTER    = re.compile(r'^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$')
 
 
 def net_name(text):

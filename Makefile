@@ -13,12 +13,13 @@ NETLIST      := $(SYNTH_DIR)/geneve_decap.v
 STAGE        := scripts/stage.sh
 LAYOUT_TAG   := $(subst /,_,$(LAYOUT_DIR))
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 export LAYOUT_DIR
 export NETLIST
 export SIMULATE
 
-.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place cts route finish clock-report scan-shift signoff layout activity equiv-synth equiv-place \
+.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place cts route finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
         check-layout early xcheck picture power clean
 
 all: place
@@ -101,6 +102,17 @@ finish: route
 	$(STAGE) $(LAYOUT_TAG)_finish -o $(LAYOUT_DIR)/final.def -o $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/5_route.def flow/settings.tcl flow/finish.tcl flow/gds_merge.py -- \
 	  $(PLACE_ROUTE) flow/finish.tcl
 
+# Hand-off views: LEF abstract, netlist, SPEF, SDC and GDS, and a Liberty
+# timing view for each corner, each written in a session of its own
+VIEW_CORNERS := SS TT FF
+
+views: $(addprefix views-,$(VIEW_CORNERS))
+
+views-%: finish
+	$(STAGE) $(LAYOUT_TAG)_views_$* -o $(LAYOUT_DIR)/views/geneve_decap_$(shell echo $* | tr A-Z a-z).lib \
+	  $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.spef constraints/func.sdc flow/settings.tcl flow/views.tcl -- \
+	  env VIEW_CORNER=$* $(PLACE_ROUTE) flow/views.tcl
+
 clock-report: finish
 	LAYOUT_STAGE=6_final $(PLACE_ROUTE) scripts/clock_report.tcl
 
@@ -133,9 +145,10 @@ scan-shift: finish
 # The whole sign-off run, then the project's own checks on the routed design.
 # Every check runs even when an earlier one fails, and the target fails if any
 # did.
-signoff: finish
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+signoff: finish views
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	LAYOUT_STAGE=6_final $(PLACE_ROUTE) scripts/clock_report.tcl || status=1; \
 	CHECK_DEF=$(LAYOUT_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v || status=1; \

@@ -79,6 +79,35 @@ if {$utilization < $core_utilization - 0.01 || $utilization > $utilization_ceili
 }
 
 # ============================================================================
+# Threshold voltages
+# ============================================================================
+
+# Share of SLVT cells among the standard cells, taps and fillers left out;
+# the specification allows at most 35%. The environment can tighten it,
+# which is how a miss of this check is shown.
+set slvt_share_max [setting_from_env CHECK_SLVT_MAX 0.35]
+set cell_count 0
+set slvt_count 0
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  incr cell_count
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt_count
+  }
+}
+set slvt_share [expr {$cell_count > 0 ? double($slvt_count) / $cell_count : 1.0}]
+if {$cell_count == 0 || $slvt_share > $slvt_share_max} {
+  miss [format "SLVT cells %d of %d (%.1f%%), planned at most %.0f%%" \
+    $slvt_count $cell_count [expr {100 * $slvt_share}] [expr {100 * $slvt_share_max}]]
+} else {
+  pass [format "SLVT cells %d of %d (%.1f%%, at most %.0f%%)" \
+    $slvt_count $cell_count [expr {100 * $slvt_share}] [expr {100 * $slvt_share_max}]]
+}
+
+# ============================================================================
 # Macros
 # ============================================================================
 
@@ -403,7 +432,7 @@ proc next_in_chain {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
         lappend found [list $inst $net]
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINVDC|HB)} $master]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
@@ -427,7 +456,7 @@ proc scan_port {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "A" &&
-          [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          [regexp {^(BUF|INV|CKINVDC|HB)} [[$inst getMaster] getName]]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]

@@ -142,7 +142,7 @@ puts $file "Port registers, largest distance from the clock's mean arrival (ps)"
 puts $file [format "  %-10s %-4s %8s %8s %8s  %s" clock corner registers distance limit register]
 foreach clock $clocks {
   set period [get_property [get_clocks $clock] period]
-  set limit  [expr {max(0.05 * $period, 30.0)}]
+  set limit  [expr {min(0.05 * $period, 30.0)}]
   foreach {corner lib_corner} $report_corners {
     set arrivals [dict get $register_arrivals $clock $corner]
     set average  [mean [dict values $arrivals]]
@@ -199,3 +199,67 @@ puts $file [format "  %-30s %8d" "cells named holdN" $hold_count]
 close $file
 
 puts [exec cat $report_dir/clock.rpt]
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+# The specification's clock targets: insertion delay at SS, the balance of
+# cfg_clk to core_clk at every corner, registers on port paths within the
+# smaller of 5% of the period and 30 ps of their clock's mean, and the slew
+# at register clock pins at TT. The environment can tighten a limit, which is
+# how a miss of this check is shown.
+set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT 350.0]
+set balance_limit   [setting_from_env CLOCK_BALANCE_LIMIT $clock_balance_limit]
+set slew_limit      [setting_from_env CLOCK_SLEW_LIMIT 60.0]
+
+set misses 0
+proc verdict {ok text} {
+  if {$ok} {
+    puts "ok    $text"
+  } else {
+    puts "MISS  $text"
+    incr ::misses
+  }
+}
+
+set core_ss [dict values [dict get $register_arrivals core_clk ss]]
+set cfg_ss  [dict values [dict get $register_arrivals cfg_clk ss]]
+set insertion [tcl::mathfunc::max {*}$core_ss {*}$cfg_ss]
+verdict [expr {$insertion <= $insertion_limit}] \
+  [format "insertion delay at SS %.1f ps, at most %.1f" $insertion $insertion_limit]
+
+foreach {corner lib_corner} $report_corners {
+  set core_mean [mean [dict values [dict get $register_arrivals core_clk $corner]]]
+  set cfg_mean  [mean [dict values [dict get $register_arrivals cfg_clk $corner]]]
+  set balance [expr {$cfg_mean - $core_mean}]
+  verdict [expr {abs($balance) <= $balance_limit}] \
+    [format "cfg_clk to core_clk at %s %.1f ps, within %.1f" $corner $balance $balance_limit]
+}
+
+foreach clock $clocks {
+  set period [get_property [get_clocks $clock] period]
+  set limit  [expr {min(0.05 * $period, 30.0)}]
+  foreach {corner lib_corner} $report_corners {
+    set arrivals [dict get $register_arrivals $clock $corner]
+    set average  [mean [dict values $arrivals]]
+    set worst 0.0
+    dict for {pin arrival} $arrivals {
+      regsub {/[^/]*$} $pin "" cell
+      if {[dict exists $port_registers $cell]} {
+        set worst [expr {max($worst, abs($arrival - $average))}]
+      }
+    }
+    verdict [expr {$worst <= $limit}] \
+      [format "%s port registers at %s within %.1f ps of the mean, limit %.1f" $clock $corner $worst $limit]
+  }
+}
+
+verdict [expr {$worst_slew > 0.0 && $worst_slew <= $slew_limit}] \
+  [format "clock pin slew at TT %.1f ps, at most %.1f" $worst_slew $slew_limit]
+
+if {$misses > 0} {
+  puts "clock_report: $misses misses at $stage"
+  exit 1
+}
+puts "clock_report: all clock targets met at $stage"

@@ -12,7 +12,7 @@ LAYOUT_DIR   := build/layout
 NETLIST      := $(SYNTH_DIR)/geneve_decap.v
 STAGE        := scripts/stage.sh
 LAYOUT_TAG   := $(subst /,_,$(LAYOUT_DIR))
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 export LAYOUT_DIR

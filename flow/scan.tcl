@@ -180,6 +180,66 @@ proc domain_order {flops} {
   return $ordered
 }
 
+# Chain and position of the member named name, or an empty list
+proc find_member {chains name} {
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set position 0
+    foreach member [lindex $chains $chain] {
+      if {[[lindex $member 0] getName] eq $name} {
+        return [list $chain $position]
+      }
+      incr position
+    }
+  }
+  return {}
+}
+
+# The first stage of a reset synchronizer may feed its second stage and
+# nothing else. In a chain it therefore stands right before that stage, whose
+# scan input then takes the net of its data input, so the chain adds no load.
+# Where the two stages fell into different chains, the first stage trades
+# places with the flop before the second stage, which keeps the chains'
+# lengths.
+proc place_first_stages {chains} {
+  set names {}
+  foreach members $chains {
+    foreach member $members {
+      set name [[lindex $member 0] getName]
+      if {[string match $::sync_first_stage $name]} {
+        lappend names $name
+      }
+    }
+  }
+  foreach name $names {
+    set second [string map {stage1 stage2} $name]
+    set where [find_member $chains $second]
+    if {$where eq ""} {
+      error "scan: no second stage $second for $name"
+    }
+    lassign [find_member $chains $name] chain position
+    set member [lindex $chains $chain $position]
+    set second_chain [lindex $where 0]
+    if {$chain == $second_chain} {
+      set members [lreplace [lindex $chains $chain] $position $position]
+      lset chains $chain $members
+    } else {
+      # The flop before the second stage, or after it if it leads its chain
+      set other_position [expr {max([lindex $where 1] - 1, 0)}]
+      if {$other_position == [lindex $where 1]} {
+        set other_position 1
+      }
+      set other [lindex $chains $second_chain $other_position]
+      lset chains $chain $position $other
+      set members [lreplace [lindex $chains $second_chain] $other_position $other_position]
+      lset chains $second_chain $members
+    }
+    lassign [find_member $chains $second] second_chain second_position
+    set members [linsert [lindex $chains $second_chain] $second_position $member]
+    lset chains $second_chain $members
+  }
+  return $chains
+}
+
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set lockup [[ord::get_db] findMaster $::lockup_master]
@@ -211,24 +271,13 @@ proc stitch_scan_chains {} {
     incr start $size
   }
 
+  set chains [place_first_stages $chains]
+
   set report [open $::report_dir/scan_chains.rpt w]
   puts $report [format "%-6s %6s %8s  %-24s %s" chain flops lockups domains "first / last"]
   set lockup_total 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set members [lindex $chains $chain]
-
-    # A chain never ends on the first stage of a reset synchronizer
-    set last [expr {[llength $members] - 1}]
-    for {set k $last} {$k > 0} {incr k -1} {
-      if {![string match $::sync_first_stage [[lindex $members $k 0] getName]]} {
-        break
-      }
-    }
-    if {$k != $last} {
-      set tail [lindex $members $k]
-      set members [lreplace $members $k $k]
-      lappend members $tail
-    }
 
     set net [port_net $block "$::scan_in_port\[$chain\]"]
     set previous ""

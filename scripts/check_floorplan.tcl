@@ -490,6 +490,8 @@ if {$stitched == 0} {
     set net [$bterm getNet]
     set length 0
     set previous ""
+    set last ""
+    set first_stage ""
     set ended 0
     while {1} {
       set out [scan_port $net]
@@ -508,6 +510,12 @@ if {$stitched == 0} {
         break
       }
       set inst [lindex $next 0 0]
+      # A synchronizer's first stage may feed its own second stage alone
+      if {$first_stage ne "" && [$inst getName] ne [string map {stage1 stage2} $first_stage]} {
+        miss "chain $chain passes from the synchronizer stage $first_stage to [$inst getName]"
+        incr chain_misses
+      }
+      set first_stage ""
       if {[string match DLL* [[$inst getMaster] getName]]} {
         set net [[$inst findITerm Q] getNet]
         set previous "latch"
@@ -520,6 +528,9 @@ if {$stitched == 0} {
       }
       set previous $domain
       set last $inst
+      if {[string match $sync_first_stage [$inst getName]]} {
+        set first_stage [$inst getName]
+      }
       incr length
       set net [[$inst findITerm QN] getNet]
       if {$length > [llength $scan_flops]} {

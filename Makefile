@@ -20,7 +20,7 @@ export NETLIST
 export SIMULATE
 
 .PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place cts route finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
-        check-layout early xcheck picture power clean
+        check-layout early xcheck picture picture-routed power clean
 
 all: place
 
@@ -125,6 +125,11 @@ early: place
 
 picture: place
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# The README's picture of the routed block, made small and of few colours
+picture-routed: finish
+	QT_QPA_PLATFORM=offscreen LAYOUT_STAGE=6_final openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	convert $(LAYOUT_DIR)/images/6_final_layout.png -resize 480x -colors 64 doc/images/routed.png
 
 # Early power and static drop at placement, with the workload's activity
 activity: place

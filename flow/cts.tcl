@@ -212,21 +212,49 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
     set best ""
     set best_miss 1e9
+    set best_lead 0.0
+    $tap swapMaster $tap_master
     foreach entry $ranked {
       lassign $entry guess net x y
       move_tap $tap $net $x $y
-      set miss [expr {abs([sram_lead $name] - $sram_tap_lead)}]
+      set lead [sram_lead $name]
+      set miss [expr {abs($lead - $sram_tap_lead)}]
       if {$miss < $best_miss} {
         set best_miss $miss
-        set best [list $net $x $y]
+        set best_lead $lead
+        set best [list $sram_tap_buffer $net $x $y]
       }
       if {$miss <= $sram_tap_tolerance} {
         break
       }
     }
-    if {$miss > $best_miss} {
-      move_tap $tap {*}$best
+
+    # A pin far from every early net is late behind a tap at the net's
+    # buffer. It then tries the stronger tap and places nearer the pin.
+    if {$best_lead < $sram_tap_lead - $sram_tap_tolerance} {
+      foreach entry $ranked {
+        lassign $entry guess net x y
+        foreach master_name $sram_tap_far_buffers {
+          $tap swapMaster [[ord::get_db] findMaster $master_name]
+          foreach share $sram_tap_far_shares {
+            set tap_x [expr {$x + $share * ($pin_x - $x)}]
+            set tap_y [expr {$y + $share * ($pin_y - $y)}]
+            move_tap $tap $net $tap_x $tap_y
+            set lead [sram_lead $name]
+            set miss [expr {abs($lead - $sram_tap_lead)}]
+            if {$miss < $best_miss} {
+              set best_miss $miss
+              set best_lead $lead
+              set best [list $master_name $net $tap_x $tap_y]
+            }
+          }
+        }
+      }
     }
+    lassign $best best_master best_net best_x best_y
+    $tap swapMaster [[ord::get_db] findMaster $best_master]
+    move_tap $tap $best_net $best_x $best_y
+    puts [format "cts: %s tapped with %s, %.1f ps ahead of the registers" $name $best_master $best_lead]
   }
 }
 

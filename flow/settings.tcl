@@ -335,6 +335,10 @@ set sram_tap_wire_delay  0.85
 set sram_tap_tolerance   8.0
 set sram_tap_reach       150.0
 set sram_tap_tries       8
+# A pin that misses its aim by more than the tolerance tries these taps,
+# each at these shares of the way from the tree's buffer to the pin
+set sram_tap_far_buffers {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set sram_tap_far_shares  {0.0 0.5 0.8}
 
 # cfg_clk follows core_clk to within 15 ps at its register leaves
 set clock_reference      core_clk

@@ -255,6 +255,23 @@ foreach clock $clocks {
   }
 }
 
+# Each SRAM clock pin is tapped ahead of the register leaves, so that the
+# tree rather than hold buffers covers the SRAM inputs' hold
+set core_mean [mean $core_ss]
+set earliest_lead ""
+set latest_sram ""
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  set name [get_full_name $cell]
+  set lead [expr {$core_mean - [clock_arrival [get_pins $name/$sram_clock_pin] core_clk func_ss]}]
+  if {$earliest_lead eq "" || $lead < $earliest_lead} {
+    set earliest_lead $lead
+    set latest_sram $name
+  }
+}
+verdict [expr {$earliest_lead ne "" && $earliest_lead >= 0.0}] \
+  [format "SRAM clock pins ahead of the register mean at SS by at least %.1f ps (%s)" \
+    [expr {$earliest_lead eq "" ? 0.0 : $earliest_lead}] $latest_sram]
+
 verdict [expr {$worst_slew > 0.0 && $worst_slew <= $slew_limit}] \
   [format "clock pin slew at TT %.1f ps, at most %.1f" $worst_slew $slew_limit]
 

@@ -17,18 +17,18 @@ east, on one clock spine with both. The ports, registers and frames are given in
 the Geneve Decapsulation Engine Interface, and the floorplan, clocking and power
 grid in the Geneve Decapsulation Engine Specification.
 
-The outline is a rectangle at 1.5:1 with its long edges west and east. It is
-estimated at a core of 158.0 x 237.0 um and a die of 162.3 x 241.4 um, and it is
-fixed from the first synthesis at RTL freeze. The block uses M1 to M7 for
-signals and M8 and M9 for power only, so the chip routes nothing over it. It may
-be placed R0 or MX, but never mirrored west to east.
+The outline is a rectangle at 1.5:1 with its long edges west and east, fixed
+at RTL freeze as a core of 172.800 x 259.470 um in a die of 177.120 x 263.790
+um. The block uses M1 to M7 for signals and M8 and M9 for power only, so the
+chip routes nothing over it. It may be placed R0 or MX, but never mirrored west
+to east.
 
 2. Ports and edges
 ==================
 
 The following table gives the edge, span and layers of each interface. Spans are
-in die coordinates from the south-west corner, and are estimates until the
-outline is fixed.
+in die coordinates from the south-west corner, as the routed layout of run r10
+places the pins.
 
 .. list-table::
    :header-rows: 1
@@ -43,38 +43,38 @@ outline is fixed.
    * - Stream in, ``s_axis_*``
      - west
      - 579
-     - y 10 to 98
+     - y 36 to 121
      - M4, M6
      - ``core_clk``
    * - Stream out, ``m_axis_*``
      - east
      - 579
-     - y 10 to 136
+     - y 20 to 152
      - M4, M6
      - ``core_clk``
    * - Descriptor out, ``m_desc_*``
      - east
      - 514
-     - y 136 to 231
+     - y 158 to 244
      - M4, M6
      - ``core_clk``
    * - Control, ``s_axil_*``
      - south
      - 114
-     - x 10 to 152
+     - x 10 to 162
      - M5, M7
      - ``cfg_clk``
    * - Test, ``scan_*``
      - south
      - 33
-     - x 10 to 152
+     - x 11 to 167
      - M5, M7
      - shift clock
    * - Clocks and resets
      - south
      - 4
-     - ``core_clk`` at the centre
-     - M5
+     - ``core_clk`` at x 88.6, the others at x 26 to 34
+     - M5, M7
      -
 
 The stream input lies on the southern part of the west edge, below the block's
@@ -185,19 +185,29 @@ changes clock domain. At-speed capture uses the functional clocks.
 8. Hand-off views
 =================
 
-The following table lists the views that the build produces for integration.
+``make views`` writes the views of the routed block into
+``build/layout/views``. The following table lists them.
 
 =========== ===================================================================
 View        Content
 =========== ===================================================================
-GDS         full layout, macros merged
-LEF         outline, pins and obstructions on M1 to M9
-Liberty     one per corner, SS (0.63 V, 100 C) for setup and FF for hold, with
-            port timing and clock insertion delay
-Netlist     Verilog of the routed block, with scan chains
-SPEF        parasitics of the routed block, one per corner
-SDC         constraints of the ``func`` and ``shift`` modes
+GDS         full layout with the cells merged; the SRAMs are left as their
+            abstracts, because the kit ships no layout for them
+LEF         outline, pins, and each metal layer blocked over the die
+Liberty     one per corner (SS, TT, FF), each written in a session of its own,
+            with port timing and the clock trees' insertion delay
+Netlist     Verilog of the routed block, with scan chains and lockup latches
+SPEF        parasitics of the routed block, from the kit's single extraction
+            rule set
+SDC         constraints of the ``func`` and ``shift`` modes as the layout used
+            them
 =========== ===================================================================
+
+The Liberty views are written from the ``func`` constraints without their
+driving cell, since a driver named there would be counted into every arc of
+the view. The chip's own drivers and loads then apply. A fast view written
+with the slow corner loaded takes the slow clock-to-output and hides hold
+misses, so each corner has its own session.
 
 The SRAM views of the kit are typical only and take a 10% derate, so timing
 figures on SRAM paths inside the block are estimates. Every port is registered,

@@ -73,7 +73,8 @@
       "+test=spacing",
       "+test=offsets",
       "+test=backpressure",
-      "+test=corners"
+      "+test=corners",
+      "+test=windows"
     ],
     "timescale": "1ns/1ps"
   },

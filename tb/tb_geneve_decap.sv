@@ -1697,6 +1697,91 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: option windows reused by frames with input gaps
+  // ==========================================================================
+
+  localparam int REACH_WORD = 26;
+
+  // Tunnel frame whose first option ends at the reach word, where a second
+  // option of the given length starts. From a start word of 12 to 14 the
+  // first option jumps from beat 0 into beat 1.
+  function automatic frame_recipe reach_frame(int start, int reach_length, int beats);
+    frame_recipe recipe;
+    int          word;
+    int          area_end;
+    int          length;
+    recipe = new();
+    set_option_start(recipe, start);
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    area_end = start + 63;
+    add_rule_option(recipe, REACH_WORD - start - 1);
+    add_rule_option(recipe, reach_length);
+    word = REACH_WORD + 1 + reach_length;
+    while (word + 1 < area_end && recipe.strip_offset() + 16 < 64 * beats) begin
+      length = $urandom_range(0, 6);
+      if (word + 1 + length > area_end) length = area_end - word - 1;
+      if ($urandom_range(3) == 0) add_unknown_option(recipe, length, 0);
+      else add_rule_option(recipe, length);
+      word = word + 1 + length;
+    end
+    recipe.inner_length = 64 * beats - $urandom_range(0, 63) - recipe.strip_offset();
+    if (recipe.inner_length < 1) recipe.inner_length = $urandom_range(1, 64);
+    recipe.name = $sformatf("reach from word %0d, length %0d", start, reach_length);
+    return recipe;
+  endfunction
+
+  // Frame for window 1 that leaves beat 1 of the window unwritten: a tunnel
+  // whose options end in beat 0, or a reach frame cut to one beat
+  function automatic frame_recipe one_beat_window_frame();
+    frame_recipe recipe;
+    if ($urandom_range(1) == 1) begin
+      recipe      = sized_tunnel(1);
+      recipe.name = "one-beat tunnel";
+    end else begin
+      recipe          = reach_frame($urandom_range(FIRST_OPTION_WORD, 14), $urandom_range(0, 31), 3);
+      recipe.truncate = $urandom_range(52, 64);
+      recipe.name     = "reach cut to one beat";
+    end
+    return recipe;
+  endfunction
+
+  function automatic frame_recipe window_filler();
+    case ($urandom_range(3))
+      0:       return random_plain(2);
+      1:       return one_beat_frame();
+      default: return random_tunnel(3, 6);
+    endcase
+  endfunction
+
+  // Frames take the two windows in turn from reset on, so every second frame
+  // is in window 1. Each round writes a short option at the reach word of
+  // window 1, leaves window 1 with a one-beat frame, then walks to the reach
+  // word again with a long option while beats arrive with gaps.
+  task automatic test_windows();
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    wait_core(20);
+
+    for (int round = 0; round < 120; round++) begin
+      int start;
+      source_gap_percent = (round % 3 == 0) ? 0 : 25 * (round % 3);
+      start = (round % 2 == 0) ? $urandom_range(FIRST_OPTION_WORD, 14) : $urandom_range(15, 23);
+      send(make_frame(window_filler(), $urandom_range(0, 2), 0));
+      send(make_frame(reach_frame(start, $urandom_range(0, 2), $urandom_range(2, 4)), $urandom_range(0, 2), 0));
+      send(make_frame(window_filler(), $urandom_range(0, 2), 0));
+      send(make_frame(one_beat_window_frame(), $urandom_range(0, 2), 0));
+      send(make_frame(window_filler(), $urandom_range(0, 2), 0));
+      send(make_frame(reach_frame(start, $urandom_range(4, 31), $urandom_range(2, 5)), $urandom_range(0, 6), 0));
+      if (source_queue.size() > 48) wait_queue(12);
+    end
+    wait_idle();
+    source_gap_percent = 0;
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Test: back pressure and pairing
   // ==========================================================================
 
@@ -2201,6 +2286,7 @@ module tb_geneve_decap;
       "corners":      test_corners();
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
+      "windows":      test_windows();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -3,9 +3,9 @@
    r09_clean_signoff.rst   First timed sign-off from a clean checkout
    ----------------------------------------------------------------------------
 
-===========================================
+=============================================
 Run r09: First Sign-off from a Clean Checkout
-===========================================
+=============================================
 
 ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran from a fresh clone
 of commit 836d609 (the flow of run r08, variant B), with an empty build

@@ -22,9 +22,13 @@ r02   dd651ae   placement      -251.4     -38,944       \-     363        \-    
 r03   11ac306   placement      +58.0      0             \-     250        \-    9,557         62,933
 r04   a406dfe   placement      +26.3      0             \-     339        \-    9,729         64,106
 r06   14cfef8   GDS            +16.8      0             +4.1   43         0     9,729         64,106
+r08   f4d4489   route          +27.6      0             +8.1   9          0     9,729         64,106
+r09   836d609   sign-off       +36.7      0             +8.8   9          0     9,729         64,106
+r10   76e2941   sign-off       +5.5       0             +5.2   4          0     9,729         64,106
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
-Runs r01 and r02 placed without setup repair, r03 with it. Each record
+Runs r01 and r02 placed without setup repair, r03 with it. Runs r09 and r10
+give the sign-off command's slack; the others give the flow's own. Each record
 below gives its cause and fix.
 
 * Run r01: First Synthesis and Placement
@@ -34,3 +38,6 @@ below gives its cause and fix.
 * Run r05: Early Power and Static Drop
 * Run r06: First Clock Tree, Route and GDS
 * Run r07: First Whole Sign-off Run
+* Run r08: Overflow at the Skid Column's Edge
+* Run r09: First Sign-off from a Clean Checkout
+* Run r10: Sign-off Pass from a Clean Checkout

@@ -41,3 +41,4 @@ below gives its cause and fix.
 * Run r08: Overflow at the Skid Column's Edge
 * Run r09: First Sign-off from a Clean Checkout
 * Run r10: Sign-off Pass from a Clean Checkout
+* Run r11: Function Checks with the Windows Run

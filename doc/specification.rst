@@ -326,7 +326,10 @@ input that hold and gives the read paths into the compare and the realigner the
 same 50 ps. The paths into the SRAM inputs lose it, and they are the short ones
 (one register to the pin). Without the early tap about 1,600 SRAM inputs would
 need about 7,900 hold buffers. Those that remain are counted in the 7,000 um2
-of cells.
+of cells. A pin far from every early net of the tree, such as that of the
+descriptor queue's first bank in the north-east corner, gets a BUFx24 tap
+placed toward it, and reaches less of the lead (12.9 ps in run r10), so hold
+buffers cover the rest of its inputs' hold.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with a 5%
 derate early and late. The SRAM views are typical only and take a 10% derate,

@@ -119,10 +119,14 @@ if {[llength $macros] != $macro_count} {
   miss "[llength $macros] macros, planned $macro_count"
 }
 
-# Halo boxes, legal orientation, manufacturing and track grid
+# Halo boxes, macro pins on the M4 tracks, core bounds
 set halo [expr {round($macro_halo * $dbu)}]
 set halo_boxes {}
-set grid_step [expr {round(0.048 * $dbu)}]
+set track_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+set track_ys   [$track_grid getGridY]
+set track_y0   [lindex $track_ys 0]
+set track_step [expr {[lindex $track_ys 1] - $track_y0}]
+set off_track_macros 0
 foreach inst $macros {
   set box [$inst getBBox]
   lappend halo_boxes [list $inst \
@@ -132,16 +136,29 @@ foreach inst $macros {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     miss "$name is not fixed ([$inst getPlacementStatus])"
   }
-  if {[$inst getOrient] ni {R0 MY}} {
-    miss "$name in [$inst getOrient]; only R0 and MY keep its M4 pins on tracks"
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {($centre_y - $track_y0) % $track_step != 0} {
+      incr off_track
+    }
   }
-  if {[$box yMin] % $grid_step != 0} {
-    miss "$name at y [um [$box yMin]] is off the M4 track grid"
+  if {$off_track > 0} {
+    miss "$name in [$inst getOrient] at y [um [$box yMin]] has $off_track pins off the M4 tracks"
+    incr off_track_macros
   }
   if {[$box xMin] < [[$block getCoreArea] xMin] || [$box xMax] > [[$block getCoreArea] xMax] ||
       [$box yMin] < [[$block getCoreArea] yMin] || [$box yMax] > [[$block getCoreArea] yMax]} {
     miss "$name lies outside the core"
   }
+}
+
+if {$off_track_macros == 0} {
+  pass "signal pins of [llength $macros] macros on the M4 tracks"
 }
 
 # No two macros overlap, and no cell stands in a halo

@@ -116,10 +116,17 @@ proc facing_orient {group index} {
   return [expr {$side eq "west" ? "R0" : "MY"}]
 }
 
-# Macro pins sit on M4 tracks only when the origin is on the 48 nm grid
+# Macro pins sit on M4 tracks when the origin is on the 48 nm grid. The
+# kit's SRAMs are a whole number of tracks tall with their pins a quarter
+# track above a grid line, so a mirror in y leaves the pins a quarter track
+# below one. The origin of a mirrored macro goes half a track up to bring
+# them back onto the tracks.
 proc place_on_grid {inst x y orient} {
   set x [snap_down $x $::site_width]
   set y [snap_down $y 0.048]
+  if {$orient in {R180 MX}} {
+    set y [expr {$y + 0.024}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
@@ -172,8 +179,9 @@ set table_bottom [expr {$y_top + $macro_gap}]
 set skid_x [expr {$east_column_edge + $table_width + $macro_gap}]
 set y $core_y0
 set bank 0
-foreach inst [dict get $macros skid_ram] {
-  place_on_grid $inst $skid_x $y [facing_orient skid_ram $bank]
+foreach index $skid_column_order {
+  set inst [lindex [dict get $macros skid_ram] $index]
+  place_on_grid $inst $skid_x $y [lindex $skid_column_orient $bank]
   set y [expr {$y + [macro_height $inst] + $skid_gap}]
   incr bank
 }

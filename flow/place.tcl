@@ -72,12 +72,17 @@ puts [format "skid pin edge strip: x %.2f to %.2f um, y %.2f to %.2f um, %d%% de
 # Global placement and scan chains
 # ============================================================================
 
-global_placement -timing_driven -density $place_density
+# Cells swell where the routes of a trial placement fill more than 90% of
+# their capacity. At the placer's own aim of 100% nothing changed, and the
+# edges of the skid column kept their overflow (run r12).
+global_placement -timing_driven -routability_driven \
+  -routability_target_rc_metric $route_demand_target -density $place_density
 
 # Chains follow the placed flops, so they are stitched only now
 stitch_scan_chains
 global_connect
-global_placement -incremental -density $place_density
+global_placement -incremental -routability_driven \
+  -routability_target_rc_metric $route_demand_target -density $place_density
 
 # ============================================================================
 # Repair and legalization

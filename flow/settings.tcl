@@ -128,6 +128,19 @@ set skid_desc_gap      5.0
 # M6. Gaps twice the table column's carry the crossing nets that the 5 um
 # gaps overflowed with (run r08).
 set skid_gap           10.0
+
+# Skid macros from the south, as indices into the name order (half 0 bank 0,
+# half 0 bank 1, half 1 bank 0, half 1 bank 1). Each bank's two halves stand
+# next to each other, because every bit of the bank is written to both and
+# read from either into one gate.
+set skid_column_order  {0 2 1 3}
+
+# Orientation of each skid slot from the south. The kit's SRAM has its read
+# pins at the bottom of its pin edge. R180 keeps the pins east and puts them
+# at the top, so that the read pins of a bank's two halves face each other
+# across the gap between them, and the middle gap is left to crossing nets.
+set skid_column_orient {R180 MY R180 MY}
+
 set desc_strip         19.0
 set realign_band_min   30.0
 
@@ -227,6 +240,7 @@ set scan_twins {
 # ============================================================================
 
 set place_density       0.62
+set route_demand_target 0.9
 set output_port_buffer  BUFx2_ASAP7_75t_R
 
 # Strip beside the skid column's pin edge, beyond its halo, held to part
@@ -347,8 +361,11 @@ set clock_balance_limit  15
 set clock_delay_buffer   BUFx4_ASAP7_75t_L
 
 # Hold slack kept in hand by repair. Extraction reads some port paths about
-# 10 ps worse than the global routes, so the repair there aims further.
-set hold_margin          5
+# 10 ps worse than the global routes, so the repair there aims further. The
+# repair behind the tree aims as far, so that most hold buffers are placed
+# before the first global route rather than routed incrementally after it
+# (run r12).
+set hold_margin          12
 set route_hold_margin    12
 
 # ============================================================================

@@ -19,7 +19,7 @@ export LAYOUT_DIR
 export NETLIST
 export SIMULATE
 
-.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place cts route finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
+.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place cts route eco finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
         check-layout early xcheck picture picture-routed power clean
 
 all: place
@@ -91,15 +91,20 @@ place: pdn
 	  $(PLACE_ROUTE) flow/place.tcl
 
 cts: place
-	$(STAGE) $(LAYOUT_TAG)_cts -o $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/3_place.def constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/cts.tcl -- \
+	$(STAGE) $(LAYOUT_TAG)_cts -o $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/3_place.def constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/scan.tcl flow/cts.tcl -- \
 	  $(PLACE_ROUTE) flow/cts.tcl
 
 route: cts
 	$(STAGE) $(LAYOUT_TAG)_route -o $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/4_cts.def constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/route.tcl -- \
 	  $(PLACE_ROUTE) flow/route.tcl
 
-finish: route
-	$(STAGE) $(LAYOUT_TAG)_finish -o $(LAYOUT_DIR)/final.def -o $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/5_route.def flow/settings.tcl flow/finish.tcl flow/gds_merge.py -- \
+# Timing and limits mended on the routed wires
+eco: route
+	$(STAGE) $(LAYOUT_TAG)_eco -o $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_DIR)/5_route.def constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/eco.tcl -- \
+	  $(PLACE_ROUTE) flow/eco.tcl
+
+finish: eco
+	$(STAGE) $(LAYOUT_TAG)_finish -o $(LAYOUT_DIR)/final.def -o $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/5_3_eco.def flow/settings.tcl flow/finish.tcl flow/gds_merge.py -- \
 	  $(PLACE_ROUTE) flow/finish.tcl
 
 # Hand-off views: LEF abstract, netlist, SPEF, SDC and GDS, and a Liberty

@@ -104,6 +104,13 @@ ahead and offers at most one frame ahead on either, as the Geneve Decapsulation
 Engine Interface, section 3.6, requires. It also starts frames at least two
 cycles apart.
 
+The readies reach logic through a buffer at the port and nothing else, so
+their hold paths are short. The port delays count from the register nearest
+the mean arrival of the built tree, which the constraints choose when they are
+read. The layout stages read them again whenever the wires are estimated
+anew: chosen on unestimated wires, that register arrived 29 ps late, and
+``m_axis_tready`` missed hold by 17.3 ps at the sign-off (run r12).
+
 3. Outline
 ==========
 
@@ -150,33 +157,41 @@ where the walker loop, both match lanes and the VNI compare are placed. The west
 column stands against the west core edge.
 
 The skid buffer is a column of four 64x256 macros, standing on the south core
-edge east of the table block, pins facing east. The descriptor queue is two
-64x256 macros in the north-east corner, pins facing east to the descriptor
-output strip, out of the rows that the realigner uses. The realigner fills the
-rows below the queue east of the skid column, laid out in byte-lane order
-towards the east pins, and the stream output stage lines the east edge. The
-input stage, parser, option windows, table access and the AXI4-Lite side stand
-in the south-west, below the table block and beside the west pins.
+edge east of the table block, pins facing east. From the south it holds half 0
+and half 1 of bank 0, then half 0 and half 1 of bank 1, because every bit of a
+bank is written to both halves and read from either into one gate. The kit puts
+the read pins at one end of the pin edge, so the lower macro of each pair is
+turned R180, and the read pins of the pair face each other across the gap
+between them. The middle gap then carries only nets that cross the column. The
+descriptor queue is two 64x256 macros in the north-east corner, pins facing
+east to the descriptor output strip, out of the rows that the realigner uses.
+The realigner fills the rows below the queue east of the skid column, laid out
+in byte-lane order towards the east pins, and the stream output stage lines the
+east edge. The input stage, parser, option windows, table access and the
+AXI4-Lite side stand in the south-west, below the table block and beside the
+west pins.
 
 Every macro has a 5 um halo. Macros that face each other with no pins between
 them stand 5 um apart, so their halos coincide, and no halo is kept towards the
 core edge. The kit's SRAMs have their pins on M4 along the west edge in R0, so
-an east-facing macro is placed MY. Signals cross macros on M5 to M7. The
-following table gives the macro positions at the estimated outline, in core
-coordinates from the south-west corner, before snapping.
+an east-facing macro is placed MY or R180. A macro turned R180 stands half an
+M4 track higher than the grid, which brings its pins back onto the tracks.
+Signals cross macros on M5 to M7. The following table gives the macro positions
+at the estimated outline, in core coordinates from the south-west corner,
+before snapping.
 
-======================= ================ ================ ======
+======================= ================ ================ ========
 Macros                  x (um)           y (um)           Orient
-======================= ================ ================ ======
+======================= ================ ================ ========
 VNI bank 0              0 to 16.72       195.0 to 237.0   MY
 Hash table, lane 0      0 to 16.72       148.0 to 190.0   MY
 Action table, lane 0    8.36 to 16.72    101.0 to 143.0   MY
 VNI bank 1              45.78 to 62.50   195.0 to 237.0   R0
 Hash table, lane 1      45.78 to 62.50   148.0 to 190.0   R0
 Action table, lane 1    45.78 to 54.14   101.0 to 143.0   R0
-Skid buffer 0 to 3      67.50 to 100.75  0 to 202.2       MY
+Skid buffer 0 to 3      67.50 to 100.75  0 to 202.2       R180, MY
 Descriptor queue 0, 1   105.75 to 139.00 138.4 to 237.0   MY
-======================= ================ ================ ======
+======================= ================ ================ ========
 
 The skid macros are stacked 10 um apart from the south edge, and the queue
 macros 5 um apart from the north edge. The skid gaps are twice the others
@@ -221,8 +236,9 @@ The upper two skid macros face the descriptor queue across one 5 um gap. Their
 pins escape on M4 into that gap and climb to M5 to M7 over the skid column on
 their way to the realigner. Along the whole pin edge of the skid column, a
 strip of 6 um beyond the halo is held to 50% cell density during global
-placement, so that the read-data wires, which gather one pin from each bank
-for every bit, find tracks beside the pins (run r08).
+placement, so that the read-data and write-data wires find tracks beside the
+pins (run r08). Global placement also swells cells wherever the routes of a
+trial placement fill more than 90% of their capacity (run r12).
 
 4.3 Pins
 --------
@@ -575,6 +591,8 @@ Item                            Plan
 Chains                          16, balanced to within one flop
 Flops per chain                 about 625 (estimate)
 Stitching                       by location after global placement
+Order                           behind the clock tree, each chain in groups of
+                                flops that share a clock net
 Ports                           ``scan_in[15:0]``, ``scan_out[15:0]`` and
                                 ``scan_en`` on the south edge
 Domain changes                  each chain keeps each clock domain together and
@@ -588,6 +606,14 @@ Shift port budget               3.0 ns in and out
 
 At-speed capture is timed by the ``func`` mode. Because resets are synchronous,
 the scan select bypasses them during shift.
+
+A shift between two flops on one clock net has almost no skew, while most
+shifts between two leaves of the tree need a hold buffer or more. Each chain
+keeps the flops, the first and the last flop that it got at placement, and
+behind the tree takes the others in groups by clock net, in the order in which
+the groups first appear along it. This cut the links between two clock nets
+from 9,863 to 1,615 and the hold buffers behind the tree by about 6,000 (run
+r13).
 
 11. Power-virus workload
 ========================

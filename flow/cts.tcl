@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/scan.tcl
 
 set_thread_count $thread_count
 
@@ -53,10 +54,14 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_sink_cluster \
   -apply_ndr            none
 
-# Port budgets count from the mean arrival of the built tree
+# Port budgets count from the register nearest the mean arrival of the built
+# tree. It is chosen when the constraints are read, so they are read again
+# whenever the wires are estimated anew. Chosen on unestimated wires, it
+# arrived 29 ps late, and hold into the input ports was repaired short
+# (run r12).
 set ::clock_tree_built 1
-read_mode_constraints
 estimate_parasitics -placement
+read_mode_constraints
 
 # ============================================================================
 # SRAM clock taps
@@ -294,11 +299,30 @@ while 1 {
 }
 
 # ============================================================================
+# Scan chain order
+# ============================================================================
+
+# The chains were stitched at placement, before the tree existed. Ordered
+# by clock leaf, most links share a leaf and need no hold buffer (run r13).
+order_chains_by_leaf
+estimate_parasitics -placement
+
+# ============================================================================
 # Repair
 # ============================================================================
 
-repair_design
+repair_limits
 repair_timing -setup -setup_margin 0
+
+# Hold is repaired on global routes, on which the clock nets read otherwise
+# than on the placement estimate. Most hold buffers are then in place before
+# the routing stage (run r13).
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+read_mode_constraints
 
 # Hold misses by kind of path, to tell the buffers apart
 set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
@@ -332,6 +356,7 @@ check_placement -verbose
 # ============================================================================
 
 estimate_parasitics -placement
+read_mode_constraints
 report_stage_timing cts
 report_cts -out_file $report_dir/cts_tree.rpt
 

@@ -8,7 +8,7 @@ set_thread_count $thread_count
 
 read_physical_libraries
 read_corner_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 
 set ::clock_tree_built 1
 read_mode_constraints
@@ -35,9 +35,6 @@ detailed_route -check_only -output_drc $report_dir/final_drc.rpt
 # Database and DEF before extraction, which drops the router's patches
 write_stage 6_final
 file copy -force $build_dir/6_final.def $build_dir/$final_name.def
-foreach {mode file} $timing_modes {
-  write_sdc -mode $mode $build_dir/6_final_$mode.sdc
-}
 
 # ============================================================================
 # GDS
@@ -59,6 +56,12 @@ file copy -force $build_dir/6_final.gds $build_dir/$final_name.gds
 # Timing on extracted wires
 # ============================================================================
 
+# The port budgets' reference register is chosen on the extracted wires, as
+# the sign-off chooses it, and the written constraints name it
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_mode_constraints
 report_stage_timing final
 write_spef $build_dir/6_final.spef
+foreach {mode file} $timing_modes {
+  write_sdc -mode $mode $build_dir/6_final_$mode.sdc
+}

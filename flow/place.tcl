@@ -94,6 +94,22 @@ estimate_parasitics -placement
 # logic directly and the port's load is one known cell
 buffer_ports -inputs
 
+# Setup repair takes out a buffer that does not pay, as it did behind
+# m_axis_tready (run r12), and the sign-off asks for one at every port, so
+# the input buffers are kept as they are
+set input_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend input_buffers [[[lindex $loads 0] getInst] getName]
+  }
+}
+set_dont_touch [get_cells $input_buffers]
+puts "input port buffers kept: [llength $input_buffers]"
+
 # Outputs driven straight from a flop, as the last flop of a scan chain drives
 # its scan_out port, get a buffer of their own in front of the port alone, so
 # that the flop's other loads keep their timing
@@ -114,7 +130,12 @@ foreach bterm [$block getBTerms] {
     -buffer_name output_port_buffer -net_name output_port_net
   puts "output port [$bterm getName] buffered after $driver"
 }
+
+# scan_en is held constant here, and the repair sees no slew on its tree
+# unless the case is lifted for it (run r13)
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+read_sdc $sdc_file
 
 # Setup is repaired here already, so that the tree and the router start from a
 # placement that meets the clock on estimated wires

@@ -60,7 +60,9 @@ puts "clock trunk nets under $clock_trunk_rule: $trunk_count"
 # Overflow stops the run here, before detailed routing
 global_route -verbose -congestion_report_file $report_dir/route_congestion.rpt
 
+# The port budgets' reference register is chosen again on the routes
 estimate_parasitics -global_routing
+read_mode_constraints
 report_stage_timing global_route
 
 # ============================================================================
@@ -68,7 +70,7 @@ report_stage_timing global_route
 # ============================================================================
 
 global_route -start_incremental
-repair_design
+repair_limits -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $route_hold_margin
 puts "hold buffers added on global routes: [rsz::hold_buffer_count]"
@@ -111,4 +113,5 @@ write_stage 5_route
 # ============================================================================
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_mode_constraints
 report_stage_timing route

@@ -324,3 +324,216 @@ proc stitch_scan_chains {} {
   close $report
   puts "scan: $total flops in $count chains, $lockup_total lockup latches"
 }
+
+# ============================================================================
+# Chain order behind the clock tree
+# ============================================================================
+
+# Single-input cells that repair may have put on a scan path
+proc scan_path_cell {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Next member of a chain: the flop whose scan input or the lockup latch whose
+# data input the net reaches, through buffers and inverters
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || ($pin eq "D" && [[$inst getMaster] getName] eq $::lockup_master)} {
+      return $inst
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [scan_path_cell $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [scan_successor [$output getNet]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Removes buffers and inverters left driving nothing, back from the net
+proc remove_dead_path_cells {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![scan_path_cell $driver]} {
+      return
+    }
+    set input [signal_net $driver A]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc clock_net_name {inst} {
+  set net [signal_net $inst CLK]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Each chain keeps its flops, its first and its last, and takes the others in
+# groups by the net at their clock pins, in the order in which the groups first
+# appear. A shift between two flops of one leaf has almost no skew, so such
+# links need no hold buffers, where most links between two leaves need one or
+# more. A synchronizer's first stage stays right before its second stage.
+proc order_chains_by_leaf {} {
+  set block [ord::get_db_block]
+  set lockup [[ord::get_db] findMaster $::lockup_master]
+  set links_before 0
+  set links_after 0
+  set lockup_total 0
+
+  for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+    # Present order, from the scan input
+    set net [[$block findBTerm "$::scan_in_port\[$chain\]"] getNet]
+    set flops {}
+    set latches {}
+    while 1 {
+      set inst [scan_successor $net]
+      if {$inst eq ""} {
+        break
+      }
+      if {[[$inst getMaster] getName] eq $::lockup_master} {
+        lappend latches $inst
+        set net [signal_net $inst Q]
+      } else {
+        lappend flops $inst
+        set net [signal_net $inst QN]
+      }
+      if {[llength $flops] > 100000} {
+        error "scan: chain $chain does not end"
+      }
+    }
+    if {[llength $flops] < 3} {
+      error "scan: chain $chain has [llength $flops] flops"
+    }
+
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+      if {[clock_net_name [lindex $flops $index]] ne [clock_net_name [lindex $flops [expr {$index - 1}]]]} {
+        incr links_before
+      }
+    }
+
+    # New order, in units of one flop or of a first stage and its second
+    # stage; the units that hold the first and the last flop stay at the ends
+    set partner [dict create]
+    foreach inst $flops {
+      set name [$inst getName]
+      if {[string match $::sync_first_stage $name]} {
+        dict set partner [string map {stage1 stage2} $name] $inst
+      }
+    }
+    set units {}
+    foreach inst $flops {
+      set name [$inst getName]
+      if {[string match $::sync_first_stage $name]} {
+        continue
+      }
+      if {[dict exists $partner $name]} {
+        lappend units [list [dict get $partner $name] $inst]
+      } else {
+        lappend units [list $inst]
+      }
+    }
+    set head [lindex $units 0]
+    set tail [lindex $units end]
+    if {[lindex $head 0] ne [lindex $flops 0] || [lindex $tail end] ne [lindex $flops end]} {
+      error "scan: chain $chain does not start and end on whole units"
+    }
+    set groups [dict create]
+    foreach unit [lrange $units 1 end-1] {
+      dict lappend groups [clock_net_name [lindex $unit end]] $unit
+    }
+    set order $head
+    dict for {clock members} $groups {
+      foreach unit $members {
+        lappend order {*}$unit
+      }
+    }
+    lappend order {*}$tail
+    if {[llength $order] != [llength $flops]} {
+      error "scan: chain $chain reordered to [llength $order] of [llength $flops] flops"
+    }
+    set first [lindex $order 0]
+
+    # Old links off: scan inputs behind the first flop, and the lockup latches
+    set old_nets {}
+    foreach inst [lrange $flops 1 end] {
+      set iterm [$inst findITerm SI]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend old_nets [[$iterm getNet] getName]
+      }
+      $iterm disconnect
+    }
+    foreach latch $latches {
+      set q_net [signal_net $latch Q]
+      odb::dbInst_destroy $latch
+      if {$q_net ne "NULL"} {
+        lappend old_nets [$q_net getName]
+      }
+    }
+
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        remove_dead_path_cells $net
+      }
+    }
+
+    # New links, with a lockup latch where the clock domain changes
+    set lockups 0
+    set previous $first
+    foreach inst [lrange $order 1 end] {
+      set net [signal_net $previous QN]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$previous getName]_scan_qn"]
+        [$previous findITerm QN] connect $net
+      }
+      if {[clock_root [signal_net $previous CLK]] ne [clock_root [signal_net $inst CLK]]} {
+        set latch_name "scan_lockup_${chain}_[incr lockups]"
+        set latch [odb::dbInst_create $block $lockup $latch_name]
+        [$latch findITerm CLK] connect [signal_net $previous CLK]
+        [$latch findITerm D] connect $net
+        set net [odb::dbNet_create $block "${latch_name}_q"]
+        [$latch findITerm Q] connect $net
+        lassign [inst_centre $previous] x0 y0
+        lassign [inst_centre $inst] x1 y1
+        $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $latch setPlacementStatus PLACED
+      }
+      [$inst findITerm SI] connect $net
+      if {[clock_net_name $inst] ne [clock_net_name $previous]} {
+        incr links_after
+      }
+      set previous $inst
+    }
+    incr lockup_total $lockups
+  }
+  puts "scan: chains ordered by clock leaf, $links_before links between two clock nets before, $links_after after, $lockup_total lockup latches"
+}

@@ -299,6 +299,20 @@ proc define_timing_scenes {} {
   set_scene func_slow
 }
 
+# The repair sees no slew on a net that set_case_analysis holds constant, as
+# scan_en's tree is in both modes, while the sign-off limits it all the same
+# (run r13). Limits are repaired with that case lifted in every mode, and the
+# constraints are read again behind the repair.
+proc repair_limits {args} {
+  foreach {mode file} $::timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::scan_enable_port]
+  }
+  repair_design {*}$args
+  read_mode_constraints
+  set_scene func_slow
+}
+
 # Worst and total slack of each scene, in ps
 proc report_stage_timing {stage} {
   set report [open $::report_dir/${stage}_timing.rpt w]
@@ -385,6 +399,14 @@ set route_layer_adjustments {
 }
 
 set route_end_iteration  64
+
+# Slew kept in hand by the repair on global routes, where extraction reads
+# the slowest nets later
+set route_slew_margin    10
+
+# Hold slack kept in hand by the repair on extracted wires, which the
+# sign-off reads within a few ps of the flow
+set eco_hold_margin      5
 set extraction_rules     $platform_dir/rcx_patterns.rules
 
 # ============================================================================

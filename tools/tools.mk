@@ -27,6 +27,10 @@ PROVE           = env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) python3 tools/prove.
 # $(PLACE_ROUTE) SCRIPT
 PLACE_ROUTE     = $(LAYPNR) -no_init -no_splash -exit
 
+# Repair on the routed wires, which flow/eco.tcl sources
+ROUTED_REPAIR_HOOK = tools/hooks/routed_repair.tcl
+export ROUTED_REPAIR_HOOK
+
 # The stock flow's Makefile takes the router by its full path
 PLACE_ROUTE_EXE = $(shell command -v $(LAYPNR))
 

@@ -100,7 +100,7 @@ route: cts
 
 # Timing and limits mended on the routed wires
 eco: route
-	$(STAGE) $(LAYOUT_TAG)_eco -o $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_DIR)/5_route.def constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/eco.tcl -- \
+	$(STAGE) $(LAYOUT_TAG)_eco -o $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_DIR)/5_route.def constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/eco.tcl $(ROUTED_REPAIR_HOOK) -- \
 	  $(PLACE_ROUTE) flow/eco.tcl
 
 finish: eco

@@ -32,14 +32,13 @@ report_stage_timing eco_before
 
 # Extraction reads some nets slower than the global routes did, so slew
 # limits and hold are mended on the routed wires, and each round is routed
-# again and kept only if it gains (run r13)
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer    [lindex [split $signal_layers -] 1]
-
-repair_routed_timing \
-  -hold_margin  $eco_hold_margin \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+# again and kept only if it gains (run r13). The repair is the router's own
+# command, so it stands in the hook that the tools folder names.
+set routed_repair_hook [setting_from_env ROUTED_REPAIR_HOOK ""]
+if {$routed_repair_hook eq "" || ![file exists $project_dir/$routed_repair_hook]} {
+  error "eco: no hook for the repair on routed wires (ROUTED_REPAIR_HOOK)"
+}
+source $project_dir/$routed_repair_hook
 
 check_antennas -report_file $report_dir/eco_antennas.rpt
 write_stage 5_3_eco

@@ -27,7 +27,7 @@ to east.
 ==================
 
 The following table gives the edge, span and layers of each interface. Spans are
-in die coordinates from the south-west corner, as the routed layout of run r10
+in die coordinates from the south-west corner, as the routed layout of run r13
 places the pins.
 
 .. list-table::
@@ -43,25 +43,25 @@ places the pins.
    * - Stream in, ``s_axis_*``
      - west
      - 579
-     - y 36 to 121
+     - y 37 to 121
      - M4, M6
      - ``core_clk``
    * - Stream out, ``m_axis_*``
      - east
      - 579
-     - y 20 to 152
+     - y 20 to 154
      - M4, M6
      - ``core_clk``
    * - Descriptor out, ``m_desc_*``
      - east
      - 514
-     - y 158 to 244
+     - y 158 to 240
      - M4, M6
      - ``core_clk``
    * - Control, ``s_axil_*``
      - south
      - 114
-     - x 10 to 162
+     - x 10 to 163
      - M5, M7
      - ``cfg_clk``
    * - Test, ``scan_*``
@@ -73,7 +73,7 @@ places the pins.
    * - Clocks and resets
      - south
      - 4
-     - ``core_clk`` at x 88.6, the others at x 26 to 34
+     - ``core_clk`` at x 88.6, the others at x 25 to 34
      - M5, M7
      -
 

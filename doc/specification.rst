@@ -344,8 +344,9 @@ same 50 ps. The paths into the SRAM inputs lose it, and they are the short ones
 need about 7,900 hold buffers. Those that remain are counted in the 7,000 um2
 of cells. A pin far from every early net of the tree, such as that of the
 descriptor queue's first bank in the north-east corner, gets a BUFx24 tap
-placed toward it, and reaches less of the lead (12.9 ps in run r10), so hold
-buffers cover the rest of its inputs' hold.
+placed toward it. Such a pin can reach less of the lead (12.9 ps in run r10),
+and hold buffers then cover the rest of its inputs' hold. In run r13 every
+SRAM clock pin led the registers by 57.8 ps or more.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with a 5%
 derate early and late. The SRAM views are typical only and take a 10% derate,
@@ -611,9 +612,9 @@ A shift between two flops on one clock net has almost no skew, while most
 shifts between two leaves of the tree need a hold buffer or more. Each chain
 keeps the flops, the first and the last flop that it got at placement, and
 behind the tree takes the others in groups by clock net, in the order in which
-the groups first appear along it. This cut the links between two clock nets
-from 9,863 to 1,615 and the hold buffers behind the tree by about 6,000 (run
-r13).
+the groups first appear along it. Together with the hold repair on global
+routes at the tree stage, this cut the links between two clock nets from
+9,875 to 1,599 and the hold buffers from 15,724 to 6,071 (run r13).
 
 11. Power-virus workload
 ========================

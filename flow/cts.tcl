@@ -312,17 +312,18 @@ estimate_parasitics -placement
 # ============================================================================
 
 repair_limits
-repair_timing -setup -setup_margin 0
 
-# Hold is repaired on global routes, on which the clock nets read otherwise
-# than on the placement estimate. Most hold buffers are then in place before
-# the routing stage (run r13).
+# Setup and hold are repaired on a trial global route, on which the clock
+# nets read otherwise than on the placement estimate. Most repairs are then
+# in place before the routing stage, whose own repairs no longer put back the
+# overflow that its first route cleared (runs r13 and r14).
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion
 estimate_parasitics -global_routing
 read_mode_constraints
+repair_timing -setup -setup_margin 0
 
 # Hold misses by kind of path, to tell the buffers apart
 set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
@@ -345,6 +346,13 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [rsz::hold_buffer_count]
 puts "hold buffers: $hold_buffers ([expr {[llength [$block getInsts]] - $cells_before}] cells added)"
+
+# The trial route's congestion markers go, so that the routing stage reports
+# only its own
+set trial_markers [$block findMarkerCategory "Global route"]
+if {$trial_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $trial_markers
+}
 
 detailed_placement
 optimize_mirroring

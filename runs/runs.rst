@@ -27,11 +27,12 @@ r09   836d609   sign-off       +36.7      0             +8.8   9          0     
 r10   76e2941   sign-off       +5.5       0             +5.2   4          0     9,729         64,106
 r12   784f98d   sign-off       +43.8      0             -17.3  4          0     9,729         64,106
 r13   ff49deb   sign-off       +35.8      0             +9.1   1          0     9,729         64,106
+r14   6cf341a   sign-off       +40.8      0             +7.4   0          0     9,729         64,106
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
-Runs r01 and r02 placed without setup repair, r03 with it. Runs r09, r10, r12
-and r13 give the sign-off command's slack; the others give the flow's own. Each
-record below gives its cause and fix.
+Runs r01 and r02 placed without setup repair, r03 with it. Runs r09, r10 and
+r12 to r14 give the sign-off command's slack; the others give the flow's own.
+Each record below gives its cause and fix.
 
 * Run r01: First Synthesis and Placement
 * Run r02: Restructured RTL at Placement
@@ -46,3 +47,4 @@ record below gives its cause and fix.
 * Run r11: Function Checks with the Windows Run
 * Run r12: Skid Bank Pairs and a Hold Miss at m_axis_tready
 * Run r13: Port Budgets on Estimated Wires, Scan Order by Leaf
+* Run r14: Setup Repair on the Tree Stage's Trial Route

@@ -16,16 +16,16 @@ geneve_decap,bench_traffic_end_ns,4437
 geneve_decap,bench_traffic_start_ns,2104.6
 geneve_decap,bench_vni_entries_loaded,324
 geneve_decap,bench_workload_latency_cycles,8
-geneve_decap,cell_area_um2,12414.4
+geneve_decap,cell_area_um2,12468.8
 geneve_decap,core_area_um2,44836.4
 geneve_decap,die_area_um2,46722.5
 geneve_decap,excepted_endpoints,8
 geneve_decap,exceptions,6
-geneve_decap,hold_slack_ns,0.009121
+geneve_decap,hold_slack_ns,0.007367
 geneve_decap,max_delays_ns,0.8333
 geneve_decap,period_ns,0.8333
-geneve_decap,power_mw,95.663
-geneve_decap,setup_slack_ns,0.035816
+geneve_decap,power_mw,95.817
+geneve_decap,setup_slack_ns,0.040776
 geneve_decap,synth_cells,64106
 geneve_decap,timed_endpoints,69042
-geneve_decap,wire_length_um,937700
+geneve_decap,wire_length_um,951995

@@ -235,9 +235,10 @@ and tested. The following table gives them in the same form.
        seed does not carry over to another, and 64 types of one class never
        share a bucket three ways (Geneve Decapsulation Engine Interface,
        section 3.3).
-     - tables run, which loads VNI entries by cuckoo insertion and looks each
-       one up under traffic; its insertion placed 175 of 460 entries before
-       the fix and 324 after
+     - tables run, which loads 460 VNI entries by cuckoo insertion, fails if
+       any of them is not placed, and looks each one up under traffic. Its
+       insertion placed 175 entries before the fix, and all 460 once the
+       bench's own retry bound was corrected (run r15)
    * - R6
      - The input hold bounds the walk still owed by half the unwalked option
        words. The power virus carries four options in up to 72 bytes of option

@@ -880,9 +880,11 @@ module tb_geneve_decap;
 
   function automatic int load_rules(int count);
     option_rule_t rule;
+    int placed;
     int attempts;
+    placed   = 0;
     attempts = 0;
-    while (count > 0 && attempts < 20 * count + 100) begin
+    while (placed < count && attempts < 20 * count + 100) begin
       attempts++;
       rule.option_class = 16'($urandom);
       rule.option_type  = 8'($urandom);
@@ -890,7 +892,7 @@ module tb_geneve_decap;
       rule.words        = $urandom_range(1, 4);
       if (image.add_option_rule(rule, 7'($urandom), 10'($urandom))) begin
         rules.push_back(rule);
-        count--;
+        placed++;
       end
     end
     return rules.size();
@@ -898,14 +900,16 @@ module tb_geneve_decap;
 
   function automatic int load_vnis(int count);
     bit [23:0] vni;
+    int placed;
     int attempts;
+    placed   = 0;
     attempts = 0;
-    while (count > 0 && attempts < 2 * count + 50) begin
+    while (placed < count && attempts < 2 * count + 50) begin
       attempts++;
       vni = 24'($urandom);
       if (image.add_vni(vni, $urandom, 7'($urandom))) begin
         vnis.push_back(vni);
-        count--;
+        placed++;
       end
     end
     return vnis.size();
@@ -1421,6 +1425,7 @@ module tb_geneve_decap;
 
     // VNI entries by cuckoo insertion, each looked up under traffic
     loaded = load_vnis(460);
+    if (loaded < 460) fail($sformatf("cuckoo insertion placed %0d of 460 VNI entries", loaded));
     load_image();
     $display("FIGURE vni_entries_loaded %0d", loaded);
     foreach (vnis[i]) begin

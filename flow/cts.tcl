@@ -164,7 +164,51 @@ proc sram_lead {name} {
   return [expr {$::leaf_arrival - $arrival}]
 }
 
-proc move_tap {tap net x y} {
+# A tap stands beside a tree buffer, so that the tree's own net gains a pin
+# and no wire. A pin too far from every early net gets a repeater on the
+# tap's own net instead. A tap moved out towards the pin loaded the trunk
+# with its stub and made every register later (run r15).
+proc set_repeater {name share master} {
+  global block taps repeaters
+  set tap      [dict get $taps $name]
+  set tap_net  [[$tap findITerm Y] getNet]
+  set sram_pin [[$block findInst $name] findITerm $::sram_clock_pin]
+  if {$share eq ""} {
+    if {[dict exists $repeaters $name]} {
+      set repeater [dict get $repeaters $name]
+      set far_net  [[$repeater findITerm Y] getNet]
+      $sram_pin disconnect
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $far_net
+      $sram_pin connect $tap_net
+      dict unset repeaters $name
+    }
+    return
+  }
+  if {![dict exists $repeaters $name]} {
+    set stem [string range [$tap_net getName] [string length sram_clock_] end]
+    set far_net [odb::dbNet_create $block sram_clock_far_$stem]
+    $far_net setSigType CLOCK
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clock_repeater_$stem]
+    $sram_pin disconnect
+    [$repeater findITerm A] connect $tap_net
+    [$repeater findITerm Y] connect $far_net
+    $sram_pin connect $far_net
+    global_connect
+    dict set repeaters $name $repeater
+  }
+  set repeater [dict get $repeaters $name]
+  $repeater swapMaster [[ord::get_db] findMaster $master]
+  lassign [iterm_location [$tap findITerm Y]] tap_x tap_y
+  lassign [iterm_location $sram_pin] pin_x pin_y
+  $repeater setLocation [expr {round(($tap_x + $share * ($pin_x - $tap_x)) * $::dbu)}] \
+    [expr {round(($tap_y + $share * ($pin_y - $tap_y)) * $::dbu)}]
+  $repeater setPlacementStatus PLACED
+}
+
+proc place_tap {name master net x y share} {
+  set tap [dict get $::taps $name]
+  $tap swapMaster [[ord::get_db] findMaster $master]
   set input [$tap findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
@@ -172,13 +216,39 @@ proc move_tap {tap net x y} {
   $input connect $net
   $tap setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $tap setPlacementStatus PLACED
+  set_repeater $name $share $master
+  detailed_placement
+  estimate_parasitics -placement
+  return [sram_lead $name]
+}
+
+# The taps' pins slow the tree nets that they hang on, and every register
+# behind those nets with them. The nets' drivers are raised to the root
+# buffer's size, which takes that delay back (run r15), and a second pass
+# then mends the taps whose lead moved.
+proc strengthen_tap_drivers {} {
+  set root_master [[ord::get_db] findMaster $::clock_root_buffer]
+  foreach tap [dict values $::taps] {
+    foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] getName] in $::clock_buffers} {
+        $driver swapMaster $root_master
+      }
+    }
+  }
   detailed_placement
   estimate_parasitics -placement
 }
 
-# Later taps load the tree a little, so a second pass mends those that moved
-set taps {}
+set taps      {}
+set repeaters {}
 for {set pass 1} {$pass <= 2} {incr pass} {
+  if {$pass == 2} {
+    strengthen_tap_drivers
+  }
   foreach inst $sram_insts {
     set name [$inst getName]
     if {[dict exists $taps $name] && abs([sram_lead $name] - $sram_tap_lead) <= $sram_tap_tolerance} {
@@ -213,53 +283,44 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       global_connect
       dict set taps $name $tap
     }
-    set tap [dict get $taps $name]
 
     set best ""
     set best_miss 1e9
     set best_lead 0.0
-    $tap swapMaster $tap_master
     foreach entry $ranked {
       lassign $entry guess net x y
-      move_tap $tap $net $x $y
-      set lead [sram_lead $name]
+      set lead [place_tap $name $sram_tap_buffer $net $x $y ""]
       set miss [expr {abs($lead - $sram_tap_lead)}]
       if {$miss < $best_miss} {
         set best_miss $miss
         set best_lead $lead
-        set best [list $sram_tap_buffer $net $x $y]
+        set best [list $sram_tap_buffer $net $x $y ""]
       }
       if {$miss <= $sram_tap_tolerance} {
         break
       }
     }
 
-    # A pin far from every early net is late behind a tap at the net's
-    # buffer. It then tries the stronger tap and places nearer the pin.
     if {$best_lead < $sram_tap_lead - $sram_tap_tolerance} {
       foreach entry $ranked {
         lassign $entry guess net x y
         foreach master_name $sram_tap_far_buffers {
-          $tap swapMaster [[ord::get_db] findMaster $master_name]
           foreach share $sram_tap_far_shares {
-            set tap_x [expr {$x + $share * ($pin_x - $x)}]
-            set tap_y [expr {$y + $share * ($pin_y - $y)}]
-            move_tap $tap $net $tap_x $tap_y
-            set lead [sram_lead $name]
+            set lead [place_tap $name $master_name $net $x $y $share]
             set miss [expr {abs($lead - $sram_tap_lead)}]
             if {$miss < $best_miss} {
               set best_miss $miss
               set best_lead $lead
-              set best [list $master_name $net $tap_x $tap_y]
+              set best [list $master_name $net $x $y $share]
             }
           }
         }
       }
     }
-    lassign $best best_master best_net best_x best_y
-    $tap swapMaster [[ord::get_db] findMaster $best_master]
-    move_tap $tap $best_net $best_x $best_y
-    puts [format "cts: %s tapped with %s, %.1f ps ahead of the registers" $name $best_master $best_lead]
+    lassign $best best_master best_net best_x best_y best_share
+    set best_lead [place_tap $name $best_master $best_net $best_x $best_y $best_share]
+    set how [expr {$best_share eq "" ? "" : " and a repeater"}]
+    puts [format "cts: %s tapped with %s%s, %.1f ps ahead of the registers" $name $best_master $how $best_lead]
   }
 }
 
@@ -278,17 +339,23 @@ puts [exec cat $report_dir/cts_sram_taps.rpt]
 # cfg_clk balance
 # ============================================================================
 
-# The cfg_clk tree is small and early. Buffers at its root delay every
-# leaf alike until it lands within the limit of core_clk.
-set root_net [[$block findBTerm $clock_follower] getNet]
+# The cfg_clk tree is small and early. Buffers at its root delay every leaf
+# alike. Extraction reads that tree about 14 ps later against core_clk than
+# this estimate (runs r14 and r15), so the chain aims that much below
+# core_clk. The buffers step past the aim in coarse steps, and then try the
+# other sizes, each faster than the chain's own in run r15, until the aim is
+# met to within a few ps.
+proc balance_error {} {
+  set reference [mean_clock_arrival $::clock_reference func_slow]
+  set follower  [mean_clock_arrival $::clock_follower func_slow]
+  puts [format "clock balance: %s %.1f ps, %s %.1f ps" $::clock_reference $reference $::clock_follower $follower]
+  return [expr {$follower + $::clock_extract_lag - $reference}]
+}
+
+set root_net    [[$block findBTerm $clock_follower] getNet]
+set error       [balance_error]
 set delay_count 0
-while 1 {
-  set reference [mean_clock_arrival $clock_reference func_slow]
-  set follower  [mean_clock_arrival $clock_follower func_slow]
-  puts [format "clock balance: %s %.1f ps, %s %.1f ps" $clock_reference $reference $clock_follower $follower]
-  if {$reference - $follower <= $clock_balance_limit || $delay_count >= 20} {
-    break
-  }
+while {$error < 0 && $delay_count < 20} {
   lassign [iterm_location [lindex [$root_net getITerms] 0]] x y
   insert_buffer -net [$root_net getName] -buffer_cell $clock_delay_buffer \
     -buffer_name ${clock_follower}_delay -net_name ${clock_follower}_delay \
@@ -296,7 +363,40 @@ while 1 {
   incr delay_count
   detailed_placement
   estimate_parasitics -placement
+  set error [balance_error]
 }
+
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match ${clock_follower}_delay* [$inst getName]]} {
+    lappend delay_buffers $inst
+  }
+}
+foreach inst $delay_buffers {
+  if {abs($error) <= $clock_trim_tolerance} {
+    break
+  }
+  set best_master [[$inst getMaster] getName]
+  set best_error  $error
+  foreach master_name $clock_trim_buffers {
+    if {$master_name eq [[$inst getMaster] getName]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    detailed_placement
+    estimate_parasitics -placement
+    set trial [balance_error]
+    if {abs($trial) < abs($best_error)} {
+      set best_master $master_name
+      set best_error  $trial
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_master]
+  detailed_placement
+  estimate_parasitics -placement
+  set error [balance_error]
+}
+puts [format "clock balance: %d delay buffers, %.1f ps from the aim" [llength $delay_buffers] $error]
 
 # ============================================================================
 # Scan chain order

@@ -24,7 +24,9 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # Trunk nets are those of the tree that reach no register or macro, which is
-# what the clock layer range of the router applies to
+# what the clock layer range of the router applies to. The SRAM taps' own
+# nets feed one macro each and stay off the rule: doubly spaced, the long
+# ones from a tap to its repeater overflowed the centre (run r15).
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
 foreach {layer adjustment} $route_layer_adjustments {
@@ -36,7 +38,7 @@ create_ndr -name $clock_trunk_rule -spacing [list $trunk_layer_span $clock_trunk
 
 set trunk_count 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  if {[$net getSigType] ne "CLOCK" || [string match sram_clock_* [$net getName]]} {
     continue
   }
   set trunk 1

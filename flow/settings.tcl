@@ -363,16 +363,19 @@ set sram_tap_wire_delay  0.85
 set sram_tap_tolerance   8.0
 set sram_tap_reach       150.0
 set sram_tap_tries       8
-# A pin that misses its aim by more than the tolerance tries these taps,
-# each at these shares of the way from the tree's buffer to the pin
+# A pin that stays late behind a tap tries these taps with a repeater of the
+# same size, the repeater at these shares of the way from the tap to the pin
 set sram_tap_far_buffers {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set sram_tap_far_shares  {0.0 0.5 0.8}
+set sram_tap_far_shares  {0.4 0.7}
 
 # cfg_clk follows core_clk to within 15 ps at its register leaves
 set clock_reference      core_clk
 set clock_follower       cfg_clk
 set clock_balance_limit  15
 set clock_delay_buffer   BUFx4_ASAP7_75t_L
+set clock_extract_lag    14.0
+set clock_trim_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_trim_tolerance 3.0
 
 # Hold slack kept in hand by repair. Extraction reads some port paths about
 # 10 ps worse than the global routes, so the repair there aims further. The

@@ -342,11 +342,19 @@ input that hold and gives the read paths into the compare and the realigner the
 same 50 ps. The paths into the SRAM inputs lose it, and they are the short ones
 (one register to the pin). Without the early tap about 1,600 SRAM inputs would
 need about 7,900 hold buffers. Those that remain are counted in the 7,000 um2
-of cells. A pin far from every early net of the tree, such as that of the
-descriptor queue's first bank in the north-east corner, gets a BUFx24 tap
-placed toward it. Such a pin can reach less of the lead (12.9 ps in run r10),
-and hold buffers then cover the rest of its inputs' hold. In run r13 every
-SRAM clock pin led the registers by 57.8 ps or more.
+of cells. Each tap is placed beside a tree buffer, where the tree's net
+already runs, so that the net gains a pin and no wire, and the buffers that
+drive tapped nets are BUFx24. A pin far from every early net of the tree, such
+as that of the descriptor queue's first bank in the north-east corner, gets a
+repeater on its tap's own net. A tap moved out toward its pin instead loads
+the tree net with its stub and delays every register behind that net, which
+cost 13 ps of mean insertion delay (run r15). In run r15 every SRAM clock pin
+led the registers by 52.7 ps or more.
+
+The ``cfg_clk`` tree is balanced to ``core_clk`` by a chain of buffers at its
+root, sized at the tree stage on estimated wires. Extraction reads the
+``cfg_clk`` tree about 14 ps later against ``core_clk`` than that estimate
+(runs r14 and r15), so the chain aims 14 ps below the mean of ``core_clk``.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with a 5%
 derate early and late. The SRAM views are typical only and take a 10% derate,

@@ -14,18 +14,18 @@ geneve_decap,bench_single_frame_latency_cycles,10
 geneve_decap,bench_strip_offsets_seen,17
 geneve_decap,bench_traffic_end_ns,4437
 geneve_decap,bench_traffic_start_ns,2104.6
-geneve_decap,bench_vni_entries_loaded,324
+geneve_decap,bench_vni_entries_loaded,460
 geneve_decap,bench_workload_latency_cycles,8
-geneve_decap,cell_area_um2,12468.8
+geneve_decap,cell_area_um2,12463.3
 geneve_decap,core_area_um2,44836.4
 geneve_decap,die_area_um2,46722.5
 geneve_decap,excepted_endpoints,8
 geneve_decap,exceptions,6
-geneve_decap,hold_slack_ns,0.007367
+geneve_decap,hold_slack_ns,0.009924
 geneve_decap,max_delays_ns,0.8333
 geneve_decap,period_ns,0.8333
-geneve_decap,power_mw,95.817
-geneve_decap,setup_slack_ns,0.040776
+geneve_decap,power_mw,95.7955
+geneve_decap,setup_slack_ns,0.029283
 geneve_decap,synth_cells,64106
 geneve_decap,timed_endpoints,69042
-geneve_decap,wire_length_um,951995
+geneve_decap,wire_length_um,954308

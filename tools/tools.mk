@@ -10,6 +10,7 @@ GATESYN       ?= gatesyn
 LAYPNR        ?= laypnr
 POPPY         ?= poppy
 EQCHECK       ?= eqcheck
+TOOL_PROGRAMS  = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 
 SYNTH_THREADS ?= 8
 PROVE_THREADS ?= 4
@@ -36,3 +37,6 @@ PLACE_ROUTE_EXE = $(shell command -v $(LAYPNR))
 
 # $(SIMULATE) -f FILES.f --top BENCH --seed N
 SIMULATE        = $(POPPY) sim
+
+# $(SIMULATE_REPEAT) CACHE_DIR TIMESCALE -f FILES.f --top BENCH PLUSARGS..
+SIMULATE_REPEAT = env POPPY=$(POPPY) tools/hooks/simulate_repeat.sh

@@ -18,8 +18,9 @@ SIGNOFF_FLAGS ?=
 export LAYOUT_DIR
 export NETLIST
 export SIMULATE
+export SIMULATE_REPEAT
 
-.PHONY: all ci check-tools bench synth equiv floorplan pdn bumps bump-config place cts route eco finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
+.PHONY: all ci check-tools bench seeds synth equiv floorplan pdn bumps bump-config place cts route eco finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
         check-layout early xcheck picture picture-routed power clean
 
 all: place
@@ -29,7 +30,7 @@ all: place
 # ============================================================================
 
 check-tools:
-	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff openroad verilator; do \
+	@for tool in $(TOOL_PROGRAMS) signoff openroad verilator; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
@@ -42,6 +43,9 @@ bench:
 
 xcheck:
 	scripts/xcheck_reset.sh
+
+seeds:
+	scripts/bench_seeds.sh
 
 # ============================================================================
 # Synthesis and equivalence
@@ -163,6 +167,7 @@ signoff: finish views
 	CHECK_DEF=$(LAYOUT_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v || status=1; \
 	scripts/xcheck_reset.sh || status=1; \
+	scripts/bench_seeds.sh || status=1; \
 	exit $$status
 
 # ============================================================================

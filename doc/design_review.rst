@@ -249,9 +249,12 @@ and tested. The following table gives them in the same form.
      - medium
      - The hold counts only the words that a frame has delivered and allows 8
        owed cycles. The workload keeps line rate and the overload run passes
-       on the current hash. A stream that puts a frame with few options right
+       with seed 1. A stream that puts a frame with few options right
        behind a long walk can still exceed 14 cycles, because the bound cannot
        tell long options from short ones before the walk. The fix is an
        owed-walk count that runs ahead of the walk along the stored next
        offsets.
-     - overload run and workload run; the weakness stands open
+     - overload run and workload run; the weakness stands open. Over seeds 1
+       to 32 each of the two runs fails with 10 seeds: a frame with up to six
+       options leaves after 15 or 16 cycles, and the workload loses one
+       cycle in 2800 (run r16)

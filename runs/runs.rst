@@ -29,9 +29,11 @@ r12   784f98d   sign-off       +43.8      0             -17.3  4          0     
 r13   ff49deb   sign-off       +35.8      0             +9.1   1          0     9,729         64,106
 r14   6cf341a   sign-off       +40.8      0             +7.4   0          0     9,729         64,106
 r15   85c185d   sign-off       +29.3      0             +9.9   0          0     9,729         64,106
+r16   ec91959   bench          \-         \-            \-     \-         \-    \-            \-
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
-Runs r01 and r02 placed without setup repair, r03 with it. Runs r09, r10 and
+Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
+the bench alone, on the frozen RTL. Runs r09, r10 and
 r12 to r15 give the sign-off command's slack; the others give the flow's own.
 Each record below gives its cause and fix.
 
@@ -50,3 +52,4 @@ Each record below gives its cause and fix.
 * Run r13: Port Budgets on Estimated Wires, Scan Order by Leaf
 * Run r14: Setup Repair on the Tree Stage's Trial Route
 * Run r15: SRAM Clock Taps off the Trunk
+* Run r16: Bench Runs over Many Seeds

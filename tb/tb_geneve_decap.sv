@@ -862,6 +862,38 @@ module tb_geneve_decap;
     if (table_select == TABLE_OPTION) check_reg(REG_TABLE_DATA2);
   endtask
 
+  // Reads an entry back with TABLE_CMD and compares it with the image
+  task automatic check_image_entry(bit [1:0] table_select, bit [7:0] index);
+    bit [31:0] expected [3];
+    bit [31:0] data;
+    int        words;
+    if (table_select == TABLE_OPTION) begin
+      expected[0] = image.option_bucket[index][31:0];
+      expected[1] = image.option_bucket[index][63:32];
+      expected[2] = image.option_action[index];
+      words       = 3;
+    end else begin
+      expected[0] = image.vni_entry[table_select - 1][index][31:0];
+      expected[1] = image.vni_entry[table_select - 1][index][63:32];
+      words       = 2;
+    end
+
+    // A data word that already holds the expected value is overwritten first,
+    // so that a read command which leaves the word alone cannot pass
+    for (int w = 0; w < words; w++) begin
+      if (model.table_data[w] == expected[w]) write_reg(16'(REG_TABLE_DATA0 + 4 * w), ~expected[w]);
+    end
+
+    write_reg(REG_TABLE_CMD, {15'd0, 1'b1, 6'd0, table_select, index});
+    for (int w = 0; w < words; w++) begin
+      read_reg(16'(REG_TABLE_DATA0 + 4 * w), data);
+      if (data != expected[w]) begin
+        fail($sformatf("table %0d entry %0d word %0d reads %h, image holds %h", table_select, index, w, data,
+                       expected[w]));
+      end
+    end
+  endtask
+
   task automatic write_seeds(bit [23:0] option_seed, bit [23:0] vni_seed0, bit [23:0] vni_seed1);
     write_reg(REG_OPTION_SEED, 32'(option_seed));
     write_reg(REG_VNI_SEED0, 32'(vni_seed0));
@@ -1441,12 +1473,11 @@ module tb_geneve_decap;
     end
     wait_idle(40000);
 
-    // Read-back
-    for (int i = 0; i < 24; i++) check_table_entry(TABLE_OPTION, 8'($urandom));
-    for (int i = 0; i < 24; i++) check_table_entry(TABLE_VNI0, 8'($urandom));
-    for (int i = 0; i < 24; i++) check_table_entry(TABLE_VNI1, 8'($urandom));
-    foreach (rules[i]) begin
-      if (i < 8) check_table_entry(TABLE_OPTION, table_hash({rules[i].option_class, rules[i].option_type}, image.option_seed));
+    // Read-back of every entry
+    for (int i = 0; i < 256; i++) begin
+      check_image_entry(TABLE_OPTION, 8'(i));
+      check_image_entry(TABLE_VNI0, 8'(i));
+      check_image_entry(TABLE_VNI1, 8'(i));
     end
     write_reg(REG_TABLE_CMD, {15'd0, 1'b1, 6'd0, TABLE_NONE, 8'd7});
     write_reg(REG_TABLE_CMD, {15'd0, 1'b0, 6'd0, TABLE_NONE, 8'd9});

@@ -5,7 +5,7 @@
 module option_walker
   import geneve_decap_pkg::*;
 #(
-  parameter int HOLD_LIMIT = 8
+  parameter int HOLD_LIMIT = 3
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -613,24 +613,130 @@ module option_walker
   // Input hold
   // ==========================================================================
 
-  // Walk cycles still owed are bounded by half the unwalked option words, since
-  // an option takes at least one word. A parsed frame counts its whole option
-  // area and an unparsed one the words that have arrived.
-  logic [1:0][6:0] owed_words;
+  // Each window has a scout that follows the next offsets two option headers
+  // a cycle, from the header cycle on. It needs only the header words, and
+  // reads a header on the bus from the bus offsets, so it never falls behind
+  // the walk. The walk owes the options that the scout has counted and the
+  // walk has not taken, and at most one option a word beyond the scout. A
+  // frame whose header is not yet in owes one option a word that has arrived.
+  logic [1:0][6:0] scout_position;
+  logic [1:0][5:0] scout_count;
+  logic [1:0][1:0] scout_walked;
+  logic            walked_from;
+  logic [1:0][7:0] owed_options;
   logic [7:0]      owed_cycles;
 
-  for (genvar x = 0; x < 2; x++) begin : g_owed
-    logic [6:0] limit;
-    logic [6:0] from;
+  for (genvar x = 0; x < 2; x++) begin : g_scout
+    logic       running;
+    logic [6:0] at_word;
+    logic [6:0] stop_word;
+    logic [6:0] next_word;
+    logic [6:0] after_word;
+    logic [3:0] at_group;
+    logic [3:0] next_group;
+    logic       at_stored;
+    logic       next_stored;
+    logic       at_on_bus;
+    logic       next_on_bus;
+    logic [6:0] at_stored_next;
+    logic [6:0] next_stored_next;
+    logic       first_hop;
+    logic       second_hop;
 
-    assign limit = parsed[x] ? end_word[x] : ({beats[x], 4'd0} - 7'd1);
-    assign from  = parsed[x] ? first_position[x] : 7'(FIRST_WORD);
+    // A frame that is not walked is not scouted after its header
+    assign running   = header_here[x] || (parsed[x] && walk_ok[x]);
+    assign at_word   = header_here[x] ? header_start_word : scout_position[x];
+    assign stop_word = header_here[x] ? header_end_word : end_word[x];
 
-    assign owed_words[x] = (record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]) && (limit > from)) ? (limit - from) : 7'd0;
+    // Header words in the window or on the bus
+    assign at_group    = 4'(({1'b0, at_word} + 8'd1) >> 4);
+    assign next_group  = 4'(({1'b0, next_word} + 8'd1) >> 4);
+    assign at_stored   = at_group < {1'b0, beats[x]};
+    assign next_stored = next_group < {1'b0, beats[x]};
+    assign at_on_bus   = frame_beat[x] && (at_group == {1'b0, beat_index});
+    assign next_on_bus = frame_beat[x] && (next_group == {1'b0, beat_index});
+
+    // Two hops
+    always_comb begin
+      at_stored_next = 7'd0;
+      for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+        at_stored_next = at_stored_next | ({7{at_word == 7'(w)}} & store_next[x][w]);
+      end
+    end
+
+    assign next_word = at_stored ? at_stored_next : bus_next[4'(at_word + 7'd1)];
+
+    always_comb begin
+      next_stored_next = 7'd0;
+      for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+        next_stored_next = next_stored_next | ({7{next_word == 7'(w)}} & store_next[x][w]);
+      end
+    end
+
+    assign after_word = next_stored ? next_stored_next : bus_next[4'(next_word + 7'd1)];
+    assign first_hop  = running && (at_word < stop_word) && (at_stored || at_on_bus);
+    assign second_hop = first_hop && (next_word < stop_word) && (next_stored || next_on_bus);
+
+    // Walked options are taken from the walk's registers, a cycle late, so
+    // that the count stays off the walk loop
+    assign scout_walked[x] = (walked_from == 1'(x)) ? ({1'b0, walked[0]} + {1'b0, walked[1]}) : 2'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        scout_position[x] <= 7'd0;
+        scout_count[x]    <= 6'd0;
+      end else if (new_frame[x]) begin
+        scout_count[x] <= 6'd0;
+      end else begin
+        scout_count[x] <= scout_count[x] + 6'(first_hop) + 6'(second_hop) - 6'(scout_walked[x]);
+        if (second_hop) begin
+          scout_position[x] <= after_word;
+        end else if (first_hop) begin
+          scout_position[x] <= next_word;
+        end else begin
+          scout_position[x] <= at_word;
+        end
+      end
+    end
   end
 
-  assign owed_cycles = (({1'b0, owed_words[0]} + 8'd1) >> 1) + (({1'b0, owed_words[1]} + 8'd1) >> 1);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walked_from <= 1'b0;
+    end else begin
+      walked_from <= walk_window;
+    end
+  end
 
+  // Owed options of each window
+  for (genvar x = 0; x < 2; x++) begin : g_owed
+    logic       owing;
+    logic [6:0] counted;
+    logic [6:0] arrived_end;
+    logic [6:0] words;
+
+    assign owing       = record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]);
+    assign counted     = {1'b0, scout_count[x]} - {5'd0, scout_walked[x]};
+    assign arrived_end = {beats[x], 4'd0} - 7'd1;
+
+    always_comb begin
+      words = 7'd0;
+      if (parsed[x] && (scout_position[x] < end_word[x])) begin
+        words = end_word[x] - scout_position[x];
+      end else if (!parsed[x] && (arrived_end > 7'(FIRST_WORD))) begin
+        words = arrived_end - 7'(FIRST_WORD);
+      end
+    end
+
+    assign owed_options[x] = owing ? ({1'b0, counted} + {1'b0, words}) : 8'd0;
+  end
+
+  // Each window's options are walked two a cycle
+  assign owed_cycles = ((owed_options[0] + 8'd1) >> 1) + ((owed_options[1] + 8'd1) >> 1);
+
+  // The hold acts on a frame start two cycles later. With at most three
+  // owed cycles the frames ahead are walked by then, and the frame two ahead
+  // closes as the new one reaches the bus.
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_hold <= 1'b0;

@@ -61,6 +61,7 @@ module option_walker
   localparam int FIRST_WORD = 12;
   localparam int LAST_WORD  = 85;
   localparam int GROUPS     = 6;
+  localparam int SCOUT_WORD = 46;
 
   function automatic int word_group(input int word);
     word_group = (word + 1) / 16;
@@ -643,10 +644,12 @@ module option_walker
     logic       first_hop;
     logic       second_hop;
 
-    // A frame that is not walked is not scouted after its header
+    // Before its header a window starts from the parser's start word, and it
+    // moves only in the header cycle. The selects are registers, so that the
+    // late header valid only enables the hops.
     assign running   = header_here[x] || (parsed[x] && walk_ok[x]);
-    assign at_word   = header_here[x] ? header_start_word : scout_position[x];
-    assign stop_word = header_here[x] ? header_end_word : end_word[x];
+    assign at_word   = parsed[x] ? scout_position[x] : header_start_word;
+    assign stop_word = parsed[x] ? end_word[x] : header_end_word;
 
     // Header words in the window or on the bus
     assign at_group    = 4'(({1'b0, at_word} + 8'd1) >> 4);
@@ -659,7 +662,7 @@ module option_walker
     // Two hops
     always_comb begin
       at_stored_next = 7'd0;
-      for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+      for (int w = FIRST_WORD; w <= SCOUT_WORD; w++) begin
         at_stored_next = at_stored_next | ({7{at_word == 7'(w)}} & store_next[x][w]);
       end
     end
@@ -668,14 +671,14 @@ module option_walker
 
     always_comb begin
       next_stored_next = 7'd0;
-      for (int w = FIRST_WORD; w <= LAST_WORD; w++) begin
+      for (int w = FIRST_WORD; w <= SCOUT_WORD; w++) begin
         next_stored_next = next_stored_next | ({7{next_word == 7'(w)}} & store_next[x][w]);
       end
     end
 
     assign after_word = next_stored ? next_stored_next : bus_next[4'(next_word + 7'd1)];
-    assign first_hop  = running && (at_word < stop_word) && (at_stored || at_on_bus);
-    assign second_hop = first_hop && (next_word < stop_word) && (next_stored || next_on_bus);
+    assign first_hop  = running && (at_word < stop_word) && (at_word <= 7'(SCOUT_WORD)) && (at_stored || at_on_bus);
+    assign second_hop = first_hop && (next_word < stop_word) && (next_word <= 7'(SCOUT_WORD)) && (next_stored || next_on_bus);
 
     // Walked options are taken from the walk's registers, a cycle late, so
     // that the count stays off the walk loop

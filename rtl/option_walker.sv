@@ -616,10 +616,15 @@ module option_walker
 
   // Each window has a scout that follows the next offsets two option headers
   // a cycle, from the header cycle on. It needs only the header words, and
-  // reads a header on the bus from the bus offsets, so it never falls behind
-  // the walk. The walk owes the options that the scout has counted and the
-  // walk has not taken, and at most one option a word beyond the scout. A
-  // frame whose header is not yet in owes one option a word that has arrived.
+  // reads a header on the bus from the bus offsets, so it stays ahead of the
+  // walk. The walk owes the options that the scout has counted and the walk
+  // has not taken, and at most one option a word beyond the scout. A frame
+  // whose header is not yet in owes one option a word that has arrived.
+  //
+  // The scout reads headers only up to word SCOUT_WORD, the end of the third
+  // beat, which halves its lookups. A walk past that word stops the count at
+  // zero and still owes every word from the scout to the option end, so the
+  // count errs towards holding.
   logic [1:0][6:0] scout_position;
   logic [1:0][5:0] scout_count;
   logic [1:0][1:0] scout_walked;
@@ -643,6 +648,7 @@ module option_walker
     logic [6:0] next_stored_next;
     logic       first_hop;
     logic       second_hop;
+    logic [5:0] found;
 
     // Before its header a window starts from the parser's start word, and it
     // moves only in the header cycle. The selects are registers, so that the
@@ -683,6 +689,7 @@ module option_walker
     // Walked options are taken from the walk's registers, a cycle late, so
     // that the count stays off the walk loop
     assign scout_walked[x] = (walked_from == 1'(x)) ? ({1'b0, walked[0]} + {1'b0, walked[1]}) : 2'd0;
+    assign found           = scout_count[x] + 6'(first_hop) + 6'(second_hop);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -691,7 +698,7 @@ module option_walker
       end else if (new_frame[x]) begin
         scout_count[x] <= 6'd0;
       end else begin
-        scout_count[x] <= scout_count[x] + 6'(first_hop) + 6'(second_hop) - 6'(scout_walked[x]);
+        scout_count[x] <= (found < 6'(scout_walked[x])) ? 6'd0 : found - 6'(scout_walked[x]);
         if (second_hop) begin
           scout_position[x] <= after_word;
         end else if (first_hop) begin
@@ -719,7 +726,7 @@ module option_walker
     logic [6:0] words;
 
     assign owing       = record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]);
-    assign counted     = {1'b0, scout_count[x]} - {5'd0, scout_walked[x]};
+    assign counted     = (scout_count[x] < 6'(scout_walked[x])) ? 7'd0 : {1'b0, scout_count[x]} - {5'd0, scout_walked[x]};
     assign arrived_end = {beats[x], 4'd0} - 7'd1;
 
     always_comb begin

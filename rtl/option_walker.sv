@@ -628,6 +628,7 @@ module option_walker
   logic [1:0][6:0] scout_position;
   logic [1:0][5:0] scout_count;
   logic [1:0][1:0] scout_walked;
+  logic [1:0][5:0] scout_left;
   logic            walked_from;
   logic [1:0][7:0] owed_options;
   logic [7:0]      owed_cycles;
@@ -648,7 +649,6 @@ module option_walker
     logic [6:0] next_stored_next;
     logic       first_hop;
     logic       second_hop;
-    logic [5:0] found;
 
     // Before its header a window starts from the parser's start word, and it
     // moves only in the header cycle. The selects are registers, so that the
@@ -689,7 +689,7 @@ module option_walker
     // Walked options are taken from the walk's registers, a cycle late, so
     // that the count stays off the walk loop
     assign scout_walked[x] = (walked_from == 1'(x)) ? ({1'b0, walked[0]} + {1'b0, walked[1]}) : 2'd0;
-    assign found           = scout_count[x] + 6'(first_hop) + 6'(second_hop);
+    assign scout_left[x]   = (scout_count[x] < 6'(scout_walked[x])) ? 6'd0 : scout_count[x] - 6'(scout_walked[x]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -698,7 +698,7 @@ module option_walker
       end else if (new_frame[x]) begin
         scout_count[x] <= 6'd0;
       end else begin
-        scout_count[x] <= (found < 6'(scout_walked[x])) ? 6'd0 : found - 6'(scout_walked[x]);
+        scout_count[x] <= scout_left[x] + 6'(first_hop) + 6'(second_hop);
         if (second_hop) begin
           scout_position[x] <= after_word;
         end else if (first_hop) begin
@@ -721,12 +721,10 @@ module option_walker
   // Owed options of each window
   for (genvar x = 0; x < 2; x++) begin : g_owed
     logic       owing;
-    logic [6:0] counted;
     logic [6:0] arrived_end;
     logic [6:0] words;
 
     assign owing       = record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]);
-    assign counted     = (scout_count[x] < 6'(scout_walked[x])) ? 7'd0 : {1'b0, scout_count[x]} - {5'd0, scout_walked[x]};
     assign arrived_end = {beats[x], 4'd0} - 7'd1;
 
     always_comb begin
@@ -738,7 +736,7 @@ module option_walker
       end
     end
 
-    assign owed_options[x] = owing ? ({1'b0, counted} + {1'b0, words}) : 8'd0;
+    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {1'b0, words}) : 8'd0;
   end
 
   // Each window's options are walked two a cycle

@@ -201,6 +201,7 @@ module geneve_decap
 
   logic                  frame_start_ok;
   logic                  walk_hold;
+  logic                  walk_hold_unseen;
 
   logic                  header_valid;
   logic                  header_window;
@@ -272,6 +273,7 @@ module geneve_decap
     .s_axis_tready  (s_axis_tready),
     .back_hold      (back_hold),
     .walk_hold      (walk_hold),
+    .walk_hold_unseen(walk_hold_unseen),
     .table_clearing (table_clearing),
     .frame_start_ok (frame_start_ok),
     .beat_valid     (beat_valid),
@@ -333,6 +335,7 @@ module geneve_decap
     .vni_ready        (vni_ready),
     .frame_start_ok   (frame_start_ok),
     .walk_hold        (walk_hold),
+    .walk_hold_unseen (walk_hold_unseen),
     .lookup_valid     (lookup_valid),
     .lookup_hash      (lookup_hash),
     .lane_valid       (lane_valid),

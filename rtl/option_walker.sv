@@ -39,6 +39,7 @@ module option_walker
   // Input control
   output logic                  frame_start_ok,
   output logic                  walk_hold,
+  output logic                  walk_hold_unseen,
 
   // Lookups, in the walk cycle
   output logic [1:0]            lookup_valid,
@@ -631,7 +632,9 @@ module option_walker
   logic [1:0][5:0] scout_left;
   logic            walked_from;
   logic [1:0][7:0] owed_options;
-  logic [7:0]      owed_cycles;
+  logic [1:0][7:0] owed_cycles;
+  logic [7:0]      owed_older;
+  logic [7:0]      owed_total;
 
   for (genvar x = 0; x < 2; x++) begin : g_scout
     logic       running;
@@ -718,38 +721,61 @@ module option_walker
     end
   end
 
-  // Owed options of each window
+  // Owed options of each window. Beats of the option area that are still to
+  // come are owed two options each, as at line rate, because only the frame
+  // directly ahead of a new frame start can have such beats.
   for (genvar x = 0; x < 2; x++) begin : g_owed
     logic       owing;
     logic [6:0] arrived_end;
+    logic [6:0] area_end;
     logic [6:0] words;
+    logic [3:0] coming;
 
     assign owing       = record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]);
     assign arrived_end = {beats[x], 4'd0} - 7'd1;
+    assign area_end    = (ended[x] || (end_word[x] < arrived_end)) ? end_word[x] : arrived_end;
 
     always_comb begin
-      words = 7'd0;
-      if (parsed[x] && (scout_position[x] < end_word[x])) begin
-        words = end_word[x] - scout_position[x];
-      end else if (!parsed[x] && (arrived_end > 7'(FIRST_WORD))) begin
+      words  = 7'd0;
+      coming = 4'd0;
+      if (parsed[x]) begin
+        if (scout_position[x] < area_end) begin
+          words = area_end - scout_position[x];
+        end
+        if (!ended[x] && (end_word[x] > arrived_end)) begin
+          coming = 4'(end_word[x] >> 4) - {1'b0, beats[x]} + 4'd1;
+        end
+      end else if (arrived_end > 7'(FIRST_WORD)) begin
         words = arrived_end - 7'(FIRST_WORD);
       end
     end
 
-    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {1'b0, words}) : 8'd0;
+    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
   end
 
   // Each window's options are walked two a cycle
-  assign owed_cycles = ((owed_options[0] + 8'd1) >> 1) + ((owed_options[1] + 8'd1) >> 1);
+  for (genvar x = 0; x < 2; x++) begin : g_cycles
+    assign owed_cycles[x] = (owed_options[x] + 8'd1) >> 1;
+  end
 
-  // The hold acts on a frame start two cycles later. With at most three
-  // owed cycles the frames ahead are walked by then, and the frame two ahead
-  // closes as the new one reaches the bus.
+  // A hold acts on a frame start two cycles later. The next frame to reach
+  // the bus takes the window assign_window, whose frame is the older one.
+  // Where the frame ahead of the start is already in a window, the older
+  // frame must be walked within HOLD_LIMIT cycles, so that it closes as the
+  // new frame reaches the bus, and both within HOLD_LIMIT + 2, so that the
+  // walk is free when the new frame is parsed. Where the frame ahead is not
+  // yet in a window, it will take assign_window, and both frames must be
+  // walked within HOLD_LIMIT cycles.
+  assign owed_older = owed_cycles[assign_window];
+  assign owed_total = owed_cycles[0] + owed_cycles[1];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_hold <= 1'b0;
+      walk_hold        <= 1'b0;
+      walk_hold_unseen <= 1'b0;
     end else begin
-      walk_hold <= owed_cycles > 8'(HOLD_LIMIT);
+      walk_hold        <= (owed_older > 8'(HOLD_LIMIT)) || (owed_total > 8'(HOLD_LIMIT + 2));
+      walk_hold_unseen <= owed_total > 8'(HOLD_LIMIT);
     end
   end
 

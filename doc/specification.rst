@@ -302,14 +302,14 @@ tag, or plain IPv4, ends its option headers in beat 5 as well. The front end's
 result is due by cycle 11 and the back end's first beat by the second edge after
 it, as the Geneve Decapsulation Units, sections 4.2 and 4.4, give.
 
-A frame with more options than its beats can carry at line rate would delay
-the frames behind it, so the walker holds the input at frame starts. Each
-option window has a scout that follows the next offsets of its option headers,
-two a cycle, from the cycle in which the parser's header record arrives. It
-reads only header words, and takes a header word of the beat on the bus from
-the bus, so it runs ahead of the walk. The scout reads header words 12 to 46,
-the first three beats. The following table gives the options that each window
-is taken to owe.
+A frame with more options than its beats can carry at line rate would delay the
+frames behind it, so the walker holds the input at frame starts. Each option
+window has a scout that follows the next offsets of its option headers, two a
+cycle, from the cycle in which the parser's header record arrives. It reads
+only header words, and takes a header word of the beat on the bus from the bus,
+so it runs ahead of the walk. The scout reads header words 12 to 46, the first
+three beats. The following table gives the options that each window is taken to
+owe.
 
 ================================= ============================================
 Window                            Options owed
@@ -320,23 +320,40 @@ before its header record          one for each option word that has arrived,
                                   from word 12 to word 16 *b* - 2 after *b*
                                   beats
 after its header record           those counted by the scout and not yet
-                                  walked, and one for each word from the
-                                  scout's position to the option end
+                                  walked, one for each word that has arrived
+                                  from the scout's position to the option
+                                  end, and two for each beat of the option
+                                  area still to come
 ================================= ============================================
 
-A window owes half its options in walk cycles, rounded up. ``walk_hold`` rises
-while the two windows owe more than three cycles, and ``s_axis_tready`` then
-falls before the next first beat. The count of cycle -2 decides a first beat
-accepted in cycle 0, because both ``walk_hold`` and the ready are registered.
-With three cycles owed at most, the frames in the windows are walked by cycle
-0, so the window of the frame two ahead closes by cycle 1, when the new frame's
-first beat reaches the bus, and the walker is free when the new frame's header
-is parsed in cycle 3. A table access in those cycles moves both one cycle later
-and takes the spare cycle of the table above. Only the frame directly ahead can
-have beats that the count of cycle -2 has not seen, and its unseen options are
-taken to be within the line rate. The power virus of section 11 owes exactly
-three cycles at every frame start: the last two options of the frame being
-walked, which the scout has already counted, and two cycles for the three
+A window owes half its options in walk cycles, rounded up. The next frame to
+reach the bus takes the window of the older frame. The count of cycle -2
+decides a first beat accepted in cycle 0, because the holds and the ready are
+both registered. The following table gives the two holds.
+
+====================== ============================== ==========================
+Hold                   High while                     Used for a first beat
+====================== ============================== ==========================
+``walk_hold``          the older window owes more     behind a frame that was in
+                       than three cycles, or both     a window in cycle -2
+                       more than five
+``walk_hold_unseen``   both windows owe more than     behind a frame whose first
+                       three cycles                   beat reached the bus in
+                                                      cycle -2 or later
+====================== ============================== ==========================
+
+Under ``walk_hold`` the frame ahead holds the younger window. The older frame
+is walked by cycle 0 and closes by cycle 1, when the new frame's first beat
+reaches the bus, and the frame ahead is walked by cycle 2, before the new
+frame's header is parsed in cycle 3. Under ``walk_hold_unseen`` the frame ahead
+still has to take the older window, so both frames in the windows are walked by
+cycle 0 and the younger one closes by cycle 1. A table access in those cycles
+moves both one cycle later and takes the spare cycle of the table above. Beats
+of the frame ahead that the count has not seen are taken to carry at most two
+options each, as at line rate, and so are the beats of its option area still to
+come. The power virus of section 11 meets ``walk_hold_unseen`` at every frame
+start and owes exactly three cycles there: the last two options of the frame
+being walked, which the scout has already counted, and two cycles for the three
 option words in the first beat of the next frame.
 
 6. Clocks

@@ -110,23 +110,28 @@ the line rate, plus one cycle for a control table access during its walk.
 back end raises it while it has room for fewer than eight beats or fewer than
 eight frames. Results are always accepted.
 
-``option_walker`` gives ``stream_input`` two more signals, which act only on
+``option_walker`` gives ``stream_input`` three more signals, which act only on
 the first beat of a frame, so that a frame is never held in its middle.
 
 ==================== ====== ==================================================
 Signal               Width  Meaning
 ==================== ====== ==================================================
-``walk_hold``        1      registered, high while the frames in the two
-                            option windows owe more than three walk cycles.
-                            ``s_axis_tready`` falls in the next cycle unless a
-                            frame is open.
+``walk_hold``        1      registered, high while the older option window
+                            owes more than three walk cycles or both owe more
+                            than five. It stops a frame start behind a frame
+                            that was in a window two cycles before.
+``walk_hold_unseen`` 1      registered, high while both option windows owe
+                            more than three walk cycles. It stops a frame
+                            start behind a frame whose first beat reached the
+                            bus since the count.
 ``frame_start_ok``   1      the option window for the next frame is free or
                             closes this cycle. A first beat waits in the input
                             register while it is low.
 ==================== ====== ==================================================
 
-The owed walk is counted as the Geneve Decapsulation Engine Specification,
-section 5, gives, with a scout in each window that runs ahead of the walk.
+``s_axis_tready`` falls in the cycle after a hold that applies, unless a frame
+is open. The owed walk is counted as the Geneve Decapsulation Engine
+Specification, section 5, gives.
 
 4.4 Back-end latency
 --------------------

@@ -731,6 +731,8 @@ module option_walker
     logic [6:0] words;
     logic [3:0] coming;
 
+    // A window with a record holds at least one beat, so the words that have
+    // arrived never count below word 15
     assign owing       = record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]);
     assign arrived_end = {beats[x], 4'd0} - 7'd1;
     assign area_end    = (ended[x] || (end_word[x] < arrived_end)) ? end_word[x] : arrived_end;
@@ -745,7 +747,7 @@ module option_walker
         if (!ended[x] && (end_word[x] > arrived_end)) begin
           coming = 4'(end_word[x] >> 4) - {1'b0, beats[x]} + 4'd1;
         end
-      end else if (arrived_end > 7'(FIRST_WORD)) begin
+      end else begin
         words = arrived_end - 7'(FIRST_WORD);
       end
     end

@@ -5,7 +5,7 @@
 module option_walker
   import geneve_decap_pkg::*;
 #(
-  parameter int HOLD_LIMIT = 8
+  parameter int HOLD_LIMIT = 3
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -39,6 +39,7 @@ module option_walker
   // Input control
   output logic                  frame_start_ok,
   output logic                  walk_hold,
+  output logic                  walk_hold_unseen,
 
   // Lookups, in the walk cycle
   output logic [1:0]            lookup_valid,
@@ -61,6 +62,7 @@ module option_walker
   localparam int FIRST_WORD = 12;
   localparam int LAST_WORD  = 85;
   localparam int GROUPS     = 6;
+  localparam int SCOUT_WORD = 46;
 
   function automatic int word_group(input int word);
     word_group = (word + 1) / 16;
@@ -613,29 +615,169 @@ module option_walker
   // Input hold
   // ==========================================================================
 
-  // Walk cycles still owed are bounded by half the unwalked option words, since
-  // an option takes at least one word. A parsed frame counts its whole option
-  // area and an unparsed one the words that have arrived.
-  logic [1:0][6:0] owed_words;
-  logic [7:0]      owed_cycles;
+  // Each window has a scout that follows the next offsets two option headers
+  // a cycle, from the header cycle on. It needs only the header words, and
+  // reads a header on the bus from the bus offsets, so it stays ahead of the
+  // walk. The walk owes the options that the scout has counted and the walk
+  // has not taken, and at most one option a word beyond the scout. A frame
+  // whose header is not yet in owes one option a word that has arrived.
+  //
+  // The scout reads headers only up to word SCOUT_WORD, the end of the third
+  // beat, which halves its lookups. A walk past that word stops the count at
+  // zero and still owes every word from the scout to the option end, so the
+  // count errs towards holding.
+  logic [1:0][6:0] scout_position;
+  logic [1:0][5:0] scout_count;
+  logic [1:0][1:0] scout_walked;
+  logic [1:0][5:0] scout_left;
+  logic            walked_from;
+  logic [1:0][7:0] owed_options;
+  logic [1:0][7:0] owed_cycles;
+  logic [7:0]      owed_older;
+  logic [7:0]      owed_total;
 
-  for (genvar x = 0; x < 2; x++) begin : g_owed
-    logic [6:0] limit;
-    logic [6:0] from;
+  for (genvar x = 0; x < 2; x++) begin : g_scout
+    logic       running;
+    logic [6:0] at_word;
+    logic [6:0] stop_word;
+    logic [6:0] next_word;
+    logic [6:0] after_word;
+    logic [3:0] at_group;
+    logic [3:0] next_group;
+    logic       at_stored;
+    logic       next_stored;
+    logic       at_on_bus;
+    logic       next_on_bus;
+    logic [6:0] at_stored_next;
+    logic [6:0] next_stored_next;
+    logic       first_hop;
+    logic       second_hop;
 
-    assign limit = parsed[x] ? end_word[x] : ({beats[x], 4'd0} - 7'd1);
-    assign from  = parsed[x] ? first_position[x] : 7'(FIRST_WORD);
+    // Before its header a window starts from the parser's start word, and it
+    // moves only in the header cycle. The selects are registers, so that the
+    // late header valid only enables the hops.
+    assign running   = header_here[x] || (parsed[x] && walk_ok[x]);
+    assign at_word   = parsed[x] ? scout_position[x] : header_start_word;
+    assign stop_word = parsed[x] ? end_word[x] : header_end_word;
 
-    assign owed_words[x] = (record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]) && (limit > from)) ? (limit - from) : 7'd0;
+    // Header words in the window or on the bus
+    assign at_group    = 4'(({1'b0, at_word} + 8'd1) >> 4);
+    assign next_group  = 4'(({1'b0, next_word} + 8'd1) >> 4);
+    assign at_stored   = at_group < {1'b0, beats[x]};
+    assign next_stored = next_group < {1'b0, beats[x]};
+    assign at_on_bus   = frame_beat[x] && (at_group == {1'b0, beat_index});
+    assign next_on_bus = frame_beat[x] && (next_group == {1'b0, beat_index});
+
+    // Two hops
+    always_comb begin
+      at_stored_next = 7'd0;
+      for (int w = FIRST_WORD; w <= SCOUT_WORD; w++) begin
+        at_stored_next = at_stored_next | ({7{at_word == 7'(w)}} & store_next[x][w]);
+      end
+    end
+
+    assign next_word = at_stored ? at_stored_next : bus_next[4'(at_word + 7'd1)];
+
+    always_comb begin
+      next_stored_next = 7'd0;
+      for (int w = FIRST_WORD; w <= SCOUT_WORD; w++) begin
+        next_stored_next = next_stored_next | ({7{next_word == 7'(w)}} & store_next[x][w]);
+      end
+    end
+
+    assign after_word = next_stored ? next_stored_next : bus_next[4'(next_word + 7'd1)];
+    assign first_hop  = running && (at_word < stop_word) && (at_word <= 7'(SCOUT_WORD)) && (at_stored || at_on_bus);
+    assign second_hop = first_hop && (next_word < stop_word) && (next_word <= 7'(SCOUT_WORD)) && (next_stored || next_on_bus);
+
+    // Walked options are taken from the walk's registers, a cycle late, so
+    // that the count stays off the walk loop
+    assign scout_walked[x] = (walked_from == 1'(x)) ? ({1'b0, walked[0]} + {1'b0, walked[1]}) : 2'd0;
+    assign scout_left[x]   = (scout_count[x] < 6'(scout_walked[x])) ? 6'd0 : scout_count[x] - 6'(scout_walked[x]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        scout_position[x] <= 7'd0;
+        scout_count[x]    <= 6'd0;
+      end else if (new_frame[x]) begin
+        scout_count[x] <= 6'd0;
+      end else begin
+        scout_count[x] <= scout_left[x] + 6'(first_hop) + 6'(second_hop);
+        if (second_hop) begin
+          scout_position[x] <= after_word;
+        end else if (first_hop) begin
+          scout_position[x] <= next_word;
+        end else begin
+          scout_position[x] <= at_word;
+        end
+      end
+    end
   end
-
-  assign owed_cycles = (({1'b0, owed_words[0]} + 8'd1) >> 1) + (({1'b0, owed_words[1]} + 8'd1) >> 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_hold <= 1'b0;
+      walked_from <= 1'b0;
     end else begin
-      walk_hold <= owed_cycles > 8'(HOLD_LIMIT);
+      walked_from <= walk_window;
+    end
+  end
+
+  // Owed options of each window. Beats of the option area that are still to
+  // come are owed two options each, as at line rate, because only the frame
+  // directly ahead of a new frame start can have such beats.
+  for (genvar x = 0; x < 2; x++) begin : g_owed
+    logic       owing;
+    logic [6:0] arrived_end;
+    logic [6:0] area_end;
+    logic [6:0] words;
+    logic [3:0] coming;
+
+    // A window with a record holds at least one beat, so the words that have
+    // arrived never count below word 15
+    assign owing       = record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]);
+    assign arrived_end = {beats[x], 4'd0} - 7'd1;
+    assign area_end    = (ended[x] || (end_word[x] < arrived_end)) ? end_word[x] : arrived_end;
+
+    always_comb begin
+      words  = 7'd0;
+      coming = 4'd0;
+      if (parsed[x]) begin
+        if (scout_position[x] < area_end) begin
+          words = area_end - scout_position[x];
+        end
+        if (!ended[x] && (end_word[x] > arrived_end)) begin
+          coming = 4'(end_word[x] >> 4) - {1'b0, beats[x]} + 4'd1;
+        end
+      end else begin
+        words = arrived_end - 7'(FIRST_WORD);
+      end
+    end
+
+    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
+  end
+
+  // Each window's options are walked two a cycle
+  for (genvar x = 0; x < 2; x++) begin : g_cycles
+    assign owed_cycles[x] = (owed_options[x] + 8'd1) >> 1;
+  end
+
+  // A hold acts on a frame start two cycles later. The next frame to reach
+  // the bus takes the window assign_window, whose frame is the older one.
+  // Where the frame ahead of the start is already in a window, the older
+  // frame must be walked within HOLD_LIMIT cycles, so that it closes as the
+  // new frame reaches the bus, and both within HOLD_LIMIT + 2, so that the
+  // walk is free when the new frame is parsed. Where the frame ahead is not
+  // yet in a window, it will take assign_window, and both frames must be
+  // walked within HOLD_LIMIT cycles.
+  assign owed_older = owed_cycles[assign_window];
+  assign owed_total = owed_cycles[0] + owed_cycles[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_hold        <= 1'b0;
+      walk_hold_unseen <= 1'b0;
+    end else begin
+      walk_hold        <= (owed_older > 8'(HOLD_LIMIT)) || (owed_total > 8'(HOLD_LIMIT + 2));
+      walk_hold_unseen <= owed_total > 8'(HOLD_LIMIT);
     end
   end
 

@@ -262,7 +262,11 @@ before its end has arrived. A frame longer than the internal buffer passes.
 
 At line rate the block accepts and sends one beat every cycle. This holds for a
 stream in which frame starts are at least two cycles apart and every frame
-carries at most two options per beat of its length. A frame start that comes
+carries at most two options per 64 bytes of its option area. It also holds for
+frames of one or two beats with at most two options per beat, as in the power
+virus. Longer frames with denser options can cost line rate, because the hold
+below takes the beats of a frame that it has not yet seen to carry two options
+each. A frame start that comes
 one cycle after the previous one is taken into the input skid register and
 spaced internally, and ``s_axis_tready`` falls only while that register is full.
 A frame with more options holds the input for the extra walk cycles: the input

@@ -38,7 +38,8 @@ stage sends beats and descriptors on the east edge.
 
 The block is cut-through. A frame starts to leave once its verdict is known, so
 frames longer than the 128-beat skid buffer pass. The walker keeps line rate
-while a frame carries at most two options per beat of its length. Its loop is
+while a frame carries at most two options per 64 bytes of option area, or two
+per beat in a frame of one or two beats. Its loop is
 two chained selects, because the next offset of every option word (position + 1
 + length) is computed ahead, and it closes in about 430 ps of the 833 ps cycle.
 

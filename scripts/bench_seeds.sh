@@ -3,8 +3,9 @@
 # bench_seeds.sh   Testbench runs of geneve_decap over many seeds
 # ----------------------------------------------------------------------------
 # Usage: bench_seeds.sh [FIRST_SEED LAST_SEED]
-# Every run of design.json's bench is repeated with +seed=N for each seed in
-# the range (1 to 16 by default) on the RTL. A run passes only when its last
+# Every run of design.json's bench, and every line of tests/cases/extra_runs.txt,
+# is repeated with +seed=N for each seed in the range (1 to 16 by default) on
+# the RTL. A run passes only when its last
 # BENCH line is BENCH PASS. SIMULATE_REPEAT gives the simulator command, which
 # takes a cache folder and the bench's timescale first.
 
@@ -46,8 +47,14 @@ models = [path for path in sorted(glob.glob("sim/*.sv"))
 with open(f"{work}/files.f", "w") as out:
     for path in design["files"] + models + bench["files"]:
         out.write(path + "\n")
+runs = list(bench["plusargs"])
+try:
+    with open("tests/cases/extra_runs.txt") as extra:
+        runs += [line.strip() for line in extra if line.strip()]
+except FileNotFoundError:
+    pass
 with open(f"{work}/runs.txt", "w") as out:
-    for plusargs in bench["plusargs"]:
+    for plusargs in runs:
         out.write(plusargs + "\n")
 with open(f"{work}/settings.txt", "w") as out:
     out.write(f"{bench['top']} {bench.get('timescale', '1ns/1ps')} {design['clocks'][0]['period_ns']}\n")

@@ -1486,7 +1486,7 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
-  // Test: one-beat frames every cycle
+  // Test: frame spacing and line rate
   // ==========================================================================
 
   function automatic frame_recipe one_beat_frame();
@@ -1502,6 +1502,82 @@ module tb_geneve_decap;
     end
     return recipe;
   endfunction
+
+  // Tunnel frame of exactly the given beats with up to the given options.
+  // The encapsulation is drawn again until the options fit, up to 200 times.
+  function automatic frame_recipe rated_frame(int beats, int options, int min_words, int max_words);
+    frame_recipe recipe;
+    int          needed;
+    int          lowest;
+    int          length;
+    int          room;
+    int          words;
+    int          attempts;
+    recipe   = new();
+    needed   = 4 * options * (min_words + 1);
+    if (needed > 252) needed = 252;
+    attempts = 0;
+    do begin
+      set_encapsulation(recipe, $urandom_range(3));
+      attempts++;
+    end while (recipe.header_length() >= 64 * beats ||
+               (recipe.header_length() + needed >= 64 * beats && attempts < 200));
+    recipe.vni      = ($urandom_range(9) > 0) ? vnis[$urandom_range(vnis.size() - 1)] : unknown_vni();
+    recipe.oam      = ($urandom_range(9) == 0);
+    recipe.critical = ($urandom_range(3) == 0);
+
+    lowest = 64 * beats - 63;
+    if (lowest < recipe.header_length() + 1) lowest = recipe.header_length() + 1;
+    if (lowest < recipe.header_length() + needed + 1) lowest = recipe.header_length() + needed + 1;
+    if (lowest > 64 * beats) lowest = 64 * beats;
+    length = $urandom_range(lowest, 64 * beats);
+
+    // Options keep room for the shortest of the ones still to come when all can fit
+    room = length - recipe.header_length() - 1;
+    if (room > 252) room = 252;
+    for (int i = 0; i < options; i++) begin
+      int spare;
+      spare = room - 4 * (min_words + 1) * (options - i - 1);
+      if (spare < 4 + 4 * min_words) spare = room;
+      words = $urandom_range(min_words, max_words);
+      if (4 + 4 * words > spare) words = spare / 4 - 1;
+      if (words < min_words) break;
+      if ($urandom_range(9) < 7) add_rule_option(recipe, words);
+      else add_unknown_option(recipe, words, $urandom_range(3) == 0);
+      room -= 4 + 4 * words;
+    end
+    recipe.inner_length = length - recipe.strip_offset();
+    return recipe;
+  endfunction
+
+  // Back-to-back frames of one length, every offered beat taken. With
+  // per_beat clear, every option is at least 32 bytes long, so no 64 bytes of
+  // an option area hold more than two option headers.
+  task automatic rate_stream(int beats, int frames, bit per_beat);
+    string name;
+    rate_offered    = 0;
+    rate_accepted   = 0;
+    rate_stall_edge = 0;
+    name = per_beat ? $sformatf("rate_per_beat_k%0d_pct", beats) : $sformatf("rate_k%0d_pct", beats);
+    for (int f = 0; f < frames; f++) begin
+      frame_recipe recipe;
+      if (per_beat) recipe = rated_frame(beats, 2 * beats, 0, 3);
+      else recipe = rated_frame(beats, ($urandom_range(3) == 0) ? $urandom_range(0, 8) : 8, 7, 12);
+      recipe.name = $sformatf("%0d-beat %s", beats, per_beat ? "two a beat" : "rated");
+      send(make_frame(recipe, 0));
+    end
+
+    while (!s_axis_tvalid) @(posedge core_clk);
+    rate_window = 1;
+    while (source_queue.size() > 0 || source_frame != null) @(posedge core_clk);
+    rate_window = 0;
+    figure(name, 100.0 * real'(rate_accepted) / real'(rate_offered));
+    if (rate_accepted < rate_offered) begin
+      fail($sformatf("%s: %0d beats accepted in %0d offered cycles, first stall at edge %0d",
+                     name, rate_accepted, rate_offered, rate_stall_edge));
+    end
+    wait_idle();
+  endtask
 
   task automatic test_spacing();
     longint burst_end;
@@ -1526,6 +1602,12 @@ module tb_geneve_decap;
       if (!recovered) fail("s_axis_tready did not recover after a burst of one-beat frames");
       wait_idle();
     end
+
+    // Line rate at the option densities of the interface
+    latency_checked = 1;
+    for (int beats = 1; beats <= 6; beats++) rate_stream(beats, 40, 0);
+    for (int beats = 1; beats <= 2; beats++) rate_stream(beats, 30, 1);
+    figure("rate_latency_cycles", latency_max);
     finish_run();
   endtask
 

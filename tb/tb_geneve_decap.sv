@@ -330,6 +330,9 @@ module tb_geneve_decap;
   bit            latency_checked     = 0;
   int            latency_max         = 0;
   int            latency_frames      = 0;
+  int            latency_last        = 0;
+  longint        input_end_edge      = 0;
+  longint        input_start_wait    = 0;
   int            repairs_closed      = 0;
   int            repairs_framed      = 0;
   int            repairs_aborted     = 0;
@@ -366,6 +369,7 @@ module tb_geneve_decap;
       expected.source      = source_frame;
       expected.outcome     = model.process(source_frame.bytes);
       expected.start_cycle = cycle_now();
+      input_start_wait     = cycle_now() - input_end_edge - 1;
       if (trace) $display("edge %0d: frame %0d (%s, %0d beats) accepted: %s", cycle_now(), source_frame.id,
                           source_frame.name, source_frame.beats(), expected.outcome.describe());
       if (expected.outcome.passed()) begin
@@ -374,7 +378,10 @@ module tb_geneve_decap;
       end
     end
     source_beat++;
-    if (s_axis_tlast) source_frame = null;
+    if (s_axis_tlast) begin
+      source_frame   = null;
+      input_end_edge = cycle_now();
+    end
   endfunction
 
   function automatic void monitor_output();
@@ -409,6 +416,7 @@ module tb_geneve_decap;
       end else begin
         output_frame = expected_frames[0];
         latency      = int'(cycle_now() - output_frame.start_cycle);
+        latency_last = latency;
         if (trace) $display("edge %0d: frame %0d first beat out, latency %0d", cycle_now(), output_frame.source.id, latency);
         if (latency_checked && output_frame.source.timed && output_frame.outcome.option_count <= 8) begin
           latency_frames++;
@@ -2382,6 +2390,90 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: dense option tail ahead of a short frame
+  // ==========================================================================
+
+  // Frame of five or six beats whose 252-byte option area holds the long
+  // options first and one-word options from there to its end
+  function automatic frame_recipe dense_tail_frame(int beats, int long_words [$]);
+    frame_recipe recipe;
+    int          strip;
+    recipe      = new();
+    recipe.vlan = (beats == 6);
+    recipe.ihl  = (beats == 6) ? 15 : 5;
+    recipe.vni  = vnis[$urandom_range(vnis.size() - 1)];
+    foreach (long_words[i]) add_rule_option(recipe, long_words[i]);
+    while (recipe.option_area() + 8 <= 252) begin
+      if ($urandom_range(1) == 1) add_rule_option(recipe, 1);
+      else add_unknown_option(recipe, 1, 0);
+    end
+    if (recipe.option_area() < 252) add_unknown_option(recipe, 0, 0);
+    strip = recipe.strip_offset();
+    recipe.inner_length = $urandom_range(64 * beats - 63, 64 * beats) - strip;
+    if (recipe.inner_length < 1) recipe.inner_length = $urandom_range(1, 64 * beats - strip);
+    recipe.name = $sformatf("dense tail %0d beats", beats);
+    return recipe;
+  endfunction
+
+  function automatic frame_recipe short_option_frame(int options);
+    frame_recipe recipe;
+    recipe     = new();
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    for (int i = 0; i < options; i++) begin
+      if ($urandom_range(1) == 1) add_rule_option(recipe, 0);
+      else add_unknown_option(recipe, 0, 0);
+    end
+    recipe.inner_length = $urandom_range(1, 40);
+    recipe.name = $sformatf("short, %0d options", options);
+    return recipe;
+  endfunction
+
+  // The frame ahead goes untimed, because its tail is denser than the rates
+  // allow; the short frame behind it is timed.
+  task automatic test_dense_tail();
+    int option_counts [3] = '{2, 4, 8};
+    int worst;
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+
+    worst = 0;
+    for (int beats = 5; beats <= 6; beats++) begin
+      for (int set = 0; set < 3; set++) begin
+        int long_words [$];
+        case (set)
+          0:       long_words = '{23};
+          1:       long_words = '{31};
+          default: long_words = '{31, 15};
+        endcase
+        foreach (option_counts[count]) begin
+          for (int gap = 0; gap <= 1; gap++) begin
+            frame_recipe ahead;
+            frame_recipe behind;
+            int          dense_start;
+            ahead       = dense_tail_frame(beats, long_words);
+            behind      = short_option_frame(option_counts[count]);
+            dense_start = ahead.header_length();
+            foreach (long_words[i]) dense_start += 4 + 4 * long_words[i];
+            send(make_frame(ahead, 0, 0));
+            send(make_frame(behind, gap));
+            wait_idle();
+            if (latency_last > worst) worst = latency_last;
+            $display("dense_tail: ahead %0d beats, %0d options, one-word options from byte %0d; behind %0d options, gap %0d: held %0d cycles, latency %0d",
+                     beats, ahead.options.size(), dense_start, option_counts[count], gap,
+                     input_start_wait - gap, latency_last);
+          end
+        end
+      end
+    end
+    figure("dense_tail_latency_cycles", worst);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2405,6 +2497,7 @@ module tb_geneve_decap;
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
       "windows":      test_windows();
+      "dense_tail":   test_dense_tail();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -15,7 +15,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 first_seed=${1:-1}
-last_seed=${2:-16}
+last_seed=${2:-32}
 jobs=${SEEDS_JOBS:-8}
 run_seconds=${SEEDS_RUN_SECONDS:-120}
 work=${SEEDS_WORK:-build/seeds}

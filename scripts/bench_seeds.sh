@@ -4,9 +4,8 @@
 # ----------------------------------------------------------------------------
 # Usage: bench_seeds.sh [FIRST_SEED LAST_SEED]
 # Every run of design.json's bench, and every line of tests/cases/extra_runs.txt,
-# is repeated with +seed=N for each seed in the range (1 to 16 by default) on
-# the RTL. A run passes only when its last
-# BENCH line is BENCH PASS. SIMULATE_REPEAT gives the simulator command, which
+# is repeated with +seed=N for each seed in the range (1 to 32 by default) on
+# the RTL. A run passes only when its last BENCH line is BENCH PASS. SIMULATE_REPEAT gives the simulator command, which
 # takes a cache folder and the bench's timescale first.
 
 set -euo pipefail

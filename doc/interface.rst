@@ -46,43 +46,43 @@ Port            Dir   Description
 
 The stream input is an AXI4-Stream slave on ``core_clk``.
 
-===================== ===== ===================================================
-Port                  Dir   Description
-===================== ===== ===================================================
-``s_axis_tdata[511:0]`` in  beat data, byte lane *i* in bits 8i+7 to 8i
-``s_axis_tkeep[63:0]`` in   byte enables
-``s_axis_tlast``      in    last beat of a frame
-``s_axis_tvalid``     in    beat valid
-``s_axis_tready``     out   beat accepted when high with ``s_axis_tvalid``
-===================== ===== ===================================================
+======================= ===== ===================================================
+Port                    Dir   Description
+======================= ===== ===================================================
+``s_axis_tdata[511:0]`` in    beat data, byte lane *i* in bits 8i+7 to 8i
+``s_axis_tkeep[63:0]``  in    byte enables
+``s_axis_tlast``        in    last beat of a frame
+``s_axis_tvalid``       in    beat valid
+``s_axis_tready``       out   beat accepted when high with ``s_axis_tvalid``
+======================= ===== ===================================================
 
 2.3 Stream output
 -----------------
 
 The stream output is an AXI4-Stream master on ``core_clk``.
 
-====================== ===== ==================================================
-Port                   Dir   Description
-====================== ===== ==================================================
-``m_axis_tdata[511:0]`` out  beat data, byte lane *i* in bits 8i+7 to 8i
-``m_axis_tkeep[63:0]`` out   byte enables
-``m_axis_tlast``       out   last beat of a frame
-``m_axis_tvalid``      out   beat valid
-``m_axis_tready``      in    beat taken when high with ``m_axis_tvalid``
-====================== ===== ==================================================
+======================= ===== ==================================================
+Port                    Dir   Description
+======================= ===== ==================================================
+``m_axis_tdata[511:0]`` out   beat data, byte lane *i* in bits 8i+7 to 8i
+``m_axis_tkeep[63:0]``  out   byte enables
+``m_axis_tlast``        out   last beat of a frame
+``m_axis_tvalid``       out   beat valid
+``m_axis_tready``       in    beat taken when high with ``m_axis_tvalid``
+======================= ===== ==================================================
 
 2.4 Descriptor output
 ---------------------
 
 The descriptor output is a valid/ready master on ``core_clk``.
 
-===================== ===== ===================================================
-Port                  Dir   Description
-===================== ===== ===================================================
-``m_desc_data[511:0]`` out  descriptor, section 5
-``m_desc_valid``      out   descriptor valid
-``m_desc_ready``      in    descriptor taken when high with ``m_desc_valid``
-===================== ===== ===================================================
+====================== ===== ===================================================
+Port                   Dir   Description
+====================== ===== ===================================================
+``m_desc_data[511:0]`` out   descriptor, section 5
+``m_desc_valid``       out   descriptor valid
+``m_desc_ready``       in    descriptor taken when high with ``m_desc_valid``
+====================== ===== ===================================================
 
 2.5 Control
 -----------
@@ -90,27 +90,27 @@ Port                  Dir   Description
 The control port is an AXI4-Lite slave on ``cfg_clk`` with 16-bit byte
 addresses and 32-bit data. It has no PROT signals.
 
-===================== ===== ===================================================
-Port                  Dir   Description
-===================== ===== ===================================================
-``s_axil_awaddr[15:0]`` in  write address
-``s_axil_awvalid``    in    write address valid
-``s_axil_awready``    out   write address ready
-``s_axil_wdata[31:0]`` in   write data
-``s_axil_wstrb[3:0]`` in    write strobes, ignored
-``s_axil_wvalid``     in    write data valid
-``s_axil_wready``     out   write data ready
-``s_axil_bresp[1:0]`` out   write response
-``s_axil_bvalid``     out   write response valid
-``s_axil_bready``     in    write response ready
-``s_axil_araddr[15:0]`` in  read address
-``s_axil_arvalid``    in    read address valid
-``s_axil_arready``    out   read address ready
-``s_axil_rdata[31:0]`` out  read data
-``s_axil_rresp[1:0]`` out   read response
-``s_axil_rvalid``     out   read data valid
-``s_axil_rready``     in    read data ready
-===================== ===== ===================================================
+======================= ===== ===================================================
+Port                    Dir   Description
+======================= ===== ===================================================
+``s_axil_awaddr[15:0]`` in    write address
+``s_axil_awvalid``      in    write address valid
+``s_axil_awready``      out   write address ready
+``s_axil_wdata[31:0]``  in    write data
+``s_axil_wstrb[3:0]``   in    write strobes, ignored
+``s_axil_wvalid``       in    write data valid
+``s_axil_wready``       out   write data ready
+``s_axil_bresp[1:0]``   out   write response
+``s_axil_bvalid``       out   write response valid
+``s_axil_bready``       in    write response ready
+``s_axil_araddr[15:0]`` in    read address
+``s_axil_arvalid``      in    read address valid
+``s_axil_arready``      out   read address ready
+``s_axil_rdata[31:0]``  out   read data
+``s_axil_rresp[1:0]``   out   read response
+``s_axil_rvalid``       out   read data valid
+``s_axil_rready``       in    read data ready
+======================= ===== ===================================================
 
 2.6 Test
 --------
@@ -264,14 +264,18 @@ At line rate the block accepts and sends one beat every cycle. This holds for a
 stream in which frame starts are at least two cycles apart and every frame
 carries at most two options per 64 bytes of its option area. It also holds for
 frames of one or two beats with at most two options per beat, as in the power
-virus. Longer frames with denser options can cost line rate, because the hold
-below takes the beats of a frame that it has not yet seen to carry two options
-each. A frame start that comes
-one cycle after the previous one is taken into the input skid register and
-spaced internally, and ``s_axis_tready`` falls only while that register is full.
-A frame with more options holds the input for the extra walk cycles: the input
-stays ready as long as no accepted frame's walk would delay a later frame past
-the latency bound of section 3.7.
+virus. Longer frames with denser options can cost line rate. A frame start that
+comes one cycle after the previous one is taken into the input skid register
+and spaced internally, and ``s_axis_tready`` falls only while that register is
+full.
+
+A frame with more options holds the input at the next frame start for the
+extra walk cycles, so that the frames behind it keep the latency bound of
+section 3.7. The hold is decided two cycles ahead of the start, and takes the
+beats of the frame directly ahead that arrive after that point to carry at
+most two options each. A table command takes both walker lanes for one cycle,
+so it can cost one input cycle while frames carry more than two options per
+64 bytes of option area, as the power virus does.
 
 ``s_axis_tready`` also falls while the internal buffer, frame record store or
 descriptor queue is full, which happens only when a sink holds its ready low.
@@ -289,9 +293,11 @@ transfer. At most one frame is ahead on either channel: the first beat of frame
 The latency of a passed frame is the number of ``core_clk`` rising edges from
 the edge that accepts its first beat to the edge that transfers its first
 output beat, with both sinks ready. It is at most 14 for every frame with up to
-eight options in a stream that stays within the rates of section 3.6. A control
-table access during a frame's walk is included in that bound. The descriptor of
-such a frame is offered no later than its first output beat.
+eight options, behind any stream, unless the frame directly ahead carries more
+than two options in one of its last two beats. Behind such a frame the hold of
+section 3.6 cannot see those options in time, and the frame can leave later.
+A control table access during a frame's walk is included in the bound. The
+descriptor of such a frame is offered no later than its first output beat.
 
 4. Control registers
 ====================
@@ -307,30 +313,30 @@ answered with OKAY. Fields marked reserved read 0.
 
 The following table gives the map.
 
-======= ================= ====== ========== ===================================
-Address Name              Access Reset      Fields
-======= ================= ====== ========== ===================================
-0x0000  ``ID``            RO     0x47440100 block identifier
-0x0004  ``CONFIG``        RO     see text   [3:0] ``METADATA_SLOTS``
-0x0010  ``DROP_RULES``    RW     0          [0] non-tunnel, [1] OAM,
-                                            [2] unknown VNI, [3] unmatched
-                                            critical
-0x0014  ``OPTION_SEED``   RW     0          [23:0] option table seed
-0x0018  ``VNI_SEED0``     RW     0          [23:0] first VNI seed
-0x001C  ``VNI_SEED1``     RW     0x9E3779   [23:0] second VNI seed
-0x0020  ``TABLE_DATA0``   RW     0          table data, word 0
-0x0024  ``TABLE_DATA1``   RW     0          table data, word 1
-0x0028  ``TABLE_DATA2``   RW     0          table data, word 2
-0x002C  ``TABLE_CMD``     WO     \-         [7:0] index, [9:8] table,
-                                            [16] read; reads 0
-0x0100  ``FRAMES_DECAP``  RO     0          tunnel frames passed
-0x0104  ``FRAMES_BYPASS`` RO     0          non-tunnel frames passed
-0x0108  ``DROP_MALFORMED``  RO   0          frames dropped by rule 1
-0x010C  ``DROP_NON_TUNNEL`` RO   0          frames dropped by rule 2
-0x0110  ``DROP_OAM``      RO     0          frames dropped by rule 3
-0x0114  ``DROP_UNKNOWN_VNI`` RO  0          frames dropped by rule 4
-0x0118  ``DROP_CRITICAL`` RO     0          frames dropped by rule 5
-======= ================= ====== ========== ===================================
+======= ==================== ====== ========== ===================================
+Address Name                 Access Reset      Fields
+======= ==================== ====== ========== ===================================
+0x0000  ``ID``               RO     0x47440100 block identifier
+0x0004  ``CONFIG``           RO     see text   [3:0] ``METADATA_SLOTS``
+0x0010  ``DROP_RULES``       RW     0          [0] non-tunnel, [1] OAM,
+                                               [2] unknown VNI, [3] unmatched
+                                               critical
+0x0014  ``OPTION_SEED``      RW     0          [23:0] option table seed
+0x0018  ``VNI_SEED0``        RW     0          [23:0] first VNI seed
+0x001C  ``VNI_SEED1``        RW     0x9E3779   [23:0] second VNI seed
+0x0020  ``TABLE_DATA0``      RW     0          table data, word 0
+0x0024  ``TABLE_DATA1``      RW     0          table data, word 1
+0x0028  ``TABLE_DATA2``      RW     0          table data, word 2
+0x002C  ``TABLE_CMD``        WO     \-         [7:0] index, [9:8] table,
+                                               [16] read; reads 0
+0x0100  ``FRAMES_DECAP``     RO     0          tunnel frames passed
+0x0104  ``FRAMES_BYPASS``    RO     0          non-tunnel frames passed
+0x0108  ``DROP_MALFORMED``   RO     0          frames dropped by rule 1
+0x010C  ``DROP_NON_TUNNEL``  RO     0          frames dropped by rule 2
+0x0110  ``DROP_OAM``         RO     0          frames dropped by rule 3
+0x0114  ``DROP_UNKNOWN_VNI`` RO     0          frames dropped by rule 4
+0x0118  ``DROP_CRITICAL``    RO     0          frames dropped by rule 5
+======= ==================== ====== ========== ===================================
 
 Only the bits named are stored; other bits of a register read 0. Counters are
 32 bits and wrap. A counter counts a frame at its verdict. A read returns the
@@ -408,27 +414,26 @@ of the 512 entries.
 
 The following table gives the descriptor layout. Reserved bits are 0.
 
-=========== ====================== ===========================================
-Bits        Field                  Meaning
-=========== ====================== ===========================================
-[0]         TUNNEL                 tunnel frame, decapsulated
-[1]         VLAN                   outer 802.1Q tag present
-[2]         IPV6                   EtherType 0x86DD
-[3]         FRAGMENT               IPv4 fragment, passed as non-tunnel
-[4]         OAM                    Geneve O bit
-[5]         CRITICAL               Geneve C bit
-[6]         VNI_HIT                VNI found
-[7]         UNMATCHED_CRITICAL     a critical option did not match
-[8]         ABORTED                descriptor sent after a reset, section 6
-[21:16]     OPTION_COUNT           options walked
-[29:24]     MATCH_COUNT            options matched
-[55:32]     VNI                    virtual network identifier
-[95:64]     CONTEXT                tenant context
-[111:96]    INNER_LENGTH           (*P* - 16 - *A*) mod 2^16
-[120:112]   STRIP_OFFSET           *S*, bytes stripped
-[128+32i    SLOT *i*               metadata slot *i*, *i* = 0 to 11
-+31:128+32i]
-=========== ====================== ===========================================
+==================== ====================== ===========================================
+Bits                 Field                  Meaning
+==================== ====================== ===========================================
+[0]                  TUNNEL                 tunnel frame, decapsulated
+[1]                  VLAN                   outer 802.1Q tag present
+[2]                  IPV6                   EtherType 0x86DD
+[3]                  FRAGMENT               IPv4 fragment, passed as non-tunnel
+[4]                  OAM                    Geneve O bit
+[5]                  CRITICAL               Geneve C bit
+[6]                  VNI_HIT                VNI found
+[7]                  UNMATCHED_CRITICAL     a critical option did not match
+[8]                  ABORTED                descriptor sent after a reset, section 6
+[21:16]              OPTION_COUNT           options walked
+[29:24]              MATCH_COUNT            options matched
+[55:32]              VNI                    virtual network identifier
+[95:64]              CONTEXT                tenant context
+[111:96]             INNER_LENGTH           (*P* - 16 - *A*) mod 2^16
+[120:112]            STRIP_OFFSET           *S*, bytes stripped
+[128+32i+31:128+32i] SLOT                   *i* metadata slot *i*, *i* = 0 to 11
+==================== ====================== ===========================================
 
 For a tunnel frame every field is as section 3 gives it. For a non-tunnel
 frame only VLAN, IPV6 and FRAGMENT are set as found, and every other bit is 0.

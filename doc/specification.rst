@@ -281,12 +281,11 @@ Cycle  Step
 ====== ========================================================================
 0      first outer beat accepted at ``s_axis``
 5      beat 5 accepted
-6      beat 5 in the input register, walk of its options starts
-6 to 8 last six options walked two a cycle, each hash formed in its walk cycle
+6      beat 5 on the beat bus, written into its option window
+7 to 9 last six options walked two a cycle, each hash formed in its walk cycle
        and presented to its lane's tables
-9      bucket and action rows read, way compare and action select in the
-       SRAM's output cycle
-10     extraction into the slots and tenant context, frame result registered
+10     bucket and action rows read, way compare, action select and
+       extraction into the slots in the SRAM's output cycle, frame closed
 11     ``result_valid``, verdict from the drop rules, descriptor assembled,
        queue bypassed
 12     output registers loaded

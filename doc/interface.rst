@@ -432,7 +432,7 @@ Bits                 Field                  Meaning
 [95:64]              CONTEXT                tenant context
 [111:96]             INNER_LENGTH           (*P* - 16 - *A*) mod 2^16
 [120:112]            STRIP_OFFSET           *S*, bytes stripped
-[128+32i+31:128+32i] SLOT                   *i* metadata slot *i*, *i* = 0 to 11
+[128+32i+31:128+32i] SLOT *i*               metadata slot *i*, *i* = 0 to 11
 ==================== ====================== ===========================================
 
 For a tunnel frame every field is as section 3 gives it. For a non-tunnel

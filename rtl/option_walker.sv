@@ -622,19 +622,48 @@ module option_walker
   // has not taken, and at most one option a word beyond the scout. A frame
   // whose header is not yet in owes one option a word that has arrived.
   //
-  // The scout reads headers only up to word SCOUT_WORD, the end of the third
-  // beat, which halves its lookups. A walk past that word stops the count at
+  // The scout reads stored headers only up to word SCOUT_WORD, the end of the
+  // third beat, which halves its lookups. Past that word it reads headers on
+  // the bus and in a copy of the previous beat's next offsets, which keeps it
+  // up with two headers a beat. A scout held past that word stops the count at
   // zero and still owes every word from the scout to the option end, so the
   // count errs towards holding.
-  logic [1:0][6:0] scout_position;
-  logic [1:0][5:0] scout_count;
-  logic [1:0][1:0] scout_walked;
-  logic [1:0][5:0] scout_left;
-  logic            walked_from;
-  logic [1:0][7:0] owed_options;
-  logic [1:0][7:0] owed_cycles;
-  logic [7:0]      owed_older;
-  logic [7:0]      owed_total;
+  logic [1:0][6:0]  scout_position;
+  logic [1:0][5:0]  scout_count;
+  logic [1:0][1:0]  scout_walked;
+  logic [1:0][5:0]  scout_left;
+  logic [1:0]       scout_previous;
+  logic [1:0][6:0]  scout_previous_next;
+  logic             walked_from;
+  logic [15:0][6:0] previous_next;
+  logic [2:0]       previous_index;
+  logic [1:0]       previous_beat;
+  logic             previous_clk;
+  logic [1:0][7:0]  owed_options;
+  logic [1:0][7:0]  owed_cycles;
+  logic [7:0]       owed_older;
+  logic [7:0]       owed_total;
+
+  // Previous beat on the bus
+  clock_gate u_previous_gate (
+    .clk        (clk),
+    .enable     (beat_valid),
+    .test_enable(scan_en),
+    .gated_clk  (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_next  <= bus_next;
+    previous_index <= beat_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      previous_beat <= 2'b00;
+    end else if (beat_valid) begin
+      previous_beat <= frame_beat;
+    end
+  end
 
   for (genvar x = 0; x < 2; x++) begin : g_scout
     logic       running;
@@ -648,6 +677,10 @@ module option_walker
     logic       next_stored;
     logic       at_on_bus;
     logic       next_on_bus;
+    logic       at_previous;
+    logic       next_previous;
+    logic       at_readable;
+    logic       next_readable;
     logic [6:0] at_stored_next;
     logic [6:0] next_stored_next;
     logic       first_hop;
@@ -668,6 +701,11 @@ module option_walker
     assign at_on_bus   = frame_beat[x] && (at_group == {1'b0, beat_index});
     assign next_on_bus = frame_beat[x] && (next_group == {1'b0, beat_index});
 
+    assign at_previous   = previous_beat[x] && (at_group == {1'b0, previous_index});
+    assign next_previous = previous_beat[x] && (next_group == {1'b0, previous_index});
+    assign at_readable   = at_on_bus || at_previous || (at_stored && (at_word <= 7'(SCOUT_WORD)));
+    assign next_readable = next_on_bus || next_previous || (next_stored && (next_word <= 7'(SCOUT_WORD)));
+
     // Two hops
     always_comb begin
       at_stored_next = 7'd0;
@@ -676,7 +714,10 @@ module option_walker
       end
     end
 
-    assign next_word = at_stored ? at_stored_next : bus_next[4'(at_word + 7'd1)];
+    assign scout_previous[x]      = at_previous;
+    assign scout_previous_next[x] = previous_next[4'(at_word + 7'd1)];
+
+    assign next_word = at_stored ? (at_previous ? scout_previous_next[x] : at_stored_next) : bus_next[4'(at_word + 7'd1)];
 
     always_comb begin
       next_stored_next = 7'd0;
@@ -685,9 +726,9 @@ module option_walker
       end
     end
 
-    assign after_word = next_stored ? next_stored_next : bus_next[4'(next_word + 7'd1)];
-    assign first_hop  = running && (at_word < stop_word) && (at_word <= 7'(SCOUT_WORD)) && (at_stored || at_on_bus);
-    assign second_hop = first_hop && (next_word < stop_word) && (next_word <= 7'(SCOUT_WORD)) && (next_stored || next_on_bus);
+    assign after_word = next_stored ? (next_previous ? previous_next[4'(next_word + 7'd1)] : next_stored_next) : bus_next[4'(next_word + 7'd1)];
+    assign first_hop  = running && (at_word < stop_word) && at_readable;
+    assign second_hop = first_hop && (next_word < stop_word) && next_readable;
 
     // Walked options are taken from the walk's registers, a cycle late, so
     // that the count stays off the walk loop
@@ -723,11 +764,17 @@ module option_walker
 
   // Owed options of each window. Beats of the option area that are still to
   // come are owed two options each, as at line rate, because only the frame
-  // directly ahead of a new frame start can have such beats.
+  // directly ahead of a new frame start can have such beats. They are counted
+  // from the beat of the next header that the scout knows of, because an
+  // option that spans whole beats leaves no header in them.
   for (genvar x = 0; x < 2; x++) begin : g_owed
     logic       owing;
+    logic       ahead;
     logic [6:0] arrived_end;
     logic [6:0] area_end;
+    logic [6:0] from_word;
+    logic [3:0] from_group;
+    logic [3:0] start_group;
     logic [6:0] words;
     logic [3:0] coming;
 
@@ -737,22 +784,29 @@ module option_walker
     assign arrived_end = {beats[x], 4'd0} - 7'd1;
     assign area_end    = (ended[x] || (end_word[x] < arrived_end)) ? end_word[x] : arrived_end;
 
+    // A scout header in the previous beat is owed as one option, and the
+    // count goes on from its next offset, which the scout reads a cycle later
+    assign ahead       = parsed[x] && scout_previous[x] && (scout_position[x] < end_word[x]);
+    assign from_word   = ahead ? scout_previous_next[x] : scout_position[x];
+    assign from_group  = 4'(({1'b0, from_word} + 8'd1) >> 4);
+    assign start_group = (from_word < arrived_end) ? {1'b0, beats[x]} : from_group;
+
     always_comb begin
       words  = 7'd0;
       coming = 4'd0;
       if (parsed[x]) begin
-        if (scout_position[x] < area_end) begin
-          words = area_end - scout_position[x];
+        if (from_word < area_end) begin
+          words = area_end - from_word;
         end
-        if (!ended[x] && (end_word[x] > arrived_end)) begin
-          coming = 4'(end_word[x] >> 4) - {1'b0, beats[x]} + 4'd1;
+        if (!ended[x] && (end_word[x] > arrived_end) && (from_word < end_word[x])) begin
+          coming = 4'(end_word[x] >> 4) - start_group + 4'd1;
         end
       end else begin
         words = arrived_end - 7'(FIRST_WORD);
       end
     end
 
-    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
+    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {7'd0, ahead} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
   end
 
   // Each window's options are walked two a cycle

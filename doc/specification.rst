@@ -307,10 +307,12 @@ A frame with more options than its beats can carry at line rate would delay the
 frames behind it, so the walker holds the input at frame starts. Each option
 window has a scout that follows the next offsets of its option headers, two a
 cycle, from the cycle in which the parser's header record arrives. It reads
-only header words, and takes a header word of the beat on the bus from the bus,
-so it runs ahead of the walk. The scout reads header words 12 to 46, the first
-three beats. The following table gives the options that each window is taken to
-owe.
+only header words. A header word of the beat on the bus is taken from the bus,
+and one of the previous beat from a registered copy of that beat's next
+offsets, so the scout keeps up with two headers a beat over the whole option
+area and runs ahead of the walk. Older header words are read from the window
+only up to word 46, the first three beats. The following table gives the
+options that each window is taken to owe.
 
 ================================= ============================================
 Window                            Options owed
@@ -321,25 +323,36 @@ before its header record          one for each option word that has arrived,
                                   from word 12 to word 16 *b* - 2 after *b*
                                   beats
 after its header record           those counted by the scout and not yet
-                                  walked, one for each word that has arrived
-                                  from the scout's position to the option
-                                  end, and two for each beat of the option
-                                  area still to come
+                                  walked, one for the scout's header if it
+                                  lies in the previous beat, one for each
+                                  word that has arrived from the next known
+                                  header to the option end, and two for each
+                                  beat still to come from that header's beat
+                                  to the option end
 ================================= ============================================
+
+The next known header is the scout's own, or the one after it when the scout's
+header lies in the previous beat, because the scout reads that header's next
+offset only a cycle later. An option that spans whole beats leaves no header in
+them, so the beats still to come are counted from the beat of the next known
+header, and none are owed once that header is at or past the option end.
 
 A window owes half its options in walk cycles, rounded up. The next frame to
 reach the bus takes the window of the older frame. The count of cycle -2
 decides a first beat accepted in cycle 0, because the holds and the ready are
-both registered. The following table gives the two holds.
+both registered. The following table gives the two holds, which compare the
+older window's owed cycles or the sum of both windows' owed cycles with a
+limit.
 
 ====================== ============================== ==========================
 Hold                   High while                     Used for a first beat
 ====================== ============================== ==========================
 ``walk_hold``          the older window owes more     behind a frame that was in
-                       than three cycles, or both     a window in cycle -2
-                       more than five
-``walk_hold_unseen``   both windows owe more than     behind a frame whose first
-                       three cycles                   beat reached the bus in
+                       than three cycles, or the two  a window in cycle -2
+                       windows together more than
+                       five
+``walk_hold_unseen``   the two windows together owe   behind a frame whose first
+                       more than three cycles         beat reached the bus in
                                                       cycle -2 or later
 ====================== ============================== ==========================
 
@@ -352,10 +365,23 @@ cycle 0 and the younger one closes by cycle 1. A table access in those cycles
 moves both one cycle later and takes the spare cycle of the table above. Beats
 of the frame ahead that the count has not seen are taken to carry at most two
 options each, as at line rate, and so are the beats of its option area still to
-come. The power virus of section 11 meets ``walk_hold_unseen`` at every frame
-start and owes exactly three cycles there: the last two options of the frame
-being walked, which the scout has already counted, and two cycles for the three
-option words in the first beat of the next frame.
+come.
+
+The count of cycle -2 holds the beats that reached the bus by cycle -3. The
+last beat of the frame ahead reaches the bus by cycle 0, so at most three of
+its beats are still to come, on the bus in cycles -2 to 0, and the options of
+each can be walked from the cycle after. Walked two a cycle from cycle -2, the
+options that both windows owe are done by cycle 2 when the sum is at most five
+cycles, and this covers the walk that is busy when the beats arrive. A walk that
+is free when a beat arrives takes its two options in the next cycle and keeps
+pace with the beats, so it ends by cycle 1. A header whose first data words lie
+in the next beat is walked a cycle later, by cycle 2. The frame ahead is thus
+walked by cycle 2 in every case.
+
+The power virus of section 11 meets ``walk_hold_unseen`` at every frame start
+and owes exactly three cycles there: the last two options of the frame being
+walked, which the scout has already counted, and two cycles for the three option
+words in the first beat of the next frame.
 
 6. Clocks
 =========

@@ -117,13 +117,14 @@ the first beat of a frame, so that a frame is never held in its middle.
 Signal               Width  Meaning
 ==================== ====== ==================================================
 ``walk_hold``        1      registered, high while the older option window
-                            owes more than three walk cycles or both owe more
-                            than five. It stops a frame start behind a frame
-                            that was in a window two cycles before.
-``walk_hold_unseen`` 1      registered, high while both option windows owe
-                            more than three walk cycles. It stops a frame
-                            start behind a frame whose first beat reached the
-                            bus since the count.
+                            owes more than three walk cycles or the two
+                            windows together owe more than five. It stops a
+                            frame start behind a frame that was in a window
+                            two cycles before.
+``walk_hold_unseen`` 1      registered, high while the two option windows
+                            together owe more than three walk cycles. It
+                            stops a frame start behind a frame whose first
+                            beat reached the bus since the count.
 ``frame_start_ok``   1      the option window for the next frame is free or
                             closes this cycle. A first beat waits in the input
                             register while it is low.
@@ -131,7 +132,10 @@ Signal               Width  Meaning
 
 ``s_axis_tready`` falls in the cycle after a hold that applies, unless a frame
 is open. The owed walk is counted as the Geneve Decapsulation Engine
-Specification, section 5, gives.
+Specification, section 5, gives. The sum of the two windows adds each window's
+owed cycles, rounded up on its own. The scout reads the bus and a registered
+copy of the previous beat's next offsets, so that the count follows two
+headers a beat past word 46.
 
 4.4 Back-end latency
 --------------------

@@ -323,23 +323,19 @@ before its header record          one for each option word that has arrived,
                                   from word 12 to word 16 *b* - 2 after *b*
                                   beats
 after its header record           those counted by the scout and not yet
-                                  walked, one for each of up to two headers
-                                  in the previous beat from the scout's
-                                  position on, one for each word that has
-                                  arrived from the next known header to the
-                                  option end, and two for each beat still to
-                                  come from that header's beat to the option
-                                  end
+                                  walked, one for the scout's header if it
+                                  lies in the previous beat, one for each
+                                  word that has arrived from the next known
+                                  header to the option end, and two for each
+                                  beat still to come from that header's beat
+                                  to the option end
 ================================= ============================================
 
-The scout reads the next offset of a header that it reaches on the bus only a
-cycle later, from the copy of the previous beat. The count reads that copy as
-well, so up to two headers of the previous beat are owed at once and the next
-known header is the one after them. Two are all that a beat within the line
-rate can leave behind the scout. An option that spans whole beats leaves no
-header in them, so the beats still to come are counted from the beat of the
-next known header, and none are owed once that header is at or past the option
-end.
+The next known header is the scout's own, or the one after it when the scout's
+header lies in the previous beat, because the scout reads that header's next
+offset only a cycle later. An option that spans whole beats leaves no header in
+them, so the beats still to come are counted from the beat of the next known
+header, and none are owed once that header is at or past the option end.
 
 A window owes half its options in walk cycles, rounded up. The next frame to
 reach the bus takes the window of the older frame. The count of cycle -2

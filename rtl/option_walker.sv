@@ -625,9 +625,9 @@ module option_walker
   // The scout reads stored headers only up to word SCOUT_WORD, the end of the
   // third beat, which halves its lookups. Past that word it reads headers on
   // the bus and in a copy of the previous beat's next offsets, which keeps it
-  // up with two headers a beat. A scout held past that word stops the count at
-  // zero and still owes every word from the scout to the option end, so the
-  // count errs towards holding.
+  // up with two headers a beat. A walk that passes a scout held past that
+  // word stops the count at zero and still owes every word from the scout to
+  // the option end, so the count errs towards holding.
   logic [1:0][6:0]  scout_position;
   logic [1:0][5:0]  scout_count;
   logic [1:0][1:0]  scout_walked;
@@ -769,10 +769,7 @@ module option_walker
   // option that spans whole beats leaves no header in them.
   for (genvar x = 0; x < 2; x++) begin : g_owed
     logic       owing;
-    logic       ahead_first;
-    logic       ahead_second;
-    logic [3:0] ahead_group;
-    logic [6:0] second_next;
+    logic       ahead;
     logic [6:0] arrived_end;
     logic [6:0] area_end;
     logic [6:0] from_word;
@@ -787,25 +784,10 @@ module option_walker
     assign arrived_end = {beats[x], 4'd0} - 7'd1;
     assign area_end    = (ended[x] || (end_word[x] < arrived_end)) ? end_word[x] : arrived_end;
 
-    // Up to two scout headers in the previous beat are owed as one option
-    // each, and the count goes on from the next offset of the last, which the
-    // scout reads a cycle later. Two cover the headers that a beat within the
-    // line rate can leave behind the scout.
-    assign ahead_first  = parsed[x] && scout_previous[x] && (scout_position[x] < end_word[x]);
-    assign ahead_group  = 4'(({1'b0, scout_previous_next[x]} + 8'd1) >> 4);
-    assign second_next  = previous_next[4'(scout_previous_next[x] + 7'd1)];
-    assign ahead_second = ahead_first && (ahead_group == {1'b0, previous_index}) && (scout_previous_next[x] < end_word[x]);
-
-    always_comb begin
-      if (ahead_second) begin
-        from_word = second_next;
-      end else if (ahead_first) begin
-        from_word = scout_previous_next[x];
-      end else begin
-        from_word = scout_position[x];
-      end
-    end
-
+    // A scout header in the previous beat is owed as one option, and the
+    // count goes on from its next offset, which the scout reads a cycle later
+    assign ahead       = parsed[x] && scout_previous[x] && (scout_position[x] < end_word[x]);
+    assign from_word   = ahead ? scout_previous_next[x] : scout_position[x];
     assign from_group  = 4'(({1'b0, from_word} + 8'd1) >> 4);
     assign start_group = (from_word < arrived_end) ? {1'b0, beats[x]} : from_group;
 
@@ -824,7 +806,7 @@ module option_walker
       end
     end
 
-    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {7'd0, ahead_first} + {7'd0, ahead_second} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
+    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {7'd0, ahead} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
   end
 
   // Each window's options are walked two a cycle

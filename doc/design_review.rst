@@ -254,7 +254,132 @@ and tested. The following table gives them in the same form.
        tell long options from short ones before the walk. The fix is an
        owed-walk count that runs ahead of the walk along the stored next
        offsets.
-     - overload run and workload run; the weakness stands open. Over seeds 1
-       to 32 each of the two runs fails with 10 seeds: a frame with up to six
-       options leaves after 15 or 16 cycles, and the workload loses one
-       cycle in 2800 (run r16)
+     - overload run and workload run. Over seeds 1 to 32 each of the two
+       runs failed with 10 seeds: a frame with up to six options left after
+       15 or 16 cycles, and the workload lost one cycle in 2800 (run r16).
+       The hold was replaced after RTL freeze (section 4), and both runs now
+       pass with seeds 1 to 40
+
+4. Findings on the scouted input hold
+=====================================
+
+The input hold of item R6 was replaced after RTL freeze by a count of owed
+options with a scout in each option window (run r17). The change was read
+against the requirements and the specification in the same way, and the
+following table gives its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The scout read headers only up to word 46, and every word past it was
+       owed as one option. A stream of 5-beat frames with two 24-word options
+       each, every one followed by a 2-beat frame, took 140 beats in 159
+       cycles, and 6-beat frames with seven 9-word options took 200 in 240,
+       although both keep to two options per 64 bytes of option area.
+     - high
+     - The scout also reads the headers of the previous beat from a
+       registered copy of its next offsets, so it keeps up over the whole
+       option area, and the beats still to come are counted from the next
+       known header (run r18). Both streams then kept line rate.
+     - spacing run, whose rate phase sends 1- to 6-beat frames at that
+       density. It failed with seeds 24 and 31 before the fix
+   * - H2
+     - A frame directly behind one whose last two beats carry many one-word
+       options is accepted before the count has seen them. A 2-beat frame
+       with two options behind a 6-beat frame with 23 one-word options in its
+       last two beats left after 17 cycles.
+     - high
+     - None in the hold. The count of cycle -2 cannot see beats that reach
+       the bus in cycles -1 and 0, and the ready is registered. Counting such
+       beats as one option a word would hold every frame start behind a
+       frame whose option area is still arriving, and lose line rate within
+       the specified density. The Geneve Decapsulation Engine Interface,
+       section 3.7, states the exception.
+     - dense_tail run, outside the sign-off bench, which fails with every
+       seed at 16 cycles. The miss stands open
+   * - H3
+     - At the power virus's density the count sits at its limit at every
+       frame start, so a table command, which takes both lanes for a cycle,
+       cost one input cycle. Twenty commands cost 15 cycles in 815.
+     - medium
+     - None. Both lanes are busy in every cycle at that density. The
+       Geneve Decapsulation Engine Interface, section 3.6, states the cost
+       above two options per 64 bytes of option area.
+     - not covered by a run
+   * - H4
+     - The holds' limits read as if each window were compared with them,
+       which would leave the second term of ``walk_hold`` dead.
+     - low
+     - The text says that the sum of both windows' owed cycles is compared.
+     - review only
+   * - H5
+     - The latency table walked the last options in cycles 6 to 8. The
+       windows load at the end of the bus cycle, so the walk runs in cycles 7
+       to 9 and the frame closes in cycle 10.
+     - low
+     - Table corrected. The result in cycle 11 and the first beat in cycle
+       13 stand.
+     - latency run, probed cycle by cycle
+
+The refined count of run r18 was read again. Streams with no more than two
+option headers in any 64 bytes of option area kept line rate in every case
+tried, and no cycle was found in which the count owed less than the walk that
+followed. The following table gives the findings of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H6
+     - The count cannot see the three beats accepted just before a frame's
+       first beat, which may belong to the frame two ahead. A 4-beat frame
+       with 16 one-word options in its third-to-last beat put the 2-beat
+       frame behind it at 16 cycles, and a dense 2-beat frame two ahead put
+       a late-walk frame at 15.
+     - medium
+     - None in the hold, as for H2. The exception in the Geneve
+       Decapsulation Engine Interface, section 3.7, now names any of the
+       three beats, whichever frame it belongs to.
+     - dense_tail run covers the frame directly ahead. The other two forms
+       are not in the testbench
+   * - H7
+     - Five one-word options at the start of a 5-beat frame's option area,
+       followed by two long options, keep two options per 64 bytes on
+       average but took 150 beats in 237 cycles, because each arriving word
+       past the scout is owed as an option while the scout crosses the
+       bunch.
+     - medium
+     - The line-rate condition is stated as no more than two option headers
+       in any 64 bytes of option area, which the requirements' wording does
+       not settle. A scout of four headers a cycle would remove the loss.
+     - the spacing run keeps to the stated condition. The bunched case is
+       not in the testbench
+   * - H8
+     - Two table commands eight cycles apart, at cycles -1 and 8 of a
+       frame's wait and walk, cost it two cycles and gave 15, with the
+       walker's stall forced in a scratch copy of the testbench.
+     - low
+     - Not fixed. A spacing of 16 cycles in ``table_access`` would close it.
+       The register path is slower than that with the testbench's master,
+       and whether a faster master can go below 13 cycles is not
+       established.
+     - not covered by a run
+   * - H9
+     - The interface called the power virus two options a beat, but its
+       first beat carries three option headers.
+     - low
+     - Text corrected.
+     - workload run
+

@@ -262,9 +262,10 @@ before its end has arrived. A frame longer than the internal buffer passes.
 
 At line rate the block accepts and sends one beat every cycle. This holds for a
 stream in which frame starts are at least two cycles apart and every frame
-carries at most two options per 64 bytes of its option area. It also holds for
-frames of one or two beats with at most two options per beat, as in the power
-virus. Longer frames with denser options can cost line rate. A frame start that
+holds at most two option headers in any 64 bytes of its option area. It also
+holds for the power virus, whose 2-beat frames carry four options, three of
+them in the first beat. Denser options, or options bunched at the start of a
+longer frame, can cost line rate. A frame start that
 comes one cycle after the previous one is taken into the input skid register
 and spaced internally, and ``s_axis_tready`` falls only while that register is
 full.
@@ -272,8 +273,7 @@ full.
 A frame with more options holds the input at the next frame start for the
 extra walk cycles, so that the frames behind it keep the latency bound of
 section 3.7. The hold is decided two cycles ahead of the start, and takes the
-beats of the frame directly ahead that arrive after that point to carry at
-most two options each. A table command takes both walker lanes for one cycle,
+beats that arrive after that point to carry at most two options each. A table command takes both walker lanes for one cycle,
 so it can cost one input cycle while frames carry more than two options per
 64 bytes of option area, as the power virus does.
 
@@ -293,9 +293,10 @@ transfer. At most one frame is ahead on either channel: the first beat of frame
 The latency of a passed frame is the number of ``core_clk`` rising edges from
 the edge that accepts its first beat to the edge that transfers its first
 output beat, with both sinks ready. It is at most 14 for every frame with up to
-eight options, behind any stream, unless the frame directly ahead carries more
-than two options in one of its last two beats. Behind such a frame the hold of
-section 3.6 cannot see those options in time, and the frame can leave later.
+eight options, behind any stream, unless one of the three beats accepted just
+before its first beat carries more than two option headers, whichever frame
+that beat belongs to. The hold of section 3.6 cannot see those headers in time,
+and the frame can then leave later.
 A control table access during a frame's walk is included in the bound. The
 descriptor of such a frame is offered no later than its first output beat.
 

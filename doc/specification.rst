@@ -38,8 +38,8 @@ stage sends beats and descriptors on the east edge.
 
 The block is cut-through. A frame starts to leave once its verdict is known, so
 frames longer than the 128-beat skid buffer pass. The walker keeps line rate
-while a frame carries at most two options per 64 bytes of option area, or two
-per beat in a frame of one or two beats. Its loop is
+while no 64 bytes of a frame's option area hold more than two option headers,
+and in the power virus. Its loop is
 two chained selects, because the next offset of every option word (position + 1
 + length) is computed ahead, and it closes in about 430 ps of the 833 ps cycle.
 
@@ -296,7 +296,9 @@ Cycle  Step
 
 The spare cycle covers one control table access during the walk, which takes a
 lane's table port for one cycle. Table commands are carried out at least eight
-cycles apart, so a walk loses at most one cycle to them. The realigned data
+cycles apart. The walks that a frame waits for can span 13 cycles, so two
+commands could cost it two cycles and the bound by one. Through AXI4-Lite the
+testbench's master brings commands 18 cycles apart. The realigned data
 waits at the output stage for its verdict. The same frame with IPv6 and a VLAN
 tag, or plain IPv4, ends its option headers in beat 5 as well. The front end's
 result is due by cycle 11 and the back end's first beat by the second edge after
@@ -361,10 +363,12 @@ reaches the bus, and the frame ahead is walked by cycle 2, before the new
 frame's header is parsed in cycle 3. Under ``walk_hold_unseen`` the frame ahead
 still has to take the older window, so both frames in the windows are walked by
 cycle 0 and the younger one closes by cycle 1. A table access in those cycles
-moves both one cycle later and takes the spare cycle of the table above. Beats
-of the frame ahead that the count has not seen are taken to carry at most two
-options each, as at line rate, and so are the beats of its option area still to
-come.
+moves both one cycle later and takes the spare cycle of the table above. The
+beats that the count has not seen, of the frame ahead or of the frame two
+ahead, are taken to carry at most two option headers each, and so are the
+beats of an option area still to come. A beat with more headers among them
+can delay the new frame past the bound (Geneve Decapsulation Engine
+Interface, section 3.7).
 
 The count of cycle -2 holds the beats that reached the bus by cycle -3. The
 last beat of the frame ahead reaches the bus by cycle 0, so at most three of
@@ -378,7 +382,7 @@ in the next beat is walked a cycle later, by cycle 2. The frame ahead is thus
 walked by cycle 2 in every case.
 
 The power virus of section 11 meets ``walk_hold_unseen`` at every frame start
-and owes exactly three cycles there: the last two options of the frame being
+and owes exactly three cycles there, so it keeps line rate with no margin: the last two options of the frame being
 walked, which the scout has already counted, and two cycles for the three option
 words in the first beat of the next frame.
 

@@ -30,11 +30,14 @@ r13   ff49deb   sign-off       +35.8      0             +9.1   1          0     
 r14   6cf341a   sign-off       +40.8      0             +7.4   0          0     9,729         64,106
 r15   85c185d   sign-off       +29.3      0             +9.9   0          0     9,729         64,106
 r16   ec91959   bench          \-         \-            \-     \-         \-    \-            \-
+r17   50dea00   sign-off       +18.1      0             +7.1   8          0     9,957         66,171
+r18   26b3dc5   sign-off       +36.9      0             +9.0   8          0     10,053        66,952
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
-the bench alone, on the frozen RTL. Runs r09, r10 and
-r12 to r15 give the sign-off command's slack; the others give the flow's own.
+the bench alone, on the frozen RTL. Runs r17 and r18 follow the change of the
+input hold after RTL freeze. Runs r09, r10, r12 to r15, r17 and r18 give
+the sign-off command's slack; the others give the flow's own.
 Each record below gives its cause and fix.
 
 * Run r01: First Synthesis and Placement
@@ -53,3 +56,5 @@ Each record below gives its cause and fix.
 * Run r14: Setup Repair on the Tree Stage's Trial Route
 * Run r15: SRAM Clock Taps off the Trunk
 * Run r16: Bench Runs over Many Seeds
+* Run r17: Scouted Input Hold after Freeze
+* Run r18: Owed Count past the Scout's Reach

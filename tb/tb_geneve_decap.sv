@@ -331,6 +331,7 @@ module tb_geneve_decap;
   int            latency_max         = 0;
   int            latency_frames      = 0;
   int            latency_last        = 0;
+  int            frame_latency [int];
   longint        input_end_edge      = 0;
   longint        input_start_wait    = 0;
   int            repairs_closed      = 0;
@@ -417,6 +418,7 @@ module tb_geneve_decap;
         output_frame = expected_frames[0];
         latency      = int'(cycle_now() - output_frame.start_cycle);
         latency_last = latency;
+        frame_latency[output_frame.source.id] = latency;
         if (trace) $display("edge %0d: frame %0d first beat out, latency %0d", cycle_now(), output_frame.source.id, latency);
         if (latency_checked && output_frame.source.timed && output_frame.outcome.option_count <= 8) begin
           latency_frames++;
@@ -2474,6 +2476,154 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: dense beats up to three beats ahead of a frame
+  // ==========================================================================
+
+  // Option sizes in words, header included
+  function automatic void add_sized_option(frame_recipe recipe, int words);
+    if ($urandom_range(1) == 1) add_rule_option(recipe, words - 1);
+    else add_unknown_option(recipe, words - 1, 0);
+  endfunction
+
+  // Frame of four to six beats with sixteen one-word options from the word
+  // that crosses into its third-to-last beat, or from the word after it
+  function automatic frame_recipe third_dense_frame(int beats, int shift, output int dense_word);
+    frame_recipe recipe;
+    int          lead;
+    int          tail [$];
+    recipe     = new();
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    case (beats)
+      4: begin
+        lead = 3;
+        tail = '{16, 8};
+      end
+      5: begin
+        lead = 19;
+        tail = '{16, 8};
+      end
+      default: begin
+        recipe.vlan = 1;
+        recipe.ihl  = 15;
+        lead        = 24;
+        tail        = '{16, 7};
+      end
+    endcase
+    dense_word = (recipe.header_length() - 2) / 4 + lead + shift;
+    add_sized_option(recipe, lead + shift);
+    repeat (16) add_sized_option(recipe, 1);
+    tail[1] -= shift;
+    foreach (tail[i]) add_sized_option(recipe, tail[i]);
+    recipe.inner_length = $urandom_range(1, 64 * beats - recipe.strip_offset());
+    recipe.name = $sformatf("third-to-last beat dense, %0d beats", beats);
+    return recipe;
+  endfunction
+
+  // Two-beat IPv4 frame with eight options ending in its second beat
+  function automatic frame_recipe eight_option_pair();
+    frame_recipe recipe;
+    int          words [8];
+    recipe      = new();
+    recipe.vlan = $urandom_range(1);
+    recipe.vni  = vnis[$urandom_range(vnis.size() - 1)];
+    foreach (words[i]) words[i] = 0;
+    for (int w = $urandom_range(4, (127 - recipe.header_length() - 32) / 4); w > 0; w--) words[$urandom_range(7)]++;
+    foreach (words[i]) add_sized_option(recipe, words[i] + 1);
+    recipe.inner_length = $urandom_range(1, 128 - recipe.strip_offset());
+    recipe.name = "two beats, 8 options";
+    return recipe;
+  endfunction
+
+  // Eight one-word options at words 12 to 19. The header at word 15 spans the
+  // beat boundary and counts in the second beat, which holds its length byte,
+  // so the beats carry three and five headers.
+  function automatic frame_recipe dense_pair();
+    frame_recipe recipe;
+    recipe     = new();
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    repeat (8) add_sized_option(recipe, 1);
+    recipe.inner_length = $urandom_range(1, 128 - recipe.strip_offset());
+    recipe.name = "dense pair";
+    return recipe;
+  endfunction
+
+  // Two-beat frame with up to two options of 32 bytes or more
+  function automatic frame_recipe sparse_pair();
+    frame_recipe recipe;
+    int          lowest;
+    recipe      = new();
+    recipe.vlan = $urandom_range(1);
+    recipe.vni  = vnis[$urandom_range(vnis.size() - 1)];
+    repeat ($urandom_range(2)) add_sized_option(recipe, $urandom_range(8, 9));
+    lowest = (recipe.strip_offset() < 64) ? 65 : recipe.strip_offset() + 1;
+    recipe.inner_length = $urandom_range(lowest, 128) - recipe.strip_offset();
+    recipe.name = "sparse pair";
+    return recipe;
+  endfunction
+
+  // The frames ahead of each timed frame go untimed, because they carry or
+  // closely follow beats denser than the rates allow
+  task automatic test_dense_ahead();
+    int worst_behind;
+    int worst_late;
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+
+    // Dense third-to-last beat, then a two-beat frame
+    worst_behind = 0;
+    for (int beats = 4; beats <= 6; beats++) begin
+      for (int shift = 0; shift <= 1; shift++) begin
+        for (int round = 0; round < 2; round++) begin
+          frame_recipe pair;
+          stream_frame ahead;
+          stream_frame behind;
+          int          dense_word;
+          ahead  = make_frame(third_dense_frame(beats, shift, dense_word), 0, 0);
+          pair   = eight_option_pair();
+          behind = make_frame(pair, 0);
+          send(ahead);
+          send(behind);
+          wait_idle();
+          if (frame_latency[behind.id] > worst_behind) worst_behind = frame_latency[behind.id];
+          $display("dense_ahead: A %0d beats, %0d options, one-word options from word %0d; B 8 options, strip offset %0d: held %0d cycles, latency A %0d, B %0d",
+                   beats, ahead.option_count, dense_word, pair.strip_offset(), input_start_wait,
+                   frame_latency[ahead.id], frame_latency[behind.id]);
+        end
+      end
+    end
+
+    // Dense pair two frames ahead of a late walk
+    worst_late = 0;
+    for (int form = 0; form < 2; form++) begin
+      for (int round = 0; round < 4; round++) begin
+        stream_frame dense;
+        stream_frame sparse;
+        stream_frame late;
+        dense  = make_frame(dense_pair(), 0, 0);
+        sparse = make_frame(sparse_pair(), 0, 0);
+        late   = make_frame(form == 0 ? late_walk_frame(1, 0, 15, $urandom_range(1, 38))
+                                      : late_walk_frame(1, 1, 5, $urandom_range(1, 58)), 0);
+        send(dense);
+        send(sparse);
+        send(late);
+        wait_idle();
+        if (frame_latency[late.id] > worst_late) worst_late = frame_latency[late.id];
+        $display("dense_ahead: D 8 options; S1 %0d options; %s, %0d beats: held %0d cycles, latency D %0d, S1 %0d, late walk %0d",
+                 sparse.option_count, late.name, late.beats(), input_start_wait, frame_latency[dense.id],
+                 frame_latency[sparse.id], frame_latency[late.id]);
+      end
+    end
+
+    figure("dense_ahead_behind_latency_cycles", worst_behind);
+    figure("dense_ahead_late_walk_latency_cycles", worst_late);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2498,6 +2648,7 @@ module tb_geneve_decap;
       "cfg_reset":    test_cfg_reset();
       "windows":      test_windows();
       "dense_tail":   test_dense_tail();
+      "dense_ahead":  test_dense_ahead();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -1560,23 +1560,11 @@ module tb_geneve_decap;
     return recipe;
   endfunction
 
-  // Back-to-back frames of one length, every offered beat taken. With
-  // per_beat clear, every option is at least 32 bytes long, so no 64 bytes of
-  // an option area hold more than two option headers.
-  task automatic rate_stream(int beats, int frames, bit per_beat);
-    string name;
+  // Line rate over the queued frames
+  task automatic measure_rate(string name);
     rate_offered    = 0;
     rate_accepted   = 0;
     rate_stall_edge = 0;
-    name = per_beat ? $sformatf("rate_per_beat_k%0d_pct", beats) : $sformatf("rate_k%0d_pct", beats);
-    for (int f = 0; f < frames; f++) begin
-      frame_recipe recipe;
-      if (per_beat) recipe = rated_frame(beats, 2 * beats, 0, 3);
-      else recipe = rated_frame(beats, ($urandom_range(3) == 0) ? $urandom_range(0, 8) : 8, 7, 12);
-      recipe.name = $sformatf("%0d-beat %s", beats, per_beat ? "two a beat" : "rated");
-      send(make_frame(recipe, 0));
-    end
-
     while (!s_axis_tvalid) @(posedge core_clk);
     rate_window = 1;
     while (source_queue.size() > 0 || source_frame != null) @(posedge core_clk);
@@ -1587,6 +1575,22 @@ module tb_geneve_decap;
                      name, rate_accepted, rate_offered, rate_stall_edge));
     end
     wait_idle();
+  endtask
+
+  // Back-to-back frames of one length, every offered beat taken. With
+  // per_beat clear, every option is at least 32 bytes long, so no 64 bytes of
+  // an option area hold more than two option headers.
+  task automatic rate_stream(int beats, int frames, bit per_beat);
+    string name;
+    name = per_beat ? $sformatf("rate_per_beat_k%0d_pct", beats) : $sformatf("rate_k%0d_pct", beats);
+    for (int f = 0; f < frames; f++) begin
+      frame_recipe recipe;
+      if (per_beat) recipe = rated_frame(beats, 2 * beats, 0, 3);
+      else recipe = rated_frame(beats, ($urandom_range(3) == 0) ? $urandom_range(0, 8) : 8, 7, 12);
+      recipe.name = $sformatf("%0d-beat %s", beats, per_beat ? "two a beat" : "rated");
+      send(make_frame(recipe, 0));
+    end
+    measure_rate(name);
   endtask
 
   task automatic test_spacing();
@@ -2624,6 +2628,48 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: option headers bunched at the start of the option area
+  // ==========================================================================
+
+  // Five one-word options, then two long ones: two options per 64 bytes of
+  // option area on average, with five headers in its first 20 bytes
+  function automatic frame_recipe bunched_frame(int beats);
+    frame_recipe recipe;
+    int          long_words [2];
+    recipe     = new();
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    if (beats == 6) begin
+      recipe.vlan = 1;
+      recipe.ihl  = 15;
+      long_words  = '{32, 26};
+    end else begin
+      long_words  = '{26, 25};
+    end
+    repeat (5) add_sized_option(recipe, 1);
+    foreach (long_words[i]) add_sized_option(recipe, long_words[i]);
+    recipe.inner_length = $urandom_range(1, 64 * beats - recipe.strip_offset());
+    recipe.name = $sformatf("bunched, %0d beats", beats);
+    return recipe;
+  endfunction
+
+  task automatic test_bunched();
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+    for (int beats = 5; beats <= 6; beats++) begin
+      for (int f = 0; f < 30; f++) send(make_frame(bunched_frame(beats), 0));
+      measure_rate($sformatf("bunched_k%0d_pct", beats));
+      $display("bunched: %0d-beat frames, %0d beats accepted in %0d offered cycles, first stall at edge %0d",
+               beats, rate_accepted, rate_offered, rate_stall_edge);
+    end
+    figure("bunched_latency_cycles", latency_max);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2649,6 +2695,7 @@ module tb_geneve_decap;
       "windows":      test_windows();
       "dense_tail":   test_dense_tail();
       "dense_ahead":  test_dense_ahead();
+      "bunched":      test_bunched();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

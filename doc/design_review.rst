@@ -352,8 +352,8 @@ followed. The following table gives the findings of that reading.
      - None in the hold, as for H2. The exception in the Geneve
        Decapsulation Engine Interface, section 3.7, now names any of the
        three beats, whichever frame it belongs to.
-     - dense_tail run covers the frame directly ahead. The other two forms
-       are not in the testbench
+     - dense_tail and dense_ahead runs, outside the sign-off bench, which
+       fail with every seed at 16 and 15 cycles. The miss stands open
    * - H7
      - Five one-word options at the start of a 5-beat frame's option area,
        followed by two long options, keep two options per 64 bytes on
@@ -364,8 +364,8 @@ followed. The following table gives the findings of that reading.
      - The line-rate condition is stated as no more than two option headers
        in any 64 bytes of option area, which the requirements' wording does
        not settle. A scout of four headers a cycle would remove the loss.
-     - the spacing run keeps to the stated condition. The bunched case is
-       not in the testbench
+     - the spacing run keeps to the stated condition. The bunched run,
+       outside the sign-off bench, measures 63.3% and 86.1% and fails
    * - H8
      - Two table commands eight cycles apart, at cycles -1 and 8 of a
        frame's wait and walk, cost it two cycles and gave 15, with the

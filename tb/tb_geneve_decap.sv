@@ -332,6 +332,7 @@ module tb_geneve_decap;
   int            latency_frames      = 0;
   int            latency_last        = 0;
   int            frame_latency [int];
+  longint        frame_start_edge [int];
   longint        input_end_edge      = 0;
   longint        input_start_wait    = 0;
   int            repairs_closed      = 0;
@@ -371,6 +372,7 @@ module tb_geneve_decap;
       expected.outcome     = model.process(source_frame.bytes);
       expected.start_cycle = cycle_now();
       input_start_wait     = cycle_now() - input_end_edge - 1;
+      frame_start_edge[source_frame.id] = cycle_now();
       if (trace) $display("edge %0d: frame %0d (%s, %0d beats) accepted: %s", cycle_now(), source_frame.id,
                           source_frame.name, source_frame.beats(), expected.outcome.describe());
       if (expected.outcome.passed()) begin
@@ -2670,6 +2672,182 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: back-to-back table commands against frame walks
+  // ==========================================================================
+
+  localparam int BURST_OFFSETS = 48;
+  localparam int LANDING_FIRST = -8;
+  localparam int LANDING_LAST  = 24;
+
+  longint burst_response_edges [$];
+  int     command_spacing_min = 0;
+  int     command_spacing_max = 0;
+
+  // The fastest master that the protocol allows: address and data valid
+  // together, raised again for the next command in the cycle after each
+  // handshake, and every response taken at once
+  task automatic table_burst(bit [31:0] commands [$]);
+    int       address_next;
+    int       data_next;
+    int       answered;
+    int       waited;
+    int       spacing;
+    bit       address_taken;
+    bit       data_taken;
+    bit [1:0] expected;
+    cfg_drive_slot();
+    s_axil_awaddr  = REG_TABLE_CMD;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata   = commands[0];
+    s_axil_wstrb   = 4'($urandom);
+    s_axil_wvalid  = 1'b1;
+    s_axil_bready  = 1'b1;
+    address_next   = 0;
+    data_next      = 0;
+    answered       = 0;
+    waited         = 0;
+    while (answered < commands.size()) begin
+      @(posedge cfg_clk);
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken    = s_axil_wvalid && s_axil_wready;
+
+      // Response, in command order
+      if (s_axil_bvalid && s_axil_bready) begin
+        expected = model.write_register(REG_TABLE_CMD, commands[answered]);
+        if (s_axil_bresp != expected) begin
+          fail($sformatf("table command %h: response %0d, expected %0d", commands[answered], s_axil_bresp,
+                         expected));
+        end
+        if (answered > 0) begin
+          spacing = int'(cycle_now() - burst_response_edges[$]);
+          if (command_spacing_min == 0 || spacing < command_spacing_min) command_spacing_min = spacing;
+          if (spacing > command_spacing_max) command_spacing_max = spacing;
+        end
+        burst_response_edges.push_back(cycle_now());
+        answered++;
+        waited = 0;
+      end
+
+      // Next command on each channel
+      cfg_drive_slot();
+      if (address_taken) begin
+        address_next++;
+        s_axil_awvalid = (address_next < commands.size());
+      end
+      if (data_taken) begin
+        data_next++;
+        s_axil_wvalid = (data_next < commands.size());
+        if (s_axil_wvalid) s_axil_wdata = commands[data_next];
+      end
+      waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        fail($sformatf("table burst: no response after command %0d of %0d", answered, commands.size()));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_bready  = 1'b0;
+  endtask
+
+  // Buckets that hold a rule, so frames look them up
+  function automatic void rule_buckets(output bit [7:0] buckets [$]);
+    buckets.delete();
+    for (int i = 0; i < 256; i++) begin
+      if (image.option_bucket[i][31] || image.option_bucket[i][63]) buckets.push_back(8'(i));
+    end
+  endfunction
+
+  // Each bucket is read into the data registers and written back at once, so
+  // every command is one write and the tables keep the content of the model
+  function automatic void burst_commands(bit [7:0] buckets [$], int count, output bit [31:0] commands [$]);
+    bit [7:0] bucket;
+    commands.delete();
+    for (int c = 0; c < count; c++) begin
+      bucket = buckets[(c / 2) % buckets.size()];
+      commands.push_back({15'd0, c % 2 == 0, 6'd0, TABLE_OPTION, bucket});
+    end
+  endfunction
+
+  // The three encapsulations of the late walk
+  function automatic stream_frame late_walk_form(int form);
+    case (form)
+      0:       return make_frame(late_walk_frame(1, 0, 15, $urandom_range(230, 300)), 0);
+      1:       return make_frame(late_walk_frame(1, 1, 5, $urandom_range(250, 320)), 0);
+      default: return make_frame(late_walk_frame(0, 0, 5, $urandom_range(270, 340)), 0);
+    endcase
+  endfunction
+
+  // Each offset starts a new burst and sends a late-walk frame that many
+  // cycles after the burst's first response, alone or right behind a sparse
+  // two-beat frame. The frames behind it keep to two option headers in any
+  // 64 bytes, and its own dense beat is at least three beats ahead of the
+  // next frame.
+  task automatic test_table_burst();
+    bit [7:0] buckets [$];
+    bit       landed [2][3][LANDING_FIRST:LANDING_LAST];
+    int       missed;
+    start_up();
+    void'(load_rules(24));
+    void'(load_vnis(48));
+    load_image();
+    rule_buckets(buckets);
+    foreach (landed[lead, form, position]) landed[lead][form][position] = 0;
+    latency_checked = 1;
+    wait_core(20);
+
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int form = 0; form < 3; form++) begin
+        for (int offset = 0; offset < BURST_OFFSETS; offset++) begin
+          bit [31:0]   commands [$];
+          stream_frame late;
+          late = late_walk_form(form);
+          burst_commands(buckets, 8 + offset / 8, commands);
+          burst_response_edges.delete();
+          fork
+            table_burst(commands);
+            begin
+              while (burst_response_edges.size() == 0) @(posedge core_clk);
+              wait_core(offset);
+              if (lead == 1) send(make_frame(sparse_pair(), 0));
+              send(late);
+              send(make_frame(short_tunnel(), 0));
+              for (int f = 0; f < 2; f++) begin
+                send(make_frame(rated_frame($urandom_range(2, 6), $urandom_range(1, 8), 7, 12), 0));
+              end
+            end
+          join
+          wait_idle();
+
+          // Responses around the late walk, counted from its first beat
+          foreach (burst_response_edges[i]) begin
+            longint position;
+            position = burst_response_edges[i] - frame_start_edge[late.id];
+            if (position >= LANDING_FIRST && position <= LANDING_LAST) landed[lead][form][int'(position)] = 1;
+          end
+          if (trace) begin
+            $display("table_burst: lead %0d, offset %0d, %s, latency %0d, responses from %0d to %0d", lead,
+                     offset, late.name, frame_latency[late.id], burst_response_edges[0] - frame_start_edge[late.id],
+                     burst_response_edges[$] - frame_start_edge[late.id]);
+          end
+        end
+      end
+    end
+
+    // Responses trail their command's table cycle by a few cycles, so the
+    // window is wider than the walk itself
+    missed = 0;
+    foreach (landed[lead, form, position]) if (!landed[lead][form][position]) missed++;
+    if (missed > 0) fail($sformatf("%0d cycles around the late walks saw no table response", missed));
+
+    foreach (buckets[i]) check_image_entry(TABLE_OPTION, buckets[i]);
+    figure("table_command_spacing_cycles", command_spacing_min);
+    figure("table_command_spacing_max_cycles", command_spacing_max);
+    figure("table_burst_latency_cycles", latency_max);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2696,6 +2874,7 @@ module tb_geneve_decap;
       "dense_tail":   test_dense_tail();
       "dense_ahead":  test_dense_ahead();
       "bunched":      test_bunched();
+      "table_burst":  test_table_burst();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -371,11 +371,15 @@ followed. The following table gives the findings of that reading.
        frame's wait and walk, cost it two cycles and gave 15, with the
        walker's stall forced in a scratch copy of the testbench.
      - low
-     - Not fixed. A spacing of 16 cycles in ``table_access`` would close it.
-       The register path is slower than that with the testbench's master,
-       and whether a faster master can go below 13 cycles is not
-       established.
-     - not covered by a run
+     - Not reachable at the port. The AXI4-Lite slave spends eight
+       ``cfg_clk`` cycles on each request, so even a master with no idle
+       cycles brings table commands 16 cycles apart. A command costs a
+       frame a cycle only at cycles 7 to 9 of the late walk (5 to 8 for the
+       IPv6 and plain IPv4 forms), so two cannot meet one walk. No design
+       change.
+     - table_burst run, beside the sign-off bench: the fastest master's
+       commands, swept over 48 offsets against the late-walk frame in its
+       three forms, keep every frame within 14 cycles
    * - H9
      - The interface called the power virus two options a beat, but its
        first beat carries three option headers.

@@ -296,9 +296,10 @@ Cycle  Step
 
 The spare cycle covers one control table access during the walk, which takes a
 lane's table port for one cycle. Table commands are carried out at least eight
-cycles apart. The walks that a frame waits for can span 13 cycles, so two
-commands could cost it two cycles and the bound by one. Through AXI4-Lite the
-testbench's master brings commands 18 cycles apart. The realigned data
+cycles apart. The AXI4-Lite slave takes one request at a time and spends eight
+``cfg_clk`` cycles on each, so commands reach the core at least 16 cycles
+apart, and only one can fall in the three or four cycles of a walk in which
+it costs the frame a cycle (table_burst run). The realigned data
 waits at the output stage for its verdict. The same frame with IPv6 and a VLAN
 tag, or plain IPv4, ends its option headers in beat 5 as well. The front end's
 result is due by cycle 11 and the back end's first beat by the second edge after

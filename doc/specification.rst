@@ -235,10 +235,10 @@ um2 is left for 7,000 um2 of cells, a mean placement density of about 38%.
 
 The upper two skid macros face the descriptor queue across one 5 um gap. Their
 pins escape on M4 into that gap and climb to M5 to M7 over the skid column on
-their way to the realigner. Along the whole pin edge of the skid column, a
-strip of 6 um beyond the halo is held to 50% cell density during global
-placement, so that the read-data and write-data wires find tracks beside the
-pins (run r08). Global placement also swells cells wherever the routes of a
+their way to the realigner. Along the pin edge of the skid column, below the
+descriptor queue's halo, a strip of 6 um beyond the halo is kept free of
+cells, so that the read-data and write-data wires find tracks beside the pins
+(runs r08 and r19). Global placement also swells cells wherever the routes of a
 trial placement fill more than 90% of their capacity (run r12).
 
 4.3 Pins

@@ -32,8 +32,11 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # The skid SRAMs stand in one column with all their pins on its east edge, and
 # every net between the west half and the realigner passes that edge or the
-# gaps in the column. Cells along the edge are held to part density during
-# placement, so that the wires into the pins find tracks beside them.
+# gaps in the column. A strip along the edge is kept free of cells, so that
+# the wires into the pins find tracks beside them. The strip is a full
+# blockage because the detailed placer moves every cell out of a partial one
+# and packs them along its far side, 94% full in the first 2 um, where global
+# routing overflowed (run r19).
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set skid_x1 ""
@@ -63,10 +66,52 @@ if {$skid_x1 eq ""} {
 set endcap_width [expr {double([[[ord::get_db] findMaster $tap_master] getWidth]) / $dbu}]
 set strip_x0 [expr {$skid_x1 + $macro_halo + $endcap_width + 2 * $site_width}]
 set strip_x1 [expr {$strip_x0 + $skid_strip_width}]
-create_blockage -region [list $strip_x0 $skid_y0 $strip_x1 [expr {$skid_y1 + $macro_halo}]] \
-  -max_density $skid_strip_density
-puts [format "skid pin edge strip: x %.2f to %.2f um, y %.2f to %.2f um, %d%% density" \
-  $strip_x0 $strip_x1 $skid_y0 [expr {$skid_y1 + $macro_halo}] $skid_strip_density]
+set strip_y1 [expr {$skid_y1 + $macro_halo}]
+
+# Beside a macro across the gap, such as the descriptor queue, the strip ends
+# short of that macro's halo and the end caps of the rows in front of it. A
+# row that the halo cuts part way also ends there, so the cut takes one more
+# row at each end.
+set strip_cuts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo_x0 [expr {double([$box xMin]) / $dbu - $macro_halo}]
+  if {$halo_x0 <= $skid_x1 || $halo_x0 >= $strip_x1 + $endcap_width} {
+    continue
+  }
+  set halo_y0 [expr {double([$box yMin]) / $dbu - $macro_halo - $row_height}]
+  set halo_y1 [expr {double([$box yMax]) / $dbu + $macro_halo + $row_height}]
+  if {$halo_y0 >= $strip_y1 || $halo_y1 <= $skid_y0} {
+    continue
+  }
+  lappend strip_cuts [list $halo_y0 $halo_y1 [expr {$halo_x0 - $endcap_width - 2 * $site_width}]]
+}
+
+set strip_parts {}
+set y $skid_y0
+foreach cut [lsort -real -index 0 $strip_cuts] {
+  lassign $cut cut_y0 cut_y1 cut_x1
+  if {$cut_y0 > $y} {
+    lappend strip_parts [list $strip_x0 $y $strip_x1 [expr {min($cut_y0, $strip_y1)}]]
+  }
+  set x1 [expr {min($strip_x1, $cut_x1)}]
+  if {$x1 - $strip_x0 >= $site_width} {
+    lappend strip_parts [list $strip_x0 [expr {max($cut_y0, $y)}] $x1 [expr {min($cut_y1, $strip_y1)}]]
+  }
+  set y [expr {max($y, $cut_y1)}]
+}
+if {$y < $strip_y1} {
+  lappend strip_parts [list $strip_x0 $y $strip_x1 $strip_y1]
+}
+
+foreach part $strip_parts {
+  create_blockage -region $part
+  lassign $part x0 y0 x1 y1
+  puts [format "skid pin edge strip: x %.2f to %.2f um, y %.2f to %.2f um" $x0 $x1 $y0 $y1]
+}
 
 # ============================================================================
 # Global placement and scan chains

@@ -243,10 +243,9 @@ set place_density       0.62
 set route_demand_target 0.9
 set output_port_buffer  BUFx2_ASAP7_75t_R
 
-# Strip beside the skid column's pin edge, beyond its halo, held to part
-# density during placement (run r08)
+# Strip beside the skid column's pin edge, beyond its halo, kept free of
+# cells during placement (runs r08 and r19)
 set skid_strip_width    6.0
-set skid_strip_density  50
 set clock_uncertainty   25
 set ocv_derate          0.05
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}

@@ -522,9 +522,12 @@ proc order_chains_by_leaf {} {
         [$latch findITerm D] connect $net
         set net [odb::dbNet_create $block "${latch_name}_q"]
         [$latch findITerm Q] connect $net
-        lassign [inst_centre $previous] x0 y0
-        lassign [inst_centre $inst] x1 y1
-        $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        # The tree is built, so the latch joins the launching flop's leaf net
+        # as it stands. Placed beside that flop, it adds no long branch to the
+        # leaf: halfway to the next flop, one was 113 um from its leaf buffer
+        # and broke the clock slew limit (run r19).
+        lassign [inst_centre $previous] x y
+        $latch setLocation $x $y
         $latch setPlacementStatus PLACED
       }
       [$inst findITerm SI] connect $net

@@ -174,19 +174,6 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
 }
 puts $file ""
 
-puts $file "Clock pin slew at tt (ps)"
-set worst_slew 0.0
-foreach clock $clocks {
-  foreach pin [dict get $register_pins $clock] {
-    with_output_to_variable text [list report_slews -scenes func_tt -digits 2 $pin]
-    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
-      set worst_slew [expr {max($worst_slew, $value)}]
-    }
-  }
-}
-puts $file [format "  %-30s %8.1f" "largest at a register" $worst_slew]
-puts $file ""
-
 # Hold repair names its buffers holdN
 set hold_count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -206,12 +193,11 @@ puts [exec cat $report_dir/clock.rpt]
 
 # The specification's clock targets: insertion delay at SS, the balance of
 # cfg_clk to core_clk at every corner, registers on port paths within the
-# smaller of 5% of the period and 30 ps of their clock's mean, and the slew
-# at register clock pins at TT. The environment can tighten a limit, which is
-# how a miss of this check is shown.
+# smaller of 5% of the period and 30 ps of their clock's mean. The environment
+# can tighten a limit, which is how a miss of this check is shown. The slew at
+# clock pins is left to the sign-off command's clock check.
 set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT 350.0]
 set balance_limit   [setting_from_env CLOCK_BALANCE_LIMIT $clock_balance_limit]
-set slew_limit      [setting_from_env CLOCK_SLEW_LIMIT 60.0]
 
 set misses 0
 proc verdict {ok text} {
@@ -271,9 +257,6 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
 verdict [expr {$earliest_lead ne "" && $earliest_lead >= 0.0}] \
   [format "SRAM clock pins ahead of the register mean at SS by at least %.1f ps (%s)" \
     [expr {$earliest_lead eq "" ? 0.0 : $earliest_lead}] $latest_sram]
-
-verdict [expr {$worst_slew > 0.0 && $worst_slew <= $slew_limit}] \
-  [format "clock pin slew at TT %.1f ps, at most %.1f" $worst_slew $slew_limit]
 
 if {$misses > 0} {
   puts "clock_report: $misses misses at $stage"

@@ -4,7 +4,7 @@
    ----------------------------------------------------------------------------
 
 ==============================================
-Run r19: Full Blockage Beside the Skid Column
+Run r19: Full Blockage beside the Skid Column
 ==============================================
 
 Run r18 left 8 tracks over on 8 gcell edges before detailed routing, seven

@@ -114,6 +114,46 @@ foreach part $strip_parts {
 }
 
 # ============================================================================
+# Short rows between macros
+# ============================================================================
+
+# A row that two halos, or a halo and the core edge, cut shorter than the M5
+# strap pitch is fed by one strap pair at most, from one end. A clock leaf
+# buffer in such rows, between the lane 1 action table and the skid column,
+# gave the worst VSS drop of run r20, so these rows hold no cells but their
+# end caps.
+set short_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  if {$x1 - $x0 >= $m5_pitch} {
+    continue
+  }
+  dict lappend short_rows [format "%.3f %.3f" $x0 $x1] \
+    [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# One blockage for each run of abutting rows of the same extent
+dict for {extent spans} $short_rows {
+  lassign $extent x0 x1
+  set spans [lsort -real -index 0 $spans]
+  lassign [lindex $spans 0] run_y0 run_y1
+  lappend spans {}
+  foreach span [lrange $spans 1 end] {
+    if {$span ne {} && abs([lindex $span 0] - $run_y1) < 1e-3} {
+      set run_y1 [lindex $span 1]
+      continue
+    }
+    create_blockage -region [list [expr {$x0 + $endcap_width}] $run_y0 [expr {$x1 - $endcap_width}] $run_y1]
+    puts [format "short rows: x %.2f to %.2f um, y %.2f to %.2f um" $x0 $x1 $run_y0 $run_y1]
+    if {$span ne {}} {
+      lassign $span run_y0 run_y1
+    }
+  }
+}
+
+# ============================================================================
 # Global placement and scan chains
 # ============================================================================
 

@@ -31,6 +31,17 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset $m5_offset
+
+# The core width is a whole number of M5 pitches, so the set at the west
+# edge has no twin at the east edge, and the last 5 um of every row there was
+# fed from one end. Clock buffers of the stream output stage in those rows
+# gave both rails' worst drop in run r21. One more set mirrors the west one.
+set core_box      [[ord::get_db_block] getCoreArea]
+set core_width_um [expr {double([$core_box dx]) / [[ord::get_db_block] getDefUnits]}]
+set m5_east_offset [expr {$core_width_um - $m5_offset - $m5_width - $m5_spacing}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset $m5_east_offset -number_of_straps 1
+
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width \

@@ -34,11 +34,12 @@ r17   50dea00   sign-off       +18.1      0             +7.1   8          0     
 r18   26b3dc5   sign-off       +36.9      0             +9.0   8          0     10,053        66,952
 r19   560db44   sign-off       +39.4      0             +9.9   2          0     10,053        66,952
 r20   98e20d2   sign-off       +42.1      0             +7.0   7          0     10,053        66,952
+r21   0c47de2   sign-off       +32.0      0             +8.0   4          0     10,053        66,952
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
 the bench alone, on the frozen RTL. Runs r17 and r18 follow the change of the
-input hold after RTL freeze. Runs r09, r10, r12 to r15 and r17 to r20 give
+input hold after RTL freeze. Runs r09, r10, r12 to r15 and r17 to r21 give
 the sign-off command's slack; the others give the flow's own.
 Each record below gives its cause and fix.
 
@@ -62,3 +63,4 @@ Each record below gives its cause and fix.
 * Run r18: Owed Count past the Scout's Reach
 * Run r19: Full Blockage beside the Skid Column
 * Run r20: Lockup Latches beside Their Flops
+* Run r21: Hot-Spot Change, No Cells in Short Rows

@@ -647,6 +647,13 @@ M8     horizontal 2.0       6.0            33%          interleaved, power only
 M9     vertical   2.0       6.0            33%          interleaved, power only
 ====== ========== ========= ============== ============ =======================
 
+The M5 sets start 0.3 um inside the west core edge. The core is a whole
+number of M5 pitches wide, so one more set stands 0.3 um inside the east
+edge, where the rows' last 5 um were otherwise fed from one end (run r22).
+Rows shorter than the M5 pitch, between two halos or a halo and the core
+edge, hold no cells but their end caps, since at most one set feeds them
+(run r21).
+
 M8 and M9 are nearly solid, VDD and VSS straps alternating. A strap is at most
 2.0 um wide, and the kit's rules require 1.0 um of space beside any M8 or M9
 edge of 1 um or more, so 2.0 of every 6.0 um per rail, a third of each layer,

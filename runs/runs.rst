@@ -35,11 +35,12 @@ r18   26b3dc5   sign-off       +36.9      0             +9.0   8          0     
 r19   560db44   sign-off       +39.4      0             +9.9   2          0     10,053        66,952
 r20   98e20d2   sign-off       +42.1      0             +7.0   7          0     10,053        66,952
 r21   0c47de2   sign-off       +32.0      0             +8.0   4          0     10,053        66,952
+r22   d186f22   sign-off       +34.8      0             +10.0  1          0     10,053        66,952
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
 the bench alone, on the frozen RTL. Runs r17 and r18 follow the change of the
-input hold after RTL freeze. Runs r09, r10, r12 to r15 and r17 to r21 give
+input hold after RTL freeze. Runs r09, r10, r12 to r15 and r17 to r22 give
 the sign-off command's slack; the others give the flow's own.
 Each record below gives its cause and fix.
 
@@ -64,3 +65,4 @@ Each record below gives its cause and fix.
 * Run r19: Full Blockage beside the Skid Column
 * Run r20: Lockup Latches beside Their Flops
 * Run r21: Hot-Spot Change, No Cells in Short Rows
+* Run r22: Hot-Spot Change, M5 Straps at the East Edge

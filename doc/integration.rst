@@ -93,8 +93,8 @@ or on a clock in its phase.
 
 The insertion delay of ``core_clk`` from the pin to the block's registers is at
 most 350 ps at SS, with 300 ps as the target, so that the chip can balance the
-block with its neighbours on one spine. In run r20 its mean at the registers
-was 309.8 ps at SS and its largest 333.8 ps. The Liberty views carry the
+block with its neighbours on one spine. In run r22 its mean at the registers
+was 309.0 ps at SS and its largest 341.9 ps. The Liberty views carry the
 insertion delay of both trees.
 
 4. Resets

@@ -433,9 +433,10 @@ drive tapped nets are BUFx24. A pin far from every early net of the tree, such
 as that of the descriptor queue's first bank in the north-east corner, gets a
 repeater on its tap's own net. A tap moved out toward its pin instead loads
 the tree net with its stub and delays every register behind that net, which
-cost 13 ps of mean insertion delay (run r15). In run r20 every SRAM clock pin
-led the registers by 50.8 ps or more, the descriptor queue's first bank's by
-the least.
+cost 13 ps of mean insertion delay (run r15). In run r22 every SRAM clock pin
+led the registers by 43.5 ps or more. The descriptor queue's first bank and
+the lane 1 action table led by the least, and the hold repair covers the
+rest of their inputs' hold.
 
 The ``cfg_clk`` tree is balanced to ``core_clk`` by a chain of buffers at its
 root, sized at the tree stage on estimated wires. Extraction read the
@@ -443,7 +444,7 @@ root, sized at the tree stage on estimated wires. Extraction read the
 runs r14 and r15, so the chain aims 14 ps below the mean of ``core_clk``. The
 lag depends on the tree. It was -0.8 ps in run r17, whose ``cfg_clk`` tree came
 out 13.1 to 20.5 ps early, 10.4 ps in run r18, whose tree came out 4.1 to
-6.9 ps early, and 15.3 ps in run r20, whose tree came out 4.2 to 6.6 ps late.
+6.9 ps early, and 12.7 ps in run r22, whose tree came out within 2.2 ps.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with a 5%
 derate early and late. The SRAM views are typical only and take a 10% derate,

@@ -74,6 +74,82 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # ============================================================================
+# M6 over the skid column
+# ============================================================================
+
+# Over the skid SRAMs M6 is the only horizontal signal layer. The write data
+# come from the input stage west of the column to pins on its east edge, so
+# about 1,000 wires cross it there, and global routing overflowed by one
+# track over its macros in two of three placements (run r23). The M6 straps
+# are cut back to the macro outline, which frees one track in seven. The M5
+# straps that feed the macros' M4 bars stay, and take their current from the
+# M6 straps in the gaps and halos at both ends of each macro.
+set block [ord::get_db_block]
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set skid_boxes {}
+foreach {group master pattern count} $macro_groups {
+  if {$group ne "skid_ram"} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend skid_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc via_touches_layer {sbox layer} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  return [expr {[$via getBottomLayer] eq $layer || [$via getTopLayer] eq $layer}]
+}
+
+if {[llength $skid_boxes] == 0} {
+  error "pdn: no skid SRAM found"
+}
+
+set cut_count 0
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      foreach skid_box $skid_boxes {
+        lassign $skid_box bx0 by0 bx1 by1
+        set x0 [$sbox xMin]
+        set y0 [$sbox yMin]
+        set x1 [$sbox xMax]
+        set y1 [$sbox yMax]
+        if {$y1 <= $by0 || $y0 >= $by1 || $x1 <= $bx0 || $x0 >= $bx1} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          if {[via_touches_layer $sbox $m6_layer] && $x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} {
+            odb::dbSBox_destroy $sbox
+          }
+          break
+        }
+        if {[$sbox getTechLayer] ne $m6_layer} {
+          break
+        }
+        set shape [$sbox getWireShapeType]
+        if {$x0 < $bx0} {
+          odb::dbSBox_create $swire $m6_layer $x0 $y0 $bx0 $y1 $shape
+        }
+        if {$x1 > $bx1} {
+          odb::dbSBox_create $swire $m6_layer $bx1 $y0 $x1 $y1 $shape
+        }
+        odb::dbSBox_destroy $sbox
+        incr cut_count
+        break
+      }
+    }
+  }
+}
+puts "M6 straps cut over the skid column: $cut_count"
+
+# ============================================================================
 # Checks
 # ============================================================================
 

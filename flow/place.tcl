@@ -154,6 +154,44 @@ dict for {extent spans} $short_rows {
 }
 
 # ============================================================================
+# Read-select gates of the skid buffer
+# ============================================================================
+
+# Each gate that selects between the skid halves takes read data from two
+# macros whose pins lie up to 60 um apart. Bank 1's 256 gates can't stand
+# between its halves, where the descriptor queue is, so they gather in the
+# corner below the queue, where their horizontal wires overflowed on M2
+# (run r22). Padding spreads them over more rows.
+set select_gates {}
+foreach {group master pattern count} $macro_groups {
+  if {$group ne "skid_ram"} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend select_gates [[$load getInst] getName]
+        }
+      }
+    }
+  }
+}
+set select_gates [lsort -unique $select_gates]
+if {[llength $select_gates] == 0} {
+  error "place: no load on the skid SRAMs' read data"
+}
+set_placement_padding -left $select_padding -right $select_padding -instances [get_cells $select_gates]
+puts "skid read-select gates padded: [llength $select_gates]"
+
+# ============================================================================
 # Global placement and scan chains
 # ============================================================================
 

@@ -246,6 +246,10 @@ set output_port_buffer  BUFx2_ASAP7_75t_R
 # Strip beside the skid column's pin edge, beyond its halo, kept free of
 # cells during placement (runs r08 and r19)
 set skid_strip_width    6.0
+
+# Empty sites on each side of the gates that select between the skid halves
+# (run r23)
+set select_padding      2
 set clock_uncertainty   25
 set ocv_derate          0.05
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}

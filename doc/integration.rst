@@ -93,8 +93,8 @@ or on a clock in its phase.
 
 The insertion delay of ``core_clk`` from the pin to the block's registers is at
 most 350 ps at SS, with 300 ps as the target, so that the chip can balance the
-block with its neighbours on one spine. In run r22 its mean at the registers
-was 309.0 ps at SS and its largest 341.9 ps. The Liberty views carry the
+block with its neighbours on one spine. In run r24 its mean at the registers
+was 300.6 ps at SS and its largest 327.8 ps. The Liberty views carry the
 insertion delay of both trees.
 
 4. Resets
@@ -168,10 +168,10 @@ flat. If the block becomes one level of a hierarchy, or the drop of the package
 and the chip's own grid is counted against the same limit, the limit must be
 shared out between the levels, since their drops add.
 
-The power-virus power has not been measured yet. It is taken from the
-testbench's workload run once the netlist exists, and is given here then. Until
-then only the estimate in the Geneve Decapsulation Engine Specification, section
-9.4, is available.
+On the testbench's workload the routed block of run r24 draws 97.6 mW at TT,
+and its largest static drop is 11.4 mV on VSS (1.63%, or 2.04% at 1.25 times
+that power). Both figures are estimates, because the SRAM views are typical
+only.
 
 7. Test
 =======

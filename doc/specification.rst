@@ -241,6 +241,12 @@ cells, so that the read-data and write-data wires find tracks beside the pins
 (runs r08 and r19). Global placement also swells cells wherever the routes of a
 trial placement fill more than 90% of their capacity (run r12).
 
+Each gate that selects between the two halves of a skid bank takes one bit
+from each half. The descriptor queue covers the rows between the halves of
+bank 1, so that bank's 256 gates stand in the corner below the queue's halo.
+These gates get two empty sites on each side in placement, which spreads
+them over more rows of the corner (runs r23 and r24).
+
 4.3 Pins
 --------
 
@@ -433,10 +439,11 @@ drive tapped nets are BUFx24. A pin far from every early net of the tree, such
 as that of the descriptor queue's first bank in the north-east corner, gets a
 repeater on its tap's own net. A tap moved out toward its pin instead loads
 the tree net with its stub and delays every register behind that net, which
-cost 13 ps of mean insertion delay (run r15). In run r22 every SRAM clock pin
-led the registers by 43.5 ps or more. The descriptor queue's first bank and
-the lane 1 action table led by the least, and the hold repair covers the
-rest of their inputs' hold.
+cost 13 ps of mean insertion delay (run r15). In run r24 every SRAM clock pin
+led the registers by 52.9 ps or more, VNI bank 0 and the descriptor queue's
+first bank by the least. Where a pin leads by less than 50 ps, as two did by
+43.5 and 43.7 ps in run r22, the hold repair covers the rest of its inputs'
+hold.
 
 The ``cfg_clk`` tree is balanced to ``core_clk`` by a chain of buffers at its
 root, sized at the tree stage on estimated wires. Extraction read the
@@ -444,7 +451,8 @@ root, sized at the tree stage on estimated wires. Extraction read the
 runs r14 and r15, so the chain aims 14 ps below the mean of ``core_clk``. The
 lag depends on the tree. It was -0.8 ps in run r17, whose ``cfg_clk`` tree came
 out 13.1 to 20.5 ps early, 10.4 ps in run r18, whose tree came out 4.1 to
-6.9 ps early, and 12.7 ps in run r22, whose tree came out within 2.2 ps.
+6.9 ps early, 12.7 ps in run r22, whose tree came out within 2.2 ps, and
+21.4 ps in run r24, whose tree came out 7.1 to 9.3 ps late.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with a 5%
 derate early and late. The SRAM views are typical only and take a 10% derate,
@@ -654,6 +662,12 @@ edge, where the rows' last 5 um were otherwise fed from one end (run r22).
 Rows shorter than the M5 pitch, between two halos or a halo and the core
 edge, hold no cells but their end caps, since at most one set feeds them
 (run r21).
+
+The M6 straps run over the macros too, although M6 is the only horizontal
+signal layer there. The M5 straps that feed a macro's M4 supply bars take
+their current from the M6 straps that cross them. With the M6 straps cut
+back to the outline of the skid macros, those M5 straps were fed from the
+macro ends alone, and the drop at the skid macros reached 44 mV (run r23).
 
 M8 and M9 are nearly solid, VDD and VSS straps alternating. A strap is at most
 2.0 um wide, and the kit's rules require 1.0 um of space beside any M8 or M9

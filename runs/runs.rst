@@ -36,12 +36,15 @@ r19   560db44   sign-off       +39.4      0             +9.9   2          0     
 r20   98e20d2   sign-off       +42.1      0             +7.0   7          0     10,053        66,952
 r21   0c47de2   sign-off       +32.0      0             +8.0   4          0     10,053        66,952
 r22   d186f22   sign-off       +34.8      0             +10.0  1          0     10,053        66,952
+r23   84f10ed   sign-off       +33.1      0             +10.4  0          0     10,053        66,952
+r24   b1a885b   sign-off       +38.3      0             +9.8   0          0     10,053        66,952
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
 the bench alone, on the frozen RTL. Runs r17 and r18 follow the change of the
-input hold after RTL freeze. Runs r09, r10, r12 to r15 and r17 to r22 give
-the sign-off command's slack; the others give the flow's own.
+input hold after RTL freeze. Runs r09, r10, r12 to r15, r17 to r22 and r24
+give the sign-off command's slack; the others give the flow's own. Run r23
+was stopped after the sign-off command's drop check failed.
 Each record below gives its cause and fix.
 
 * Run r01: First Synthesis and Placement
@@ -66,3 +69,5 @@ Each record below gives its cause and fix.
 * Run r20: Lockup Latches beside Their Flops
 * Run r21: Hot-Spot Change, No Cells in Short Rows
 * Run r22: Hot-Spot Change, M5 Straps at the East Edge
+* Run r23: Room for the Wires across the Skid Column
+* Run r24: Padded Read-Select Gates

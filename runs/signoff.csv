@@ -25,16 +25,16 @@ geneve_decap,bench_traffic_end_ns,4437
 geneve_decap,bench_traffic_start_ns,2104.6
 geneve_decap,bench_vni_entries_loaded,460
 geneve_decap,bench_workload_latency_cycles,8
-geneve_decap,cell_area_um2,12970.2
+geneve_decap,cell_area_um2,12969.3
 geneve_decap,core_area_um2,44836.4
 geneve_decap,die_area_um2,46722.5
 geneve_decap,excepted_endpoints,8
 geneve_decap,exceptions,6
-geneve_decap,hold_slack_ns,0.010006
+geneve_decap,hold_slack_ns,0.009826
 geneve_decap,max_delays_ns,0.8333
 geneve_decap,period_ns,0.8333
-geneve_decap,power_mw,97.3422
-geneve_decap,setup_slack_ns,0.03477
+geneve_decap,power_mw,97.6494
+geneve_decap,setup_slack_ns,0.038309
 geneve_decap,synth_cells,66952
 geneve_decap,timed_endpoints,69624
-geneve_decap,wire_length_um,998317
+geneve_decap,wire_length_um,1.0211e+06

@@ -17,7 +17,7 @@ had given 2, 7, 4 and 1 tracks on layouts that differ in small ways.
 
 The 26 nets on run r22's edge were read data of skid bank 1 from both halves
 into their read-select gates, write data of bank 1 from buffers beside the
-strip, and long nets from the west half of the block to the realigner. Three
+strip, and long nets between the west and east halves of the block. Three
 facts of the floorplan meet there.
 
 * Each read-select gate takes one bit from each half of a bank. Bank 1's
@@ -59,7 +59,8 @@ Two changes were made to give that region room.
 The following table gives the tracks over after the first route and before
 detailed routing for each layout and placement seed. The flow places with
 seed 1. All were taken from run r22's netlist through the clock tree with
-four threads.
+three or four threads. The thread count does not change the result: the
+padded layout with seed 1 gave the same routes here as run r24 with eight.
 
 ====================================== ============ ============ ============
 Layout                                 Seed 1       Seed 2       Seed 3
@@ -74,7 +75,7 @@ Both (run r23)                         0 / 0        0 / 9        0 / 3
 Each change alone helped in some draws and not in others. Together they gave
 a first route with no overflow in all three draws. Before detailed routing,
 two of those draws were over by 9 and 3 tracks. The repairs on global routes
-add 395 to 1,308 hold and timing buffers, and in those draws the incremental
+add 395 to 1,308 hold buffers, and in those draws the incremental
 route behind them ended over, once after 3 passes. The router's messages for
 every draw are kept in the tools folder.
 
@@ -91,9 +92,9 @@ Three other measures were tried and dropped.
 ===========
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of a commit
-with the same tree as commit 84f10ed, which holds both changes. The first route and the route before
-detailed routing had no overflow, and detailed routing ended with no
-violation. The sign-off command failed the static drop on both rails:
+with the same tree as commit 84f10ed, which holds both changes. The first
+route and the route before detailed routing had no overflow, and detailed
+routing ended with no violation. The sign-off command failed the static drop on both rails:
 
 .. code-block:: text
 
@@ -101,8 +102,8 @@ violation. The sign-off command failed the static drop on both rails:
            fail drop/VDD: 6.2503 % (at most 2.4), 43.8 mV at u_skid_buffer.g_half[0].g_bank[0].u_sram.u_macro (97.193, 25.512)
            fail drop/VSS: 6.2789 % (at most 2.4), 44 mV at u_skid_buffer.g_half[0].g_bank[0].u_sram.u_macro (97.193, 25.896)
 
-The worst pins were the supply points of the four skid macros, at their
-centres, against 8.53 mV for the worst pin of run r22. The 0.12 um M5 straps
+The four skid macros' supply points, at their centres, were the worst pins
+of both rails, 27 to 44 mV, against 8.53 mV for the worst pin of run r22. The 0.12 um M5 straps
 over a macro had carried its current to the nearest M6 crossing, at most
 2.7 um away. With the cut they carried it up to 23 um to the macro's ends.
 All other checks that had ended by then passed, the routing, slack, DRC and

@@ -21,7 +21,8 @@ export SIMULATE
 export SIMULATE_REPEAT
 
 .PHONY: all ci check-tools bench seeds synth equiv floorplan pdn bumps bump-config place cts route eco finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
-        check-layout early xcheck picture picture-routed power clean
+        check-layout early xcheck picture picture-routed power clean check-clocks check-floorplan check-scan \
+        check-placed fault-slow-cfg-clock
 
 all: place
 
@@ -163,12 +164,30 @@ scan-shift: finish
 signoff: finish views
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	LAYOUT_STAGE=6_final $(PLACE_ROUTE) scripts/clock_report.tcl || status=1; \
-	CHECK_DEF=$(LAYOUT_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
-	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-scan || status=1; \
 	scripts/xcheck_reset.sh || status=1; \
 	scripts/bench_seeds.sh || status=1; \
 	exit $$status
+
+# The project's checks on the routed design as it stands in the build folder,
+# without remaking it. The sign-off's fault check runs them on damaged copies.
+check-clocks:
+	LAYOUT_STAGE=6_final $(PLACE_ROUTE) scripts/clock_report.tcl
+
+check-floorplan:
+	CHECK_DEF=$(LAYOUT_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-scan:
+	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v
+
+check-placed:
+	scripts/check_placed.sh
+
+# Planted fault of the clock check, made on the routed database
+fault-slow-cfg-clock:
+	$(PLACE_ROUTE) tests/cases/faults/slow_cfg_clock.tcl
 
 # ============================================================================
 # Continuous integration

@@ -194,8 +194,8 @@ puts [exec cat $report_dir/clock.rpt]
 # The specification's clock targets: insertion delay at SS, the balance of
 # cfg_clk to core_clk at every corner, registers on port paths within the
 # smaller of 5% of the period and 30 ps of their clock's mean. The environment
-# can tighten a limit, which is how a miss of this check is shown. The slew at
-# clock pins is left to the sign-off command's clock check.
+# can tighten a limit. The slew at clock pins is left to the sign-off
+# command's clock check.
 set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT 350.0]
 set balance_limit   [setting_from_env CLOCK_BALANCE_LIMIT $clock_balance_limit]
 
@@ -208,6 +208,11 @@ proc verdict {ok text} {
     incr ::misses
   }
 }
+
+# A routed stage with a net left unrouted falls back to placement estimates,
+# which are not sign-off figures
+verdict [expr {$parasitics eq "extracted" || ![string match {[56]_*} $stage]}] \
+  "parasitics $parasitics at $stage"
 
 set core_ss [dict values [dict get $register_arrivals core_clk ss]]
 set cfg_ss  [dict values [dict get $register_arrivals cfg_clk ss]]

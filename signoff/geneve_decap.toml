@@ -109,3 +109,41 @@ reason = "reset pins are asynchronous; the second stage is the synchronized rese
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Planted faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "unreset_valid"
+patch   = "tests/cases/faults/unreset_valid.patch"
+command = "make --no-print-directory xcheck"
+says    = "xcheck_reset: FAIL"
+
+[[fault]]
+name    = "stuck_scan_enable"
+build   = "python3 tests/cases/faults/stuck_scan_enable.py build/layout/6_final.v"
+command = "make --no-print-directory check-scan"
+says    = "SCAN FAIL"
+needs   = ["build/layout/6_final.v"]
+
+[[fault]]
+name    = "slow_cfg_clock"
+build   = "make --no-print-directory fault-slow-cfg-clock"
+command = "make --no-print-directory check-clocks"
+says    = "MISS  cfg_clk to core_clk"
+needs   = ["build/layout/6_final.odb"]
+
+[[fault]]
+name    = "turned_table"
+build   = "python3 tests/cases/faults/turned_table.py build/layout/6_final.def"
+command = "make --no-print-directory check-floorplan"
+says    = "has its pins east, planned west"
+needs   = ["build/layout/6_final.def"]
+
+[[fault]]
+name    = "loose_macro"
+build   = "python3 tests/cases/faults/loose_macro.py build/layout/3_place.def constraints/func.sdc"
+command = "make --no-print-directory check-placed"
+says    = "check_placed: FAIL"
+needs   = ["build/layout/3_place.def"]

@@ -99,4 +99,4 @@ The bench sweep has no planted fault, because it fails its dense_tail,
 dense_ahead and bunched runs on the design itself, and a fault entry needs a
 check that passes on the clean copy. The sign-off command's own checks were
 not given faults. The figures of runs r24 and earlier are unchanged by these
-files, and no whole sign-off run has yet included the fault check.
+files. Run r26 is the first whole sign-off run with the fault check.

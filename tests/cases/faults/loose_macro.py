@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# loose_macro.py   Planted fault: a macro not fixed, a constraint on no port
+# loose_macro.py   Planted fault: loose macro, constraint on no port
 # ----------------------------------------------------------------------------
 # Deliberate test bug for the sign-off's fault check. The first SRAM macro
 # of the placed DEF is left PLACED rather than FIXED, and the functional

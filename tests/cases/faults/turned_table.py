@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# turned_table.py   Planted fault: a turned macro and a moved input pin
+# turned_table.py   Planted fault: turned macro, moved input pin
 # ----------------------------------------------------------------------------
 # Deliberate test bug for the sign-off's fault check. The lane 1 action
 # table is turned to R180 and the pin of s_axis_tdata[0] is moved to the

@@ -109,3 +109,13 @@ min    = 100.0
 [[goal]]
 figure = "bench_first_beat_latency_cycles"
 max    = 14
+
+# ----------------------------------------------------------------------------
+# Outline, frozen at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Die of 177.120 x 263.790 um, from a core of 172.800 x 259.470 um at 53%
+# starting utilization and height 1.5 times the width
+[[goal]]
+figure = "die_area_um2"
+max    = 46723.0

@@ -340,8 +340,8 @@ puts [exec cat $report_dir/cts_sram_taps.rpt]
 # ============================================================================
 
 # The cfg_clk tree is small and early. Buffers at its root delay every leaf
-# alike. Extraction reads that tree about 14 ps later against core_clk than
-# this estimate (runs r14 and r15), so the chain aims that much below
+# alike. Extraction reads that tree later against core_clk than this
+# estimate, by clock_extract_lag, so the chain aims that much below
 # core_clk. The buffers step past the aim in coarse steps, and then try the
 # other sizes, each faster than the chain's own in run r15, until the aim is
 # met to within a few ps.

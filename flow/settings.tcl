@@ -371,12 +371,14 @@ set sram_tap_tries       8
 set sram_tap_far_buffers {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_tap_far_shares  {0.4 0.7}
 
-# cfg_clk follows core_clk to within 15 ps at its register leaves
+# cfg_clk follows core_clk to within 15 ps at its register leaves. The lag
+# is what extraction added to cfg_clk against core_clk in run r26: -14.3 ps
+# at the tree's estimate, +7.1 ps extracted at SS.
 set clock_reference      core_clk
 set clock_follower       cfg_clk
 set clock_balance_limit  15
 set clock_delay_buffer   BUFx4_ASAP7_75t_L
-set clock_extract_lag    14.0
+set clock_extract_lag    21.4
 set clock_trim_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_trim_tolerance 3.0
 

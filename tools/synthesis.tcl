@@ -69,6 +69,13 @@ set_design_rules -same_polarity
 # Design
 # ============================================================================
 
+# With UNIT_REPORT set, every module is kept whole for a count of cells by
+# unit. That netlist is not the flow's, and goes to its own folder.
+set unit_report [info exists ::env(UNIT_REPORT)]
+if {$unit_report} {
+  set_keep_hierarchy -all
+}
+
 read_rtl -top geneve_decap {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -86,6 +93,11 @@ synthesize -stages $out_dir/stages
 # ============================================================================
 # Results
 # ============================================================================
+
+if {$unit_report} {
+  report_cell_usage > $out_dir/reports/units.txt
+  exit 0
+}
 
 write_netlist $out_dir/geneve_decap.v
 write_register_record $out_dir/registers.tsv

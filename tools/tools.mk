@@ -40,3 +40,8 @@ SIMULATE        = $(POPPY) sim
 
 # $(SIMULATE_REPEAT) CACHE_DIR TIMESCALE -f FILES.f --top BENCH PLUSARGS..
 SIMULATE_REPEAT = env POPPY=$(POPPY) tools/hooks/simulate_repeat.sh
+
+# $(UNIT_CELLS) OUT_DIR SDC SOURCES.., a synthesis that keeps every module
+# whole, for the count of cells by unit
+UNIT_CELLS      = env UNIT_REPORT=1 $(GATESYN) tools/synthesis.tcl $(SYNTH_THREADS)
+UNIT_TABLE      = python3 tools/unit_cells.py

@@ -22,7 +22,7 @@ export SIMULATE_REPEAT
 
 .PHONY: all ci check-tools bench seeds synth equiv floorplan pdn bumps bump-config place cts route eco finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
         check-layout early xcheck picture picture-routed power clean check-clocks check-floorplan check-scan \
-        check-placed fault-slow-cfg-clock
+        check-placed fault-slow-cfg-clock unit-cells
 
 all: place
 
@@ -55,6 +55,11 @@ seeds:
 synth:
 	$(STAGE) synth -o $(NETLIST) tools/synthesis.tcl constraints/func.sdc $(RTL_FILES) -- \
 	  $(SYNTHESIZE) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES)
+
+# Cells and flops by unit, from a synthesis that keeps every module whole
+unit-cells:
+	$(UNIT_CELLS) build/units constraints/func.sdc $(RTL_FILES)
+	$(UNIT_TABLE) build/units/reports/units.txt | tee build/units/units.txt
 
 # The last netlist of the CI flow is the placed one, with its scan chains. It
 # is proved equal to the RTL in two steps: the synthesized netlist against the

@@ -22,7 +22,7 @@ export SIMULATE_REPEAT
 
 .PHONY: all ci check-tools bench seeds synth equiv floorplan pdn bumps bump-config place cts route eco finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
         check-layout early xcheck picture picture-routed power clean check-clocks check-floorplan check-scan \
-        check-placed fault-slow-cfg-clock unit-cells
+        check-placed fault-slow-cfg-clock unit-cells ir-maps
 
 all: place
 
@@ -154,6 +154,16 @@ power: activity
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_power.tcl
 
 layout: place check-layout picture
+
+# Static drop maps of both rails from the sign-off's pin voltages, on a scale
+# that ends at the limit of 2.4% of 0.7 V at the workload's own power
+IR_DIR     := build/signoff/geneve_decap/ir
+IR_SCALE   := 16.8
+MAP_TITLE  ?= power virus
+ir-maps:
+	mkdir -p build/ir
+	python3 scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv 0.7 build/ir/ir_vdd.png --scale-mv $(IR_SCALE) --title "VDD static drop, $(MAP_TITLE)"
+	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv 0 build/ir/ir_vss.png --scale-mv $(IR_SCALE) --title "VSS static rise, $(MAP_TITLE)"
 
 scan-shift: finish
 	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v

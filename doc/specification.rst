@@ -377,6 +377,19 @@ beats of an option area still to come. A beat with more headers among them
 can delay the new frame past the bound (Geneve Decapsulation Engine
 Interface, section 3.7).
 
+No hold decided in cycle -2 can close that gap. The ready is registered, so
+the decision for cycle 0 is made from the count of cycle -2, and the beats
+accepted in cycles -2 to 0 reach the bus only after it. Their headers are
+known only once they are on the bus. A hold that owed each unseen beat its
+largest count, 16 one-word options or eight walk cycles, would stop every
+frame start behind a frame whose option area was still arriving, including
+the 2-beat frames of the power virus, whose four options are within the
+specified density. Line rate within that density is a requirement and the
+latency bound is stated for it, so the hold keeps the density's two headers
+a beat for unseen beats, and a frame behind a denser beat in those three
+cycles can leave after more than 14 cycles (16 in the dense_tail and
+dense_ahead runs of run r26).
+
 The count of cycle -2 holds the beats that reached the bus by cycle -3. The
 last beat of the frame ahead reaches the bus by cycle 0, so at most three of
 its beats are still to come, on the bus in cycles -2 to 0, and the options of

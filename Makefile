@@ -160,10 +160,11 @@ layout: place check-layout picture
 IR_DIR     := build/signoff/geneve_decap/ir
 IR_SCALE   := 16.8
 MAP_TITLE  ?= power virus
+MAP_UNITS  := $(addprefix --unit ,u_frame_realign u_skid_buffer u_stream_output u_option_walker u_stream_input)
 ir-maps:
 	mkdir -p build/ir
-	python3 scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv 0.7 build/ir/ir_vdd.png --scale-mv $(IR_SCALE) --title "VDD static drop, $(MAP_TITLE)"
-	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv 0 build/ir/ir_vss.png --scale-mv $(IR_SCALE) --title "VSS static rise, $(MAP_TITLE)"
+	python3 scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv 0.7 build/ir/ir_vdd.png --scale-mv $(IR_SCALE) --title "VDD static drop, $(MAP_TITLE)" $(MAP_UNITS)
+	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv 0 build/ir/ir_vss.png --scale-mv $(IR_SCALE) --title "VSS static rise, $(MAP_TITLE)" $(MAP_UNITS)
 
 scan-shift: finish
 	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v

@@ -3,7 +3,7 @@
 # ir_map.py   Picture of a rail's static drop with scale
 # ----------------------------------------------------------------------------
 # Usage: ir_map.py VOLTAGE_CSV SUPPLY_V OUT.png [--title TEXT] [--scale-mv MV]
-#                  [--marks N]
+#                  [--marks N] [--unit PREFIX]..
 # Each pin's drop from the supply (or rise above ground for a ground net) is
 # binned on a 1 um grid and the worst pin of a bin gives its colour, from blue
 # (no drop) to red (the top of the scale). The N worst spots, at least 10 um
@@ -29,6 +29,7 @@ parser.add_argument("--title", default="")
 parser.add_argument("--scale-mv", type=float, default=0.0)
 parser.add_argument("--marks", type=int, default=3)
 parser.add_argument("--nominal-v", type=float, default=0.7)
+parser.add_argument("--unit", action="append", default=[])
 args = parser.parse_args()
 
 instances, xs, ys, drops = [], [], [], []
@@ -125,5 +126,13 @@ with tempfile.TemporaryDirectory() as folder:
     subprocess.run(command, check=True)
 
 print(f"ir_map: worst drop {worst_mv:.2f} mV over {len(drops_mv)} pins, scale 0 to {top_mv:.1f} mV")
+
+# Registers of a unit keep its name, so their pins give its drop
+for prefix in args.unit:
+    chosen = np.array([name.startswith(prefix) for name in instances])
+    if not chosen.any():
+        sys.exit(f"ir_map: no pin of an instance named {prefix}*")
+    share = drops_mv[chosen]
+    print(f"ir_map: unit {prefix} {share.max():.2f} mV worst, {share.mean():.2f} mV mean over {chosen.sum()} pins")
 for number, (name, x, y, drop) in enumerate(marked, 1):
     print(f"ir_map: {number} {drop:.2f} mV {name} ({x:.2f}, {y:.2f})")

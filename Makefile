@@ -173,7 +173,8 @@ scan-shift: finish
 # Sign-off
 # ============================================================================
 
-# The whole sign-off run, then the project's own checks on the routed design.
+# The whole sign-off run, then the project's own checks on the routed design
+# and the drop maps.
 # Every check runs even when an earlier one fails, and the target fails if any
 # did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
@@ -185,6 +186,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	scripts/xcheck_reset.sh || status=1; \
 	scripts/bench_seeds.sh || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
 	exit $$status
 
 # The project's checks on the routed design as it stands in the build folder,

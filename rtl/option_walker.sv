@@ -62,7 +62,6 @@ module option_walker
   localparam int FIRST_WORD = 12;
   localparam int LAST_WORD  = 85;
   localparam int GROUPS     = 6;
-  localparam int SCOUT_WORD = 46;
 
   function automatic int word_group(input int word);
     word_group = (word + 1) / 16;
@@ -615,27 +614,22 @@ module option_walker
   // Input hold
   // ==========================================================================
 
-  // Each window has a scout that follows the next offsets two option headers
-  // a cycle, from the header cycle on. It needs only the header words, and
-  // reads a header on the bus from the bus offsets, so it stays ahead of the
-  // walk. The walk owes the options that the scout has counted and the walk
-  // has not taken, and at most one option a word beyond the scout. A frame
-  // whose header is not yet in owes one option a word that has arrived.
-  //
-  // The scout reads stored headers only up to word SCOUT_WORD, the end of the
-  // third beat, which halves its lookups. Past that word it reads headers on
-  // the bus and in a copy of the previous beat's next offsets, which keeps it
-  // up with two headers a beat. A walk that passes a scout held past that
-  // word stops the count at zero and still owes every word from the scout to
-  // the option end, so the count errs towards holding.
+  // Each window has a scout that counts the option headers of its frame a
+  // whole beat a cycle, from the header cycle on. Every beat gets a table of
+  // header counts while it is on the bus, and the scout takes the count and
+  // the next header from that table a cycle later, at the word where it
+  // entered the beat. The scout thus stays on the last beat that has arrived,
+  // and no arrived word is owed as an option. The walk owes the options that
+  // the scout has counted and the walk has not taken. A frame whose header
+  // is not yet in owes one option a word that has arrived.
   logic [1:0][6:0]  scout_position;
   logic [1:0][5:0]  scout_count;
   logic [1:0][1:0]  scout_walked;
   logic [1:0][5:0]  scout_left;
-  logic [1:0]       scout_previous;
-  logic [1:0][6:0]  scout_previous_next;
+  logic [1:0]       scout_here;
+  logic [1:0][4:0]  scout_step_count;
+  logic [1:0][6:0]  scout_exit;
   logic             walked_from;
-  logic [15:0][6:0] previous_next;
   logic [2:0]       previous_index;
   logic [1:0]       previous_beat;
   logic             previous_clk;
@@ -644,7 +638,75 @@ module option_walker
   logic [7:0]       owed_older;
   logic [7:0]       owed_total;
 
+  // Every bus word is taken as an option header, and its next offset is
+  // followed through the beat by doubling the links four times. A link stays
+  // inside while it points below the beat's end and below its frame's option
+  // end, so each word gets the count of headers from it to the first link
+  // outside, and that link. The option end arrives with the second beat, so
+  // the first beat is counted to its own end.
+  logic [6:0]             bus_end;
+  logic [6:0]             bus_beat_end;
+  logic [6:0]             bus_limit;
+  logic [4:0][15:0][6:0]  chain_link;
+  logic [4:0][15:0]       chain_inside;
+  logic [4:0][15:0][4:0]  chain_count;
+
+  assign bus_end      = (beat_index == 3'd0) ? 7'd127 : (beat_index == 3'd1) ? header_end_word : end_word[bus_window];
+  assign bus_beat_end = {beat_index, 4'd0} + 7'd15;
+  assign bus_limit    = (bus_end < bus_beat_end) ? bus_end : bus_beat_end;
+
+  for (genvar q = 0; q < 16; q++) begin : g_chain_start
+    assign chain_link[0][q]   = bus_next[q];
+    assign chain_inside[0][q] = bus_next[q] < bus_limit;
+    assign chain_count[0][q]  = 5'd1;
+  end
+
+  // A link of step j - 1 lies at least SPAN words on, so a word looks up
+  // only the words from there to the beat's end. Bus word t holds frame word
+  // 16k - 1 + t, whose low bits are t - 1.
+  for (genvar j = 1; j < 5; j++) begin : g_chain_step
+    localparam int SPAN = 1 << (j - 1);
+
+    logic [15:0][6:0] link_pick;
+    logic [15:0]      inside_pick;
+    logic [15:0][4:0] count_pick;
+
+    always_comb begin
+      link_pick   = '0;
+      inside_pick = '0;
+      count_pick  = '0;
+      for (int q = 0; q < 16; q++) begin
+        for (int t = q + SPAN; t < 16; t++) begin
+          if (chain_link[j-1][q][3:0] == 4'((t + 15) % 16)) begin
+            link_pick[q]   = link_pick[q] | chain_link[j-1][t];
+            inside_pick[q] = inside_pick[q] | chain_inside[j-1][t];
+            count_pick[q]  = count_pick[q] | chain_count[j-1][t];
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int q = 0; q < 16; q++) begin
+        if (chain_inside[j-1][q]) begin
+          chain_link[j][q]   = link_pick[q];
+          chain_inside[j][q] = inside_pick[q];
+          chain_count[j][q]  = chain_count[j-1][q] + count_pick[q];
+        end else begin
+          chain_link[j][q]   = chain_link[j-1][q];
+          chain_inside[j][q] = 1'b0;
+          chain_count[j][q]  = chain_count[j-1][q];
+        end
+      end
+    end
+  end
+
   // Previous beat on the bus
+  // The table is kept by the low bits of each frame word, which the scout
+  // reads from its position without an adder
+  logic [15:0][4:0] previous_count;
+  logic [15:0][6:0] previous_exit;
+
   clock_gate u_previous_gate (
     .clk        (clk),
     .enable     (beat_valid),
@@ -653,7 +715,10 @@ module option_walker
   );
 
   always_ff @(posedge previous_clk) begin
-    previous_next  <= bus_next;
+    for (int w = 0; w < 16; w++) begin
+      previous_count[w] <= chain_count[4][(w + 1) % 16];
+      previous_exit[w]  <= chain_link[4][(w + 1) % 16];
+    end
     previous_index <= beat_index;
   end
 
@@ -665,70 +730,51 @@ module option_walker
     end
   end
 
+  // The scout's word lies in the previous beat, or in a beat that has not yet
+  // arrived, from the header cycle on. The header comes with the second
+  // beat, or a cycle after a lone first beat, so the start word is then in
+  // the previous beat or later. A step moves the scout past the previous
+  // beat, and the next beat becomes the previous one in the cycle after it
+  // arrives.
   for (genvar x = 0; x < 2; x++) begin : g_scout
-    logic       running;
-    logic [6:0] at_word;
-    logic [6:0] stop_word;
-    logic [6:0] next_word;
-    logic [6:0] after_word;
-    logic [3:0] at_group;
-    logic [3:0] next_group;
-    logic       at_stored;
-    logic       next_stored;
-    logic       at_on_bus;
-    logic       next_on_bus;
-    logic       at_previous;
-    logic       next_previous;
-    logic       at_readable;
-    logic       next_readable;
-    logic [6:0] at_stored_next;
-    logic [6:0] next_stored_next;
-    logic       first_hop;
-    logic       second_hop;
+    logic                           running;
+    logic [6:0]                     at_word;
+    logic [6:0]                     stop_word;
+    logic [3:0]                     at_group;
+    logic                           at_previous;
+    logic                           step;
+    logic [FIRST_WORD+2:FIRST_WORD] opening;
+    logic [4:0]                     opening_count;
 
     // Before its header a window starts from the parser's start word, and it
     // moves only in the header cycle. The selects are registers, so that the
-    // late header valid only enables the hops.
-    assign running   = header_here[x] || (parsed[x] && walk_ok[x]);
-    assign at_word   = parsed[x] ? scout_position[x] : header_start_word;
-    assign stop_word = parsed[x] ? end_word[x] : header_end_word;
-
-    // Header words in the window or on the bus
+    // late header valid only enables the step.
+    assign running     = header_here[x] || (parsed[x] && walk_ok[x]);
+    assign at_word     = parsed[x] ? scout_position[x] : header_start_word;
+    assign stop_word   = parsed[x] ? end_word[x] : header_end_word;
     assign at_group    = 4'(({1'b0, at_word} + 8'd1) >> 4);
-    assign next_group  = 4'(({1'b0, next_word} + 8'd1) >> 4);
-    assign at_stored   = at_group < {1'b0, beats[x]};
-    assign next_stored = next_group < {1'b0, beats[x]};
-    assign at_on_bus   = frame_beat[x] && (at_group == {1'b0, beat_index});
-    assign next_on_bus = frame_beat[x] && (next_group == {1'b0, beat_index});
+    assign at_previous = previous_beat[x] && (at_group == {1'b0, previous_index});
+    assign step        = running && (at_word < stop_word) && at_previous;
 
-    assign at_previous   = previous_beat[x] && (at_group == {1'b0, previous_index});
-    assign next_previous = previous_beat[x] && (next_group == {1'b0, previous_index});
-    assign at_readable   = at_on_bus || at_previous || (at_stored && (at_word <= 7'(SCOUT_WORD)));
-    assign next_readable = next_on_bus || next_previous || (next_stored && (next_word <= 7'(SCOUT_WORD)));
-
-    // Two hops
+    // The first beat is stepped in the header cycle. It holds at most three
+    // option words, which are followed here from the window so that the
+    // count stops at the option end.
     always_comb begin
-      at_stored_next = 7'd0;
-      for (int w = FIRST_WORD; w <= SCOUT_WORD; w++) begin
-        at_stored_next = at_stored_next | ({7{at_word == 7'(w)}} & store_next[x][w]);
+      opening[FIRST_WORD]     = (at_word == 7'(FIRST_WORD));
+      opening[FIRST_WORD + 1] = (at_word == 7'(FIRST_WORD + 1))
+                             || (opening[FIRST_WORD] && (store_next[x][FIRST_WORD] == 7'(FIRST_WORD + 1)));
+      opening[FIRST_WORD + 2] = (at_word == 7'(FIRST_WORD + 2))
+                             || (opening[FIRST_WORD] && (store_next[x][FIRST_WORD] == 7'(FIRST_WORD + 2)))
+                             || (opening[FIRST_WORD + 1] && (store_next[x][FIRST_WORD + 1] == 7'(FIRST_WORD + 2)));
+      opening_count = 5'd0;
+      for (int w = FIRST_WORD; w <= FIRST_WORD + 2; w++) begin
+        opening_count = opening_count + 5'(opening[w] && (7'(w) < stop_word));
       end
     end
 
-    assign scout_previous[x]      = at_previous;
-    assign scout_previous_next[x] = previous_next[4'(at_word + 7'd1)];
-
-    assign next_word = at_stored ? (at_previous ? scout_previous_next[x] : at_stored_next) : bus_next[4'(at_word + 7'd1)];
-
-    always_comb begin
-      next_stored_next = 7'd0;
-      for (int w = FIRST_WORD; w <= SCOUT_WORD; w++) begin
-        next_stored_next = next_stored_next | ({7{next_word == 7'(w)}} & store_next[x][w]);
-      end
-    end
-
-    assign after_word = next_stored ? (next_previous ? previous_next[4'(next_word + 7'd1)] : next_stored_next) : bus_next[4'(next_word + 7'd1)];
-    assign first_hop  = running && (at_word < stop_word) && at_readable;
-    assign second_hop = first_hop && (next_word < stop_word) && next_readable;
+    assign scout_step_count[x] = (previous_index == 3'd0) ? opening_count : previous_count[at_word[3:0]];
+    assign scout_exit[x]       = previous_exit[at_word[3:0]];
+    assign scout_here[x]       = parsed[x] && at_previous && (scout_position[x] < end_word[x]);
 
     // Walked options are taken from the walk's registers, a cycle late, so
     // that the count stays off the walk loop
@@ -741,15 +787,12 @@ module option_walker
         scout_count[x]    <= 6'd0;
       end else if (new_frame[x]) begin
         scout_count[x] <= 6'd0;
+      end else if (step) begin
+        scout_count[x]    <= scout_left[x] + 6'(scout_step_count[x]);
+        scout_position[x] <= scout_exit[x];
       end else begin
-        scout_count[x] <= scout_left[x] + 6'(first_hop) + 6'(second_hop);
-        if (second_hop) begin
-          scout_position[x] <= after_word;
-        end else if (first_hop) begin
-          scout_position[x] <= next_word;
-        end else begin
-          scout_position[x] <= at_word;
-        end
+        scout_count[x]    <= scout_left[x];
+        scout_position[x] <= at_word;
       end
     end
   end
@@ -766,15 +809,15 @@ module option_walker
   // come are owed two options each, as at line rate, because only the frame
   // directly ahead of a new frame start can have such beats. They are counted
   // from the beat of the next header that the scout knows of, because an
-  // option that spans whole beats leaves no header in them.
+  // option that spans whole beats leaves no header in them. The scout's step
+  // of this cycle is owed at once, and the count goes on from its next header.
   for (genvar x = 0; x < 2; x++) begin : g_owed
     logic       owing;
-    logic       ahead;
     logic [6:0] arrived_end;
-    logic [6:0] area_end;
     logic [6:0] from_word;
     logic [3:0] from_group;
     logic [3:0] start_group;
+    logic [4:0] stepped;
     logic [6:0] words;
     logic [3:0] coming;
 
@@ -782,12 +825,8 @@ module option_walker
     // arrived never count below word 15
     assign owing       = record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]);
     assign arrived_end = {beats[x], 4'd0} - 7'd1;
-    assign area_end    = (ended[x] || (end_word[x] < arrived_end)) ? end_word[x] : arrived_end;
-
-    // A scout header in the previous beat is owed as one option, and the
-    // count goes on from its next offset, which the scout reads a cycle later
-    assign ahead       = parsed[x] && scout_previous[x] && (scout_position[x] < end_word[x]);
-    assign from_word   = ahead ? scout_previous_next[x] : scout_position[x];
+    assign stepped     = scout_here[x] ? scout_step_count[x] : 5'd0;
+    assign from_word   = scout_here[x] ? scout_exit[x] : scout_position[x];
     assign from_group  = 4'(({1'b0, from_word} + 8'd1) >> 4);
     assign start_group = (from_word < arrived_end) ? {1'b0, beats[x]} : from_group;
 
@@ -795,9 +834,6 @@ module option_walker
       words  = 7'd0;
       coming = 4'd0;
       if (parsed[x]) begin
-        if (from_word < area_end) begin
-          words = area_end - from_word;
-        end
         if (!ended[x] && (end_word[x] > arrived_end) && (from_word < end_word[x])) begin
           coming = 4'(end_word[x] >> 4) - start_group + 4'd1;
         end
@@ -806,7 +842,7 @@ module option_walker
       end
     end
 
-    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {7'd0, ahead} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
+    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {3'd0, stepped} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
   end
 
   // Each window's options are walked two a cycle

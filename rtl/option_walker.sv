@@ -643,60 +643,59 @@ module option_walker
   // inside while it points below the beat's end and below its frame's option
   // end, so each word gets the count of headers from it to the first link
   // outside, and that link. The option end arrives with the second beat, so
-  // the first beat is counted to its own end.
-  logic [6:0]             bus_end;
-  logic [6:0]             bus_beat_end;
-  logic [6:0]             bus_limit;
-  logic [4:0][15:0][6:0]  chain_link;
-  logic [4:0][15:0]       chain_inside;
-  logic [4:0][15:0][4:0]  chain_count;
+  // the first beat is counted to its own end. Links inside the beat are kept
+  // one-hot, so that a step is a single AND-OR level of selects.
+  logic [6:0]              bus_end;
+  logic [15:0]             bus_inside;
+  logic [4:0][15:0][15:0]  chain_target;
+  logic [4:0][15:0][4:0]   chain_count;
+  logic [4:0][15:0][6:0]   chain_exit;
 
-  assign bus_end      = (beat_index == 3'd0) ? 7'd127 : (beat_index == 3'd1) ? header_end_word : end_word[bus_window];
-  assign bus_beat_end = {beat_index, 4'd0} + 7'd15;
-  assign bus_limit    = (bus_end < bus_beat_end) ? bus_end : bus_beat_end;
+  assign bus_end = (beat_index == 3'd0) ? 7'd127 : (beat_index == 3'd1) ? header_end_word : end_word[bus_window];
 
-  for (genvar q = 0; q < 16; q++) begin : g_chain_start
-    assign chain_link[0][q]   = bus_next[q];
-    assign chain_inside[0][q] = bus_next[q] < bus_limit;
-    assign chain_count[0][q]  = 5'd1;
+  // Bus word p holds frame word 16k - 1 + p, which lies below the option end
+  // exactly when 16k + p does not exceed it
+  for (genvar p = 0; p < 16; p++) begin : g_bus_inside
+    assign bus_inside[p] = {beat_index, 4'(p)} <= bus_end;
+  end
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      for (int p = 0; p < 16; p++) begin
+        chain_target[0][q][p] = (p > q) && (bus_word[q][4:0] == 5'(p - q - 1)) && bus_inside[p];
+      end
+      chain_count[0][q] = 5'd1;
+      chain_exit[0][q]  = bus_next[q];
+    end
   end
 
   // A link of step j - 1 lies at least SPAN words on, so a word looks up
-  // only the words from there to the beat's end. Bus word t holds frame word
-  // 16k - 1 + t, whose low bits are t - 1.
+  // only the words from there to the beat's end
   for (genvar j = 1; j < 5; j++) begin : g_chain_step
     localparam int SPAN = 1 << (j - 1);
 
-    logic [15:0][6:0] link_pick;
-    logic [15:0]      inside_pick;
-    logic [15:0][4:0] count_pick;
+    logic [15:0][15:0] target_pick;
+    logic [15:0][4:0]  count_pick;
+    logic [15:0][6:0]  exit_pick;
 
     always_comb begin
-      link_pick   = '0;
-      inside_pick = '0;
+      target_pick = '0;
       count_pick  = '0;
+      exit_pick   = '0;
       for (int q = 0; q < 16; q++) begin
         for (int t = q + SPAN; t < 16; t++) begin
-          if (chain_link[j-1][q][3:0] == 4'((t + 15) % 16)) begin
-            link_pick[q]   = link_pick[q] | chain_link[j-1][t];
-            inside_pick[q] = inside_pick[q] | chain_inside[j-1][t];
-            count_pick[q]  = count_pick[q] | chain_count[j-1][t];
-          end
+          target_pick[q] = target_pick[q] | ({16{chain_target[j-1][q][t]}} & chain_target[j-1][t]);
+          count_pick[q]  = count_pick[q] | ({5{chain_target[j-1][q][t]}} & chain_count[j-1][t]);
+          exit_pick[q]   = exit_pick[q] | ({7{chain_target[j-1][q][t]}} & chain_exit[j-1][t]);
         end
       end
     end
 
     always_comb begin
       for (int q = 0; q < 16; q++) begin
-        if (chain_inside[j-1][q]) begin
-          chain_link[j][q]   = link_pick[q];
-          chain_inside[j][q] = inside_pick[q];
-          chain_count[j][q]  = chain_count[j-1][q] + count_pick[q];
-        end else begin
-          chain_link[j][q]   = chain_link[j-1][q];
-          chain_inside[j][q] = 1'b0;
-          chain_count[j][q]  = chain_count[j-1][q];
-        end
+        chain_target[j][q] = target_pick[q];
+        chain_count[j][q]  = chain_count[j-1][q] + count_pick[q];
+        chain_exit[j][q]   = (|chain_target[j-1][q]) ? exit_pick[q] : chain_exit[j-1][q];
       end
     end
   end
@@ -717,7 +716,7 @@ module option_walker
   always_ff @(posedge previous_clk) begin
     for (int w = 0; w < 16; w++) begin
       previous_count[w] <= chain_count[4][(w + 1) % 16];
-      previous_exit[w]  <= chain_link[4][(w + 1) % 16];
+      previous_exit[w]  <= chain_exit[4][(w + 1) % 16];
     end
     previous_index <= beat_index;
   end

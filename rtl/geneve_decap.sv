@@ -208,6 +208,7 @@ module geneve_decap
   logic                  header_walk;
   logic [6:0]            header_start_word;
   logic [6:0]            header_end_word;
+  logic [5:0]            header_area_words;
   logic                  header_final;
   logic                  header_malformed;
   logic                  header_tunnel;
@@ -296,6 +297,7 @@ module geneve_decap
     .header_walk        (header_walk),
     .header_start_word  (header_start_word),
     .header_end_word    (header_end_word),
+    .header_area_words  (header_area_words),
     .header_final       (header_final),
     .header_malformed   (header_malformed),
     .header_tunnel      (header_tunnel),
@@ -326,6 +328,7 @@ module geneve_decap
     .header_walk      (header_walk),
     .header_start_word(header_start_word),
     .header_end_word  (header_end_word),
+    .header_area_words(header_area_words),
     .header_final     (header_final),
     .header_malformed (header_malformed),
     .final_valid      (final_valid),

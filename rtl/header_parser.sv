@@ -21,6 +21,7 @@ module header_parser
   output logic                  header_walk,
   output logic [6:0]            header_start_word,
   output logic [6:0]            header_end_word,
+  output logic [5:0]            header_area_words,
   output logic                  header_final,
   output logic                  header_malformed,
   output logic                  header_tunnel,
@@ -319,6 +320,7 @@ module header_parser
   assign header_walk         = (second_kind == KIND_OPEN);
   assign header_start_word   = saved_start_word;
   assign header_end_word     = saved_start_word + {1'b0, geneve_byte0[5:0]};
+  assign header_area_words   = geneve_byte0[5:0];
   assign header_final        = !inner_pending;
   assign header_malformed    = (second_kind == KIND_MALFORMED);
   assign header_tunnel       = (second_kind == KIND_OPEN);

@@ -24,6 +24,7 @@ module option_walker
   input  logic                  header_walk,
   input  logic [6:0]            header_start_word,
   input  logic [6:0]            header_end_word,
+  input  logic [5:0]            header_area_words,
   input  logic                  header_final,
   input  logic                  header_malformed,
   input  logic                  final_valid,
@@ -628,6 +629,7 @@ module option_walker
   logic [1:0][5:0]  scout_left;
   logic [1:0]       scout_here;
   logic [1:0][4:0]  scout_step_count;
+  logic [1:0][3:0]  scout_after;
   logic [1:0][6:0]  scout_exit;
   logic             walked_from;
   logic [2:0]       previous_index;
@@ -645,57 +647,77 @@ module option_walker
   // outside, and that link. The option end arrives with the second beat, so
   // the first beat is counted to its own end. Links inside the beat are kept
   // one-hot, so that a step is a single AND-OR level of selects.
-  logic [6:0]              bus_end;
-  logic [15:0]             bus_inside;
-  logic [4:0][15:0][15:0]  chain_target;
-  logic [4:0][15:0][4:0]   chain_count;
-  logic [4:0][15:0][6:0]   chain_exit;
+  logic [6:0]  bus_end;
+  logic [15:0] bus_inside;
 
-  assign bus_end = (beat_index == 3'd0) ? 7'd127 : (beat_index == 3'd1) ? header_end_word : end_word[bus_window];
+  // Select of the linked word's entry by a one-hot link
+  function automatic logic [15:0] linked_target(input logic [15:0] link, input logic [15:0][15:0] target);
+    linked_target = '0;
+    for (int t = 0; t < 16; t++) begin
+      linked_target = linked_target | ({16{link[t]}} & target[t]);
+    end
+  endfunction
+
+  function automatic logic [3:0] linked_after(input logic [15:0] link, input logic [15:0][3:0] after);
+    linked_after = '0;
+    for (int t = 0; t < 16; t++) begin
+      linked_after = linked_after | ({4{link[t]}} & after[t]);
+    end
+  endfunction
+
+  function automatic logic [6:0] linked_exit(input logic [15:0] link, input logic [15:0][6:0] exit_word);
+    linked_exit = '0;
+    for (int t = 0; t < 16; t++) begin
+      linked_exit = linked_exit | ({7{link[t]}} & exit_word[t]);
+    end
+  endfunction
+
+  assign bus_end = (beat_index == 3'd0) ? 7'd127 : end_word[bus_window];
 
   // Bus word p holds frame word 16k - 1 + p, which lies below the option end
-  // exactly when 16k + p does not exceed it
+  // exactly when 16k + p does not exceed it. The second beat compares the
+  // parser's area length instead of its option end, to keep the adder off
+  // this path. Its words below the start word then read as outside, but no
+  // count starts there.
   for (genvar p = 0; p < 16; p++) begin : g_bus_inside
-    assign bus_inside[p] = {beat_index, 4'(p)} <= bus_end;
+    logic second_inside;
+    logic later_inside;
+
+    assign second_inside = (7'(16 + p) - header_start_word) <= {1'b0, header_area_words};
+    assign later_inside  = {beat_index, 4'(p)} <= bus_end;
+    assign bus_inside[p] = (beat_index == 3'd1) ? second_inside : later_inside;
   end
 
-  always_comb begin
-    for (int q = 0; q < 16; q++) begin
-      for (int p = 0; p < 16; p++) begin
-        chain_target[0][q][p] = (p > q) && (bus_word[q][4:0] == 5'(p - q - 1)) && bus_inside[p];
-      end
-      chain_count[0][q] = 5'd1;
-      chain_exit[0][q]  = bus_next[q];
-    end
-  end
+  // A word's after count is the number of headers that follow its own. A
+  // link that is still inside after step j - 1 has SPAN headers behind it,
+  // so step j adds SPAN to a count below SPAN, which is a set bit rather
+  // than an adder.
+  for (genvar j = 0; j < 5; j++) begin : g_count
+    logic [15:0][15:0] target;
+    logic [15:0][3:0]  after;
+    logic [15:0][6:0]  exit_word;
 
-  // A link of step j - 1 lies at least SPAN words on, so a word looks up
-  // only the words from there to the beat's end
-  for (genvar j = 1; j < 5; j++) begin : g_chain_step
-    localparam int SPAN = 1 << (j - 1);
-
-    logic [15:0][15:0] target_pick;
-    logic [15:0][4:0]  count_pick;
-    logic [15:0][6:0]  exit_pick;
-
-    always_comb begin
-      target_pick = '0;
-      count_pick  = '0;
-      exit_pick   = '0;
-      for (int q = 0; q < 16; q++) begin
-        for (int t = q + SPAN; t < 16; t++) begin
-          target_pick[q] = target_pick[q] | ({16{chain_target[j-1][q][t]}} & chain_target[j-1][t]);
-          count_pick[q]  = count_pick[q] | ({5{chain_target[j-1][q][t]}} & chain_count[j-1][t]);
-          exit_pick[q]   = exit_pick[q] | ({7{chain_target[j-1][q][t]}} & chain_exit[j-1][t]);
+    if (j == 0) begin : g_start
+      for (genvar q = 0; q < 16; q++) begin : g_word
+        for (genvar p = 0; p < 16; p++) begin : g_target
+          assign target[q][p] = (p > q) && (bus_word[q][4:0] == 5'(p - q - 1)) && bus_inside[p];
         end
-      end
-    end
 
-    always_comb begin
-      for (int q = 0; q < 16; q++) begin
-        chain_target[j][q] = target_pick[q];
-        chain_count[j][q]  = chain_count[j-1][q] + count_pick[q];
-        chain_exit[j][q]   = (|chain_target[j-1][q]) ? exit_pick[q] : chain_exit[j-1][q];
+        assign after[q]     = 4'd0;
+        assign exit_word[q] = bus_next[q];
+      end
+    end else begin : g_step
+      localparam int SPAN = 1 << (j - 1);
+
+      for (genvar q = 0; q < 16; q++) begin : g_word
+        logic [15:0] link;
+        logic        linked;
+
+        assign link         = g_count[j-1].target[q];
+        assign linked       = |link;
+        assign target[q]    = linked_target(link, g_count[j-1].target);
+        assign after[q]     = linked ? (linked_after(link, g_count[j-1].after) | 4'(SPAN)) : g_count[j-1].after[q];
+        assign exit_word[q] = linked ? linked_exit(link, g_count[j-1].exit_word) : g_count[j-1].exit_word[q];
       end
     end
   end
@@ -703,7 +725,7 @@ module option_walker
   // Previous beat on the bus
   // The table is kept by the low bits of each frame word, which the scout
   // reads from its position without an adder
-  logic [15:0][4:0] previous_count;
+  logic [15:0][3:0] previous_after;
   logic [15:0][6:0] previous_exit;
 
   clock_gate u_previous_gate (
@@ -715,8 +737,8 @@ module option_walker
 
   always_ff @(posedge previous_clk) begin
     for (int w = 0; w < 16; w++) begin
-      previous_count[w] <= chain_count[4][(w + 1) % 16];
-      previous_exit[w]  <= chain_exit[4][(w + 1) % 16];
+      previous_after[w] <= g_count[4].after[(w + 1) % 16];
+      previous_exit[w]  <= g_count[4].exit_word[(w + 1) % 16];
     end
     previous_index <= beat_index;
   end
@@ -771,9 +793,13 @@ module option_walker
       end
     end
 
-    assign scout_step_count[x] = (previous_index == 3'd0) ? opening_count : previous_count[at_word[3:0]];
+    assign scout_step_count[x] = (previous_index == 3'd0) ? opening_count : 5'(previous_after[at_word[3:0]]) + 5'd1;
     assign scout_exit[x]       = previous_exit[at_word[3:0]];
-    assign scout_here[x]       = parsed[x] && at_previous && (scout_position[x] < end_word[x]);
+
+    // The owed count reads the table alone, because a parsed window's scout
+    // has left the first beat
+    assign scout_here[x]  = parsed[x] && at_previous && (scout_position[x] < end_word[x]);
+    assign scout_after[x] = previous_after[scout_position[x][3:0]];
 
     // Walked options are taken from the walk's registers, a cycle late, so
     // that the count stays off the walk loop
@@ -824,7 +850,7 @@ module option_walker
     // arrived never count below word 15
     assign owing       = record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]);
     assign arrived_end = {beats[x], 4'd0} - 7'd1;
-    assign stepped     = scout_here[x] ? scout_step_count[x] : 5'd0;
+    assign stepped     = scout_here[x] ? {1'b0, scout_after[x]} + 5'd1 : 5'd0;
     assign from_word   = scout_here[x] ? scout_exit[x] : scout_position[x];
     assign from_group  = 4'(({1'b0, from_word} + 8'd1) >> 4);
     assign start_group = (from_word < arrived_end) ? {1'b0, beats[x]} : from_group;

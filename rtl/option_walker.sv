@@ -722,9 +722,8 @@ module option_walker
     end
   end
 
-  // Previous beat on the bus
-  // The table is kept by the low bits of each frame word, which the scout
-  // reads from its position without an adder
+  // Previous beat on the bus. Its table is kept by the low bits of each
+  // frame word, which the scout reads from its position without an adder.
   logic [15:0][3:0] previous_after;
   logic [15:0][6:0] previous_exit;
 

@@ -24,6 +24,7 @@ module option_walker
   input  logic                  header_walk,
   input  logic [6:0]            header_start_word,
   input  logic [6:0]            header_end_word,
+  input  logic [5:0]            header_area_words,
   input  logic                  header_final,
   input  logic                  header_malformed,
   input  logic                  final_valid,
@@ -62,7 +63,6 @@ module option_walker
   localparam int FIRST_WORD = 12;
   localparam int LAST_WORD  = 85;
   localparam int GROUPS     = 6;
-  localparam int SCOUT_WORD = 46;
 
   function automatic int word_group(input int word);
     word_group = (word + 1) / 16;
@@ -615,27 +615,23 @@ module option_walker
   // Input hold
   // ==========================================================================
 
-  // Each window has a scout that follows the next offsets two option headers
-  // a cycle, from the header cycle on. It needs only the header words, and
-  // reads a header on the bus from the bus offsets, so it stays ahead of the
-  // walk. The walk owes the options that the scout has counted and the walk
-  // has not taken, and at most one option a word beyond the scout. A frame
-  // whose header is not yet in owes one option a word that has arrived.
-  //
-  // The scout reads stored headers only up to word SCOUT_WORD, the end of the
-  // third beat, which halves its lookups. Past that word it reads headers on
-  // the bus and in a copy of the previous beat's next offsets, which keeps it
-  // up with two headers a beat. A walk that passes a scout held past that
-  // word stops the count at zero and still owes every word from the scout to
-  // the option end, so the count errs towards holding.
+  // Each window has a scout that counts the option headers of its frame a
+  // whole beat a cycle, from the header cycle on. Every beat gets a table of
+  // header counts while it is on the bus, and the scout takes the count and
+  // the next header from that table a cycle later, at the word where it
+  // entered the beat. The scout thus stays on the last beat that has arrived,
+  // and no arrived word is owed as an option. The walk owes the options that
+  // the scout has counted and the walk has not taken. A frame whose header
+  // is not yet in owes one option a word that has arrived.
   logic [1:0][6:0]  scout_position;
   logic [1:0][5:0]  scout_count;
   logic [1:0][1:0]  scout_walked;
   logic [1:0][5:0]  scout_left;
-  logic [1:0]       scout_previous;
-  logic [1:0][6:0]  scout_previous_next;
+  logic [1:0]       scout_here;
+  logic [1:0][4:0]  scout_step_count;
+  logic [1:0][3:0]  scout_after;
+  logic [1:0][6:0]  scout_exit;
   logic             walked_from;
-  logic [15:0][6:0] previous_next;
   logic [2:0]       previous_index;
   logic [1:0]       previous_beat;
   logic             previous_clk;
@@ -644,7 +640,93 @@ module option_walker
   logic [7:0]       owed_older;
   logic [7:0]       owed_total;
 
-  // Previous beat on the bus
+  // Every bus word is taken as an option header, and its next offset is
+  // followed through the beat by doubling the links four times. A link stays
+  // inside while it points below the beat's end and below its frame's option
+  // end, so each word gets the count of headers from it to the first link
+  // outside, and that link. The option end arrives with the second beat, so
+  // the first beat is counted to its own end. Links inside the beat are kept
+  // one-hot, so that a step is a single AND-OR level of selects.
+  logic [6:0]  bus_end;
+  logic [15:0] bus_inside;
+
+  // Select of the linked word's entry by a one-hot link
+  function automatic logic [15:0] linked_target(input logic [15:0] link, input logic [15:0][15:0] target);
+    linked_target = '0;
+    for (int t = 0; t < 16; t++) begin
+      linked_target = linked_target | ({16{link[t]}} & target[t]);
+    end
+  endfunction
+
+  function automatic logic [3:0] linked_after(input logic [15:0] link, input logic [15:0][3:0] after);
+    linked_after = '0;
+    for (int t = 0; t < 16; t++) begin
+      linked_after = linked_after | ({4{link[t]}} & after[t]);
+    end
+  endfunction
+
+  function automatic logic [6:0] linked_exit(input logic [15:0] link, input logic [15:0][6:0] exit_word);
+    linked_exit = '0;
+    for (int t = 0; t < 16; t++) begin
+      linked_exit = linked_exit | ({7{link[t]}} & exit_word[t]);
+    end
+  endfunction
+
+  assign bus_end = (beat_index == 3'd0) ? 7'd127 : end_word[bus_window];
+
+  // Bus word p holds frame word 16k - 1 + p, which lies below the option end
+  // exactly when 16k + p does not exceed it. The second beat compares the
+  // parser's area length instead of its option end, to keep the adder off
+  // this path. Its words below the start word then read as outside, but no
+  // count starts there.
+  for (genvar p = 0; p < 16; p++) begin : g_bus_inside
+    logic second_inside;
+    logic later_inside;
+
+    assign second_inside = (7'(16 + p) - header_start_word) <= {1'b0, header_area_words};
+    assign later_inside  = {beat_index, 4'(p)} <= bus_end;
+    assign bus_inside[p] = (beat_index == 3'd1) ? second_inside : later_inside;
+  end
+
+  // A word's after count is the number of headers that follow its own. A
+  // link that is still inside after step j - 1 has SPAN headers behind it,
+  // so step j adds SPAN to a count below SPAN, which is a set bit rather
+  // than an adder.
+  for (genvar j = 0; j < 5; j++) begin : g_count
+    logic [15:0][15:0] target;
+    logic [15:0][3:0]  after;
+    logic [15:0][6:0]  exit_word;
+
+    if (j == 0) begin : g_start
+      for (genvar q = 0; q < 16; q++) begin : g_word
+        for (genvar p = 0; p < 16; p++) begin : g_target
+          assign target[q][p] = (p > q) && (bus_word[q][4:0] == 5'(p - q - 1)) && bus_inside[p];
+        end
+
+        assign after[q]     = 4'd0;
+        assign exit_word[q] = bus_next[q];
+      end
+    end else begin : g_step
+      localparam int SPAN = 1 << (j - 1);
+
+      for (genvar q = 0; q < 16; q++) begin : g_word
+        logic [15:0] link;
+        logic        linked;
+
+        assign link         = g_count[j-1].target[q];
+        assign linked       = |link;
+        assign target[q]    = linked_target(link, g_count[j-1].target);
+        assign after[q]     = linked ? (linked_after(link, g_count[j-1].after) | 4'(SPAN)) : g_count[j-1].after[q];
+        assign exit_word[q] = linked ? linked_exit(link, g_count[j-1].exit_word) : g_count[j-1].exit_word[q];
+      end
+    end
+  end
+
+  // Previous beat on the bus. Its table is kept by the low bits of each
+  // frame word, which the scout reads from its position without an adder.
+  logic [15:0][3:0] previous_after;
+  logic [15:0][6:0] previous_exit;
+
   clock_gate u_previous_gate (
     .clk        (clk),
     .enable     (beat_valid),
@@ -653,7 +735,10 @@ module option_walker
   );
 
   always_ff @(posedge previous_clk) begin
-    previous_next  <= bus_next;
+    for (int w = 0; w < 16; w++) begin
+      previous_after[w] <= g_count[4].after[(w + 1) % 16];
+      previous_exit[w]  <= g_count[4].exit_word[(w + 1) % 16];
+    end
     previous_index <= beat_index;
   end
 
@@ -665,70 +750,55 @@ module option_walker
     end
   end
 
+  // The scout's word lies in the previous beat, or in a beat that has not yet
+  // arrived, from the header cycle on. The header comes with the second
+  // beat, or a cycle after a lone first beat, so the start word is then in
+  // the previous beat or later. A step moves the scout past the previous
+  // beat, and the next beat becomes the previous one in the cycle after it
+  // arrives.
   for (genvar x = 0; x < 2; x++) begin : g_scout
-    logic       running;
-    logic [6:0] at_word;
-    logic [6:0] stop_word;
-    logic [6:0] next_word;
-    logic [6:0] after_word;
-    logic [3:0] at_group;
-    logic [3:0] next_group;
-    logic       at_stored;
-    logic       next_stored;
-    logic       at_on_bus;
-    logic       next_on_bus;
-    logic       at_previous;
-    logic       next_previous;
-    logic       at_readable;
-    logic       next_readable;
-    logic [6:0] at_stored_next;
-    logic [6:0] next_stored_next;
-    logic       first_hop;
-    logic       second_hop;
+    logic                           running;
+    logic [6:0]                     at_word;
+    logic [6:0]                     stop_word;
+    logic [3:0]                     at_group;
+    logic                           at_previous;
+    logic                           step;
+    logic [FIRST_WORD+2:FIRST_WORD] opening;
+    logic [4:0]                     opening_count;
 
     // Before its header a window starts from the parser's start word, and it
     // moves only in the header cycle. The selects are registers, so that the
-    // late header valid only enables the hops.
-    assign running   = header_here[x] || (parsed[x] && walk_ok[x]);
-    assign at_word   = parsed[x] ? scout_position[x] : header_start_word;
-    assign stop_word = parsed[x] ? end_word[x] : header_end_word;
-
-    // Header words in the window or on the bus
+    // late header valid only enables the step.
+    assign running     = header_here[x] || (parsed[x] && walk_ok[x]);
+    assign at_word     = parsed[x] ? scout_position[x] : header_start_word;
+    assign stop_word   = parsed[x] ? end_word[x] : header_end_word;
     assign at_group    = 4'(({1'b0, at_word} + 8'd1) >> 4);
-    assign next_group  = 4'(({1'b0, next_word} + 8'd1) >> 4);
-    assign at_stored   = at_group < {1'b0, beats[x]};
-    assign next_stored = next_group < {1'b0, beats[x]};
-    assign at_on_bus   = frame_beat[x] && (at_group == {1'b0, beat_index});
-    assign next_on_bus = frame_beat[x] && (next_group == {1'b0, beat_index});
+    assign at_previous = previous_beat[x] && (at_group == {1'b0, previous_index});
+    assign step        = running && (at_word < stop_word) && at_previous;
 
-    assign at_previous   = previous_beat[x] && (at_group == {1'b0, previous_index});
-    assign next_previous = previous_beat[x] && (next_group == {1'b0, previous_index});
-    assign at_readable   = at_on_bus || at_previous || (at_stored && (at_word <= 7'(SCOUT_WORD)));
-    assign next_readable = next_on_bus || next_previous || (next_stored && (next_word <= 7'(SCOUT_WORD)));
-
-    // Two hops
+    // The first beat is stepped in the header cycle. It holds at most three
+    // option words, which are followed here from the window so that the
+    // count stops at the option end.
     always_comb begin
-      at_stored_next = 7'd0;
-      for (int w = FIRST_WORD; w <= SCOUT_WORD; w++) begin
-        at_stored_next = at_stored_next | ({7{at_word == 7'(w)}} & store_next[x][w]);
+      opening[FIRST_WORD]     = (at_word == 7'(FIRST_WORD));
+      opening[FIRST_WORD + 1] = (at_word == 7'(FIRST_WORD + 1))
+                             || (opening[FIRST_WORD] && (store_next[x][FIRST_WORD] == 7'(FIRST_WORD + 1)));
+      opening[FIRST_WORD + 2] = (at_word == 7'(FIRST_WORD + 2))
+                             || (opening[FIRST_WORD] && (store_next[x][FIRST_WORD] == 7'(FIRST_WORD + 2)))
+                             || (opening[FIRST_WORD + 1] && (store_next[x][FIRST_WORD + 1] == 7'(FIRST_WORD + 2)));
+      opening_count = 5'd0;
+      for (int w = FIRST_WORD; w <= FIRST_WORD + 2; w++) begin
+        opening_count = opening_count + 5'(opening[w] && (7'(w) < stop_word));
       end
     end
 
-    assign scout_previous[x]      = at_previous;
-    assign scout_previous_next[x] = previous_next[4'(at_word + 7'd1)];
+    assign scout_step_count[x] = (previous_index == 3'd0) ? opening_count : 5'(previous_after[at_word[3:0]]) + 5'd1;
+    assign scout_exit[x]       = previous_exit[at_word[3:0]];
 
-    assign next_word = at_stored ? (at_previous ? scout_previous_next[x] : at_stored_next) : bus_next[4'(at_word + 7'd1)];
-
-    always_comb begin
-      next_stored_next = 7'd0;
-      for (int w = FIRST_WORD; w <= SCOUT_WORD; w++) begin
-        next_stored_next = next_stored_next | ({7{next_word == 7'(w)}} & store_next[x][w]);
-      end
-    end
-
-    assign after_word = next_stored ? (next_previous ? previous_next[4'(next_word + 7'd1)] : next_stored_next) : bus_next[4'(next_word + 7'd1)];
-    assign first_hop  = running && (at_word < stop_word) && at_readable;
-    assign second_hop = first_hop && (next_word < stop_word) && next_readable;
+    // The owed count reads the table alone, because a parsed window's scout
+    // has left the first beat
+    assign scout_here[x]  = parsed[x] && at_previous && (scout_position[x] < end_word[x]);
+    assign scout_after[x] = previous_after[scout_position[x][3:0]];
 
     // Walked options are taken from the walk's registers, a cycle late, so
     // that the count stays off the walk loop
@@ -741,15 +811,12 @@ module option_walker
         scout_count[x]    <= 6'd0;
       end else if (new_frame[x]) begin
         scout_count[x] <= 6'd0;
+      end else if (step) begin
+        scout_count[x]    <= scout_left[x] + 6'(scout_step_count[x]);
+        scout_position[x] <= scout_exit[x];
       end else begin
-        scout_count[x] <= scout_left[x] + 6'(first_hop) + 6'(second_hop);
-        if (second_hop) begin
-          scout_position[x] <= after_word;
-        end else if (first_hop) begin
-          scout_position[x] <= next_word;
-        end else begin
-          scout_position[x] <= at_word;
-        end
+        scout_count[x]    <= scout_left[x];
+        scout_position[x] <= at_word;
       end
     end
   end
@@ -766,15 +833,15 @@ module option_walker
   // come are owed two options each, as at line rate, because only the frame
   // directly ahead of a new frame start can have such beats. They are counted
   // from the beat of the next header that the scout knows of, because an
-  // option that spans whole beats leaves no header in them.
+  // option that spans whole beats leaves no header in them. The scout's step
+  // of this cycle is owed at once, and the count goes on from its next header.
   for (genvar x = 0; x < 2; x++) begin : g_owed
     logic       owing;
-    logic       ahead;
     logic [6:0] arrived_end;
-    logic [6:0] area_end;
     logic [6:0] from_word;
     logic [3:0] from_group;
     logic [3:0] start_group;
+    logic [4:0] stepped;
     logic [6:0] words;
     logic [3:0] coming;
 
@@ -782,12 +849,8 @@ module option_walker
     // arrived never count below word 15
     assign owing       = record_valid[x] && !walk_done[x] && (walk_ok[x] || !parsed[x]);
     assign arrived_end = {beats[x], 4'd0} - 7'd1;
-    assign area_end    = (ended[x] || (end_word[x] < arrived_end)) ? end_word[x] : arrived_end;
-
-    // A scout header in the previous beat is owed as one option, and the
-    // count goes on from its next offset, which the scout reads a cycle later
-    assign ahead       = parsed[x] && scout_previous[x] && (scout_position[x] < end_word[x]);
-    assign from_word   = ahead ? scout_previous_next[x] : scout_position[x];
+    assign stepped     = scout_here[x] ? {1'b0, scout_after[x]} + 5'd1 : 5'd0;
+    assign from_word   = scout_here[x] ? scout_exit[x] : scout_position[x];
     assign from_group  = 4'(({1'b0, from_word} + 8'd1) >> 4);
     assign start_group = (from_word < arrived_end) ? {1'b0, beats[x]} : from_group;
 
@@ -795,9 +858,6 @@ module option_walker
       words  = 7'd0;
       coming = 4'd0;
       if (parsed[x]) begin
-        if (from_word < area_end) begin
-          words = area_end - from_word;
-        end
         if (!ended[x] && (end_word[x] > arrived_end) && (from_word < end_word[x])) begin
           coming = 4'(end_word[x] >> 4) - start_group + 4'd1;
         end
@@ -806,7 +866,7 @@ module option_walker
       end
     end
 
-    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {7'd0, ahead} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
+    assign owed_options[x] = owing ? ({2'b00, scout_left[x]} + {3'd0, stepped} + {1'b0, words} + {3'd0, coming, 1'b0}) : 8'd0;
   end
 
   // Each window's options are walked two a cycle

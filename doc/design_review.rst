@@ -361,11 +361,18 @@ followed. The following table gives the findings of that reading.
        past the scout is owed as an option while the scout crosses the
        bunch.
      - medium
-     - The line-rate condition is stated as no more than two option headers
-       in any 64 bytes of option area, which the requirements' wording does
-       not settle. A scout of four headers a cycle would remove the loss.
-     - the spacing run keeps to the stated condition. The bunched run,
-       outside the sign-off bench, measures 63.3% and 86.1% and fails
+     - The line-rate condition is two option headers per 64 bytes taken
+       over the frame's option area, as the requirements give it. The hold
+       now counts the headers of every arrived beat exactly, by doubling the
+       next-offset links over the beat's sixteen words (run r27), and the
+       6-beat frames keep line rate. 5-beat frames lose a cycle in six,
+       because the hold owes each beat still to come two headers. Three
+       attempts are recorded: a refined count (run r18), a second
+       look-ahead header (missed the clock) and the exact count. The miss
+       stands open, and the Geneve Decapsulation Engine Interface, section
+       3.6, states it.
+     - bunched run, outside the sign-off bench: 83.8% and 100% (63.3% and
+       86.1% before the exact count). It fails
    * - H8
      - Two table commands eight cycles apart, at cycles -1 and 8 of a
        frame's wait and walk, cost it two cycles and gave 15, with the

@@ -262,10 +262,14 @@ before its end has arrived. A frame longer than the internal buffer passes.
 
 At line rate the block accepts and sends one beat every cycle. This holds for a
 stream in which frame starts are at least two cycles apart and every frame
-holds at most two option headers in any 64 bytes of its option area. It also
-holds for the power virus, whose 2-beat frames carry four options, three of
-them in the first beat. Denser options, or options bunched at the start of a
-longer frame, can cost line rate. A frame start that
+holds at most two option headers per 64 bytes of its option area, taken over
+the whole option area. It also holds for the power virus, whose 2-beat frames
+carry four options, three of them in the first beat. Denser options can cost
+line rate. One exception stands within that density: 5-beat frames whose
+option headers are bunched at the start of the option area, back to back,
+are taken at 83.8% of line rate (6-beat frames of that kind at 100%). The
+hold of the next paragraph is decided before such a frame's last beats
+arrive, so it owes each of them two option headers. A frame start that
 comes one cycle after the previous one is taken into the input skid register
 and spaced internally, and ``s_axis_tready`` falls only while that register is
 full.

@@ -38,9 +38,11 @@ stage sends beats and descriptors on the east edge.
 
 The block is cut-through. A frame starts to leave once its verdict is known, so
 frames longer than the 128-beat skid buffer pass. The walker keeps line rate
-while no 64 bytes of a frame's option area hold more than two option headers,
-and in the power virus. Its loop is
-two chained selects, because the next offset of every option word (position + 1
+while a frame's option area holds no more than two option headers per 64
+bytes, and in the power virus, with one exception. A 5-beat frame whose
+headers are bunched at the start of its option area keeps 83.8% (run r27),
+because the hold, decided two cycles ahead, must owe each beat still to come
+two headers. The walker's loop is two chained selects, because the next offset of every option word (position + 1
 + length) is computed ahead, and it closes in about 430 ps of the 833 ps cycle.
 
 The number of metadata slots, ``METADATA_SLOTS``, is the sizing parameter (8
@@ -312,15 +314,24 @@ result is due by cycle 11 and the back end's first beat by the second edge after
 it, as the Geneve Decapsulation Units, sections 4.2 and 4.4, give.
 
 A frame with more options than its beats can carry at line rate would delay the
-frames behind it, so the walker holds the input at frame starts. Each option
-window has a scout that follows the next offsets of its option headers, two a
-cycle, from the cycle in which the parser's header record arrives. It reads
-only header words. A header word of the beat on the bus is taken from the bus,
-and one of the previous beat from a registered copy of that beat's next
-offsets, so the scout keeps up with two headers a beat over the whole option
-area and runs ahead of the walk. Older header words are read from the window
-only up to word 46, the first three beats. The following table gives the
-options that each window is taken to owe.
+frames behind it, so the walker holds the input at frame starts. The hold
+counts the option headers of each beat exactly. While a beat is on the bus,
+every one of its sixteen words is taken as an option header, and its next
+offset (position + 1 + length) is followed through the beat by doubling the
+links four times, so that each word gets the number of headers from it to the
+beat's end or the option end, and the first header past them. The links stay
+one-hot, so each doubling step is one level of AND-OR selects, and a step adds
+a count below its span, which sets a bit rather than needing an adder. The
+table is registered with the previous beat.
+
+Each option window has a scout that steps a whole beat a cycle, from the cycle
+in which the parser's header record arrives. It enters the previous beat at
+its header word, takes the count and the next header from that beat's table,
+and so stays on the last beat that has arrived, ahead of the walk. The first
+beat is stepped in the header cycle from its three option words (12 to 14),
+which are followed in the window, because the option end arrives only with
+the second beat. The following table gives the options that each window is
+taken to owe.
 
 ================================= ============================================
 Window                            Options owed
@@ -331,19 +342,17 @@ before its header record          one for each option word that has arrived,
                                   from word 12 to word 16 *b* - 2 after *b*
                                   beats
 after its header record           those counted by the scout and not yet
-                                  walked, one for the scout's header if it
-                                  lies in the previous beat, one for each
-                                  word that has arrived from the next known
-                                  header to the option end, and two for each
-                                  beat still to come from that header's beat
-                                  to the option end
+                                  walked, those of the scout's step in this
+                                  cycle, and two for each beat still to come
+                                  from the next header's beat to the option
+                                  end
 ================================= ============================================
 
-The next known header is the scout's own, or the one after it when the scout's
-header lies in the previous beat, because the scout reads that header's next
-offset only a cycle later. An option that spans whole beats leaves no header in
-them, so the beats still to come are counted from the beat of the next known
-header, and none are owed once that header is at or past the option end.
+An option that spans whole beats leaves no header in them, so the beats still
+to come are counted from the beat of the next header, and none are owed once
+that header is at or past the option end. No word that has arrived is owed as
+an option of its own, so frames whose option headers are bunched at the start
+of a long option area are held only for the headers they carry (run r27).
 
 A window owes half its options in walk cycles, rounded up. The next frame to
 reach the bus takes the window of the older frame. The count of cycle -2

@@ -133,9 +133,9 @@ Signal               Width  Meaning
 ``s_axis_tready`` falls in the cycle after a hold that applies, unless a frame
 is open. The owed walk is counted as the Geneve Decapsulation Engine
 Specification, section 5, gives. The sum of the two windows adds each window's
-owed cycles, rounded up on its own. The scout reads the bus and a registered
-copy of the previous beat's next offsets, so that the count follows two
-headers a beat past word 46.
+owed cycles, rounded up on its own. The header counts of each beat are formed
+while it is on the bus and registered with it, and the scout steps one beat a
+cycle through them, so the count is exact for every beat that has arrived.
 
 4.4 Back-end latency
 --------------------

@@ -20,10 +20,10 @@ on its own channel. Frames that are not Geneve tunnels pass unchanged. What is
 seen at the ports is given in the Geneve Decapsulation Engine Interface, and the
 units and their internal interfaces in the Geneve Decapsulation Units.
 
-The block is one flat level in ASAP7, clocked at 1.2 GHz, with about 47,000
-cells and twelve SRAM macros. No figure in this document comes from a run yet.
-Every size, power, drop and delay below is an estimate made before the first
-synthesis, and is replaced by the measured figure as the runs come in.
+The block is one flat level in ASAP7, clocked at 1.2 GHz, with 69,262
+standard cells after synthesis and twelve SRAM macros (section 3.1). Sizes,
+powers, drops and delays that were estimated before the first synthesis are
+marked as estimates, and measured figures name the run that gave them.
 
 Data flows west to east. The input stage registers each beat and hands it on
 one beat bus both to the skid buffer and to the header parser and option walker.
@@ -46,8 +46,8 @@ two headers. The walker's loop is two chained selects, because the next offset o
 + length) is computed ahead, and it closes in about 430 ps of the 833 ps cycle.
 
 The number of metadata slots, ``METADATA_SLOTS``, is the sizing parameter (8
-planned, 4 to 12 accepted). After the first synthesis it is set to the value
-whose cell count comes nearest 47,000.
+planned, 4 to 12 accepted). It is 4, the accepted value whose cell count came
+nearest the hand-off sheet's estimate of 47,000 cells (run r03).
 
 2. Port registers
 =================
@@ -114,8 +114,47 @@ read. The layout stages read them again whenever the wires are estimated
 anew: chosen on unestimated wires, that register arrived 29 ps late, and
 ``m_axis_tready`` missed hold by 17.3 ps at the sign-off (run r12).
 
-3. Outline
-==========
+3. Size and outline
+===================
+
+3.1 Size
+--------
+
+The hand-off sheet estimated about 47,000 standard cells. At
+``METADATA_SLOTS`` = 4 the synthesized netlist has 69,262 cells, 16,042 of
+them flops, and the clock tree and hold repair add about 7,500 buffers after
+placement (7,492 hold buffers in run r26). The following table gives the
+cells of each unit, from a synthesis that keeps every module whole
+(``make unit-cells``, at commit 3e0d429), which counts 1% more cells than the
+flat netlist because no logic is shared across a unit's ports.
+
+======================= ========== ========== ======
+Unit                    Cells      Flops      Share
+======================= ========== ========== ======
+``option_walker``       37,893     8,255      54.2%
+``frame_realign``       8,415      1,568      12.0%
+``stream_output``       4,973      1,677      7.1%
+``frame_control``       3,182      997        4.5%
+``stream_input``        2,932      1,162      4.2%
+``skid_buffer``         2,224      358        3.2%
+``header_parser``       1,955      273        2.8%
+``vni_lookup``          1,694      270        2.4%
+``metadata_extract``    1,439      260        2.1%
+Other units and top     5,245      1,222      7.5%
+All                     69,952     16,042
+======================= ========== ========== ======
+
+The estimate fell short in the option walker. Its two option windows hold 74
+words each, with a 32-bit word, a 7-bit next offset and an 8-bit hash per
+word, so 6,956 flops, and the walk's one-hot position takes every word from
+up to 32 earlier words in each of two steps a cycle, for both windows. The
+exact header count of the input hold (section 5) adds about 2,300 cells. The
+realigner's 64-way byte shift of 512 bits and the registered output stage
+come next. No logic was added to reach a size and none was cut to meet the
+estimate.
+
+3.2 Outline
+-----------
 
 The outline is a rectangle at 1.5:1 with its long edges west and east, sized
 for a starting utilization of 53% that counts macros and cells. The following

@@ -1243,6 +1243,85 @@ module tb_geneve_decap;
     return bucket;
   endfunction
 
+  // Two-beat frame whose second beat opens with six option headers, from
+  // the word that crosses the beat boundary
+  function automatic frame_recipe six_header_frame();
+    frame_recipe recipe;
+    int          lowest;
+    recipe      = new();
+    recipe.vlan = $urandom_range(1);
+    recipe.vni  = vnis[$urandom_range(vnis.size() - 1)];
+    add_sized_option(recipe, 15 - (recipe.header_length() - 2) / 4);
+    repeat (5) add_sized_option(recipe, 1);
+    add_sized_option(recipe, $urandom_range(1, 8));
+    lowest = (recipe.strip_offset() < 64) ? 65 : recipe.strip_offset() + 1;
+    recipe.inner_length = $urandom_range(lowest, 128) - recipe.strip_offset();
+    recipe.name = "six headers in beat 2";
+    return recipe;
+  endfunction
+
+  // Three-beat frame whose options are 32 bytes or longer
+  function automatic frame_recipe sparse_three_beat_frame();
+    frame_recipe recipe;
+    int          words;
+    recipe     = new();
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    repeat ($urandom_range(3)) begin
+      words = $urandom_range(8, 12);
+      if (recipe.strip_offset() + 4 * words < 128) add_sized_option(recipe, words);
+    end
+    recipe.inner_length = $urandom_range(129, 192) - recipe.strip_offset();
+    recipe.name = "three beats, sparse options";
+    return recipe;
+  endfunction
+
+  // A late walk two frames behind a beat of six option headers, with a table
+  // write during its walk. The hold counts that beat exactly and delays the
+  // late walk by one cycle, and the table access then takes the spare cycle
+  // of the bound, so a count one option short gives 15 cycles.
+  task automatic late_walk_two_ahead();
+    int worst;
+    worst = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      frame_recipe  dense;
+      frame_recipe  middle;
+      frame_recipe  recipe;
+      frame_recipe  keys;
+      stream_frame  late;
+      table_write_t write;
+      dense  = six_header_frame();
+      middle = sparse_three_beat_frame();
+      recipe = late_walk_frame(1, 0, 15, $urandom_range(60, 200));
+
+      // Bucket that none of the three frames uses
+      keys = new();
+      foreach (dense.options[i]) keys.options.push_back(dense.options[i]);
+      foreach (middle.options[i]) keys.options.push_back(middle.options[i]);
+      foreach (recipe.options[i]) keys.options.push_back(recipe.options[i]);
+      write.table_select = TABLE_OPTION;
+      write.index        = unused_bucket(keys);
+      write.data[0]      = image.option_bucket[write.index][31:0];
+      write.data[1]      = image.option_bucket[write.index][63:32];
+      write.data[2]      = image.option_action[write.index];
+      write_reg(REG_TABLE_DATA0, write.data[0]);
+      write_reg(REG_TABLE_DATA1, write.data[1]);
+      write_reg(REG_TABLE_DATA2, write.data[2]);
+
+      // The middle frame goes untimed, because the dense beat is among the
+      // three beats ahead of it
+      @(posedge cfg_clk);
+      late = make_frame(recipe, 0);
+      send(make_frame(dense, 0));
+      send(make_frame(middle, 0, 0));
+      send(late);
+      repeat (delay) @(posedge cfg_clk);
+      write_reg(REG_TABLE_CMD, {22'd0, TABLE_OPTION, write.index});
+      wait_idle();
+      if (frame_latency[late.id] > worst) worst = frame_latency[late.id];
+    end
+    figure("two_ahead_latency_cycles", worst);
+  endtask
+
   task automatic test_latency();
     frame_recipe recipe;
     frame_recipe forms [3];
@@ -1284,6 +1363,8 @@ module tb_geneve_decap;
       write_reg(REG_TABLE_CMD, {22'd0, TABLE_OPTION, write.index});
       wait_idle();
     end
+
+    late_walk_two_ahead();
 
     // Random traffic within the rates
     for (int f = 0; f < 300; f++) begin

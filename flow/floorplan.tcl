@@ -182,7 +182,10 @@ set bank 0
 foreach index $skid_column_order {
   set inst [lindex [dict get $macros skid_ram] $index]
   place_on_grid $inst $skid_x $y [lindex $skid_column_orient $bank]
-  set y [expr {$y + [macro_height $inst] + $skid_gap}]
+  set y [expr {$y + [macro_height $inst]}]
+  if {$bank < [llength $skid_gaps]} {
+    set y [expr {$y + [lindex $skid_gaps $bank]}]
+  }
   incr bank
 }
 set skid_east [expr {$skid_x + $skid_width}]

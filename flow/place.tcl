@@ -39,9 +39,11 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # routing overflowed (run r19).
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+set skid_x0 ""
 set skid_x1 ""
 set skid_y0 ""
 set skid_y1 ""
+set skid_spans {}
 foreach {group master pattern count} $macro_groups {
   if {$group ne "skid_ram"} {
     continue
@@ -51,10 +53,13 @@ foreach {group master pattern count} $macro_groups {
       continue
     }
     set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
     set x1 [expr {double([$box xMax]) / $dbu}]
     set y0 [expr {double([$box yMin]) / $dbu}]
     set y1 [expr {double([$box yMax]) / $dbu}]
+    set skid_x0 [expr {$skid_x0 eq "" ? $x0 : min($skid_x0, $x0)}]
     set skid_x1 [expr {$skid_x1 eq "" ? $x1 : max($skid_x1, $x1)}]
+    lappend skid_spans [list $y0 $y1]
     set skid_y0 [expr {$skid_y0 eq "" ? $y0 : min($skid_y0, $y0)}]
     set skid_y1 [expr {$skid_y1 eq "" ? $y1 : max($skid_y1, $y1)}]
   }
@@ -111,6 +116,51 @@ foreach part $strip_parts {
   create_blockage -region $part
   lassign $part x0 y0 x1 y1
   puts [format "skid pin edge strip: x %.2f to %.2f um, y %.2f to %.2f um" $x0 $x1 $y0 $y1]
+}
+
+# ============================================================================
+# Skid column gaps
+# ============================================================================
+
+# A gap wider than two halos has rows across the column. They are kept free
+# of cells, so that the whole gap is left to the wires that cross the column.
+# The taps of those rows stay where they are, and the blockage is cut around
+# them, since the placement check fails on a fixed cell under a blockage.
+set skid_spans [lsort -real -index 0 $skid_spans]
+for {set slot 1} {$slot < [llength $skid_spans]} {incr slot} {
+  set gap_y0 [expr {[lindex $skid_spans [expr {$slot - 1}] 1] + $macro_halo}]
+  set gap_y1 [expr {[lindex $skid_spans $slot 0] - $macro_halo}]
+  if {$gap_y1 - $gap_y0 < $row_height} {
+    continue
+  }
+  set gap_x0 [expr {$skid_x0 - $macro_halo}]
+  set gap_x1 [expr {$skid_x1 + $macro_halo}]
+  set tap_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    if {$x1 > $gap_x0 && $x0 < $gap_x1 && $y0 >= $gap_y0 - 1e-3 && $y0 < $gap_y1} {
+      lappend tap_spans [list $x0 $x1]
+    }
+  }
+  set x $gap_x0
+  foreach span [lsort -real -index 0 [lsort -unique $tap_spans]] {
+    lassign $span tap_x0 tap_x1
+    if {$tap_x0 - $x >= $site_width} {
+      create_blockage -region [list $x $gap_y0 $tap_x0 $gap_y1]
+    }
+    set x [expr {max($x, $tap_x1)}]
+  }
+  if {$gap_x1 - $x >= $site_width} {
+    create_blockage -region [list $x $gap_y0 $gap_x1 $gap_y1]
+  }
+  puts [format "skid column gap: y %.2f to %.2f um kept free of cells, %d taps" \
+    $gap_y0 $gap_y1 [llength $tap_spans]]
 }
 
 # ============================================================================

@@ -125,9 +125,13 @@ set table_channel_min  24.0
 set skid_desc_gap      5.0
 # The skid column walls off the west half from the realigner, and every net
 # between them crosses it over the macros on M6 or through the gaps on M2 to
-# M6. Gaps twice the table column's carry the crossing nets that the 5 um
-# gaps overflowed with (run r08).
-set skid_gap           10.0
+# M6. Most of them cross level with the bottom of the table block, where the
+# beat bus, the option windows and the walker meet, and the edges over lay in
+# the middle gap and over the SRAM above it (run r23). The middle gap is
+# therefore 15 um, and the gap between the halves of bank 0, which few nets
+# cross, gives up 5 um, so that bank 1 stays where it was. Gaps from the
+# south:
+set skid_gaps          {5.0 15.0 10.0}
 
 # Skid macros from the south, as indices into the name order (half 0 bank 0,
 # half 0 bank 1, half 1 bank 0, half 1 bank 1). Each bank's two halves stand

@@ -151,6 +151,9 @@ late takes time from the block, not only from its own path.
 6. Power and IR drop
 ====================
 
+6.1 Supply and bumps
+--------------------
+
 The block has no supply pins. It takes power from the bumps above it through
 its M9 straps, and the chip's bump plan must meet the following requirements:
 
@@ -158,20 +161,102 @@ its M9 straps, and the chip's bump plan must meet the following requirements:
   checkerboard, with 16 um pads.
 * The array is centred on the block's die, with a bump row on the die's
   east-west centre line and the north-south centre line midway between two bump
-  columns. At the estimated outline this gives 20 bumps, 10 per rail.
+  columns. At the frozen outline this gives 20 bumps, 10 per rail, whose
+  centres are listed in ``signoff/bumps.toml``.
 * Both instances are placed so that each meets the previous point.
 
-The limit is a static drop of 3% per rail at 1.25 times the power-virus power,
-which equals 2.4% (16.8 mV of 0.7 V) at the power virus's own power. The whole
-of it is the block's, measured from its bumps, because the block is signed off
-flat. If the block becomes one level of a hierarchy, or the drop of the package
-and the chip's own grid is counted against the same limit, the limit must be
-shared out between the levels, since their drops add.
+6.2 Share of the drop limit
+---------------------------
 
-On the testbench's workload the routed block of run r24 draws 97.6 mW at TT,
-and its largest static drop is 11.4 mV on VSS (1.63%, or 2.04% at 1.25 times
-that power). Both figures are estimates, because the SRAM views are typical
-only.
+The limit is a static drop of 3% per rail at 1.25 times the power-virus power,
+which equals 2.4% (16.8 mV of 0.7 V) at the power virus's own power. The
+block is signed off flat, from its bumps down, so its own grid may use the
+whole of it. If the block becomes one level of a hierarchy, or the drop of the
+package and the chip's own grid is counted against the same limit, the limit
+must be shared out between the levels, since their drops add. The block's
+grid uses RELEASE_SHARE of the limit at its worst pin, which leaves
+RELEASE_LEFT of 0.7 V at 1.25 times the power for the levels above it.
+
+6.3 Static drop at release
+--------------------------
+
+RELEASE_DROP
+
+6.4 Hot-spot changes
+--------------------
+
+The grid of section 9 of the specification was first analysed at the
+workload's activity in run r07, and every routed run since has its maps in
+``runs/``. Four changes were made for the drop, or changed it, after the
+layout of run r20, whose maps are the ones before any hot-spot change. The
+following table gives the figures of each layout. Drops are the sign-off
+command's worst pin at the workload's power, timing is the sign-off
+command's, insertion delay the clock report's at SS, and overflow the global
+router's before detailed routing.
+
+=========================== ========= ========= ========= ========= =========
+Figure                      r20       r21       r22       r23       r24
+=========================== ========= ========= ========= ========= =========
+Static drop, VDD            7.46 mV   9.62 mV   8.01 mV   43.8 mV   10.7 mV
+Static drop, VSS            10.2 mV   9.82 mV   8.53 mV   44.0 mV   11.4 mV
+Worst rail at 1.25x power   1.83%     1.75%     1.52%     7.85%     2.04%
+Setup slack, SS             +42.1 ps  +32.0 ps  +34.8 ps  +33.1 ps  +38.3 ps
+Hold slack, FF              +7.0 ps   +8.0 ps   +10.0 ps  +10.4 ps  +9.8 ps
+core_clk insertion, mean    309.8 ps  306.8 ps  309.0 ps  \-        300.6 ps
+core_clk insertion, largest 333.8 ps  344.6 ps  341.9 ps  \-        327.8 ps
+Overflow before detailed    7         4         1         0         0
+routing
+=========================== ========= ========= ========= ========= =========
+
+Run r23 was stopped after its drop check, so its clock report was not made.
+The changes were these.
+
+1. Run r21, rows shorter than the M5 pitch. The worst pin of run r20 was a
+   clock leaf buffer in the 3.3 um rows between the lane 1 action table's
+   halo and the skid column's. One M5 strap set at their west end fed them
+   from one side. Rows shorter than the 5.4 um pitch now hold no cells but
+   their end caps. The worst pin fell from 10.2 to 9.82 mV and moved to the
+   east core edge.
+2. Run r22, M5 straps at the east edge. The core is 32 M5 pitches wide, so
+   the last strap set stood 4.9 um inside the east edge, and the clock roots
+   of the output stage in the rows beyond it were fed from one end. One more
+   set now stands 0.3 um inside the east edge. The worst pin fell to 8.53 mV.
+3. Run r23, M6 straps cut back over the skid macros, to give the wires that
+   cross the skid column more M6 tracks. The M5 straps that feed the macros'
+   M4 supply bars then took their current from the macro ends alone, and the
+   drop at the skid macros reached 44 mV. The change was taken back.
+4. Run r24, the M6 straps of run r22 restored, with the skid read-select
+   gates padded in placement for routing. The grid equals that of run r22.
+   The worst pins moved to an SRAM clock tap and an SRAM clock repeater at
+   the west ends of the rows above the skid column, beside the lane 1
+   tables' halo, at 10.7 and 11.4 mV.
+RELEASE_CHANGE
+
+The following pictures are the VSS maps of runs r20, r21, r22 and r24, and
+the VDD map of run r23, each coloured from no drop (blue) to that run's worst
+pin (red).
+
+.. image:: ../runs/images/r20_ir_vss.png
+   :width: 160
+   :alt: VSS drop, run r20
+
+.. image:: ../runs/images/r21_ir_vss.png
+   :width: 160
+   :alt: VSS drop, run r21
+
+.. image:: ../runs/images/r22_ir_vss.png
+   :width: 160
+   :alt: VSS drop, run r22
+
+.. image:: ../runs/images/r23_ir_vdd.png
+   :width: 160
+   :alt: VDD drop, run r23
+
+.. image:: ../runs/images/r24_ir_vss.png
+   :width: 160
+   :alt: VSS drop, run r24
+
+RELEASE_REALIGNER
 
 7. Test
 =======
@@ -187,30 +272,61 @@ changes clock domain. At-speed capture uses the functional clocks.
 =================
 
 ``make views`` writes the views of the routed block into
-``build/layout/views``. The following table lists them.
+``build/layout/views`` from committed files, after ``make finish``. The
+following table lists each view, how it is made and what it leaves out.
 
-=========== ===================================================================
-View        Content
-=========== ===================================================================
-GDS         full layout with the cells merged; the SRAMs are left as their
-            abstracts, because the kit ships no layout for them
-LEF         outline, pins, and each metal layer blocked over the die
-Liberty     one per corner (SS, TT, FF), each written in a session of its own,
-            with port timing and the clock trees' insertion delay
-Netlist     Verilog of the routed block, with scan chains and lockup latches
-SPEF        parasitics of the routed block, from the kit's single extraction
-            rule set
-SDC         constraints of the ``func`` and ``shift`` modes as the layout used
-            them
-=========== ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
 
-The Liberty views are written from the ``func`` constraints without their
-driving cell, since a driver named there would be counted into every arc of
-the view. The chip's own drivers and loads then apply. A fast view written
-with the slow corner loaded takes the slow clock-to-output and hides hold
-misses, so each corner has its own session.
+   * - View
+     - File
+     - Made by
+     - Leaves out
+   * - GDS
+     - ``geneve_decap.gds``
+     - the final DEF streamed with the cells' GDS by KLayout
+       (``flow/gds_merge.py``), with fill cells
+     - the SRAMs' layout, which the kit does not ship; they stay as their
+       LEF abstracts, so DRC and LVS inside the macros are the kit's
+   * - LEF
+     - ``geneve_decap.lef``
+     - an abstract of the routed block, with every metal layer that the
+       block uses blocked over the die, and the supply grid's shapes as the
+       VDD and VSS pins
+     - any route-through, since M1 to M9 are all taken
+   * - Liberty
+     - ``geneve_decap_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - a timing model of the routed block with extracted parasitics, one
+       corner per session, from the ``func`` constraints without their
+       driving cell
+     - the ``shift`` mode, internal paths between registers, and power
+   * - Netlist
+     - ``geneve_decap.v``
+     - the routed database, with scan chains, lockup latches, clock tree,
+       hold buffers, and the fill, tap and end-cap cells that LVS needs
+     - supply connections, which the cells take from the grid
+   * - SPEF
+     - ``geneve_decap.spef``
+     - extraction of the routed block with the kit's single rule set
+     - coupling capacitance, which the rule set does not model
+   * - SDC
+     - ``geneve_decap_func.sdc``, ``geneve_decap_shift.sdc``
+     - the constraints of each mode as the layout used them, with the
+       propagated clocks of the built trees
+     - the chip-level clocks and budgets, which the chip's own constraints
+       give
 
-The SRAM views of the kit are typical only and take a 10% derate, so timing
-figures on SRAM paths inside the block are estimates. Every port is registered,
-except the four incoming readies, so the port timing in the Liberty views does
-not depend on the SRAMs.
+A fast view written with the slow corner loaded takes the slow
+clock-to-output and hides hold misses, so each corner has its own session.
+The Liberty views carry the insertion delay of both trees, which the chip
+balances against its neighbours (section 3). The chip's own drivers and
+loads apply, since no driving cell is named in the views.
+
+The SRAM views of the kit are typical only and take a 10% derate. The
+following figures rest on them and are estimates: timing on paths through
+the SRAMs inside the block, the SRAM share of the power and so the drop
+maps and the share of the drop limit (section 6), and the hold margins at
+the SRAM inputs. Every port is registered, except the four incoming readies,
+which reach no SRAM, so the port timing in the Liberty views does not rest
+on them.

@@ -235,10 +235,14 @@ Skid buffer 0 to 3      67.50 to 100.75  0 to 202.2       R180, MY
 Descriptor queue 0, 1   105.75 to 139.00 138.4 to 237.0   MY
 ======================= ================ ================ ========
 
-The skid macros are stacked 10 um apart from the south edge, and the queue
-macros 5 um apart from the north edge. The skid gaps are twice the others
-because every net between the west half and the realigner crosses the skid
-column through them or over the macros on M6 (run r08).
+The skid macros are stacked from the south edge with gaps of 5, 15 and 10 um,
+and the queue macros 5 um apart from the north edge. Every net between the
+west half and the realigner crosses the skid column through the gaps or over
+the macros on M6 (run r08), and most cross level with the bottom of the table
+block, where the option windows and the walker meet the beat bus. The middle
+gap, at that level, is therefore 15 um and its rows hold no cells, so the
+whole gap carries wires. The gap between the halves of bank 0, which few nets
+cross, gives up 5 um to it (run r28).
 
 4.2 Width budget
 ----------------
@@ -269,7 +273,8 @@ Stream output, spill                         22.25        22.25
 Total                           158.00       158.00       158.00
 =============================== ============ ============ ============
 
-With 10 um gaps the skid column ends at 219.4 um, so the rows above its halo
+The gaps add up to 30 um, as with three 10 um gaps before run r28, so the
+skid column ends at 219.4 um, and the rows above its halo
 (224.4 um to the core's top) have its width free for logic. The table block is 136 um tall, which leaves the input
 band 96 um of rows below its halo. Outside macros, gaps and halos about 18,200
 um2 is left for 7,000 um2 of cells, a mean placement density of about 38%.

@@ -127,6 +127,7 @@ foreach part $strip_parts {
 # The taps of those rows stay where they are, and the blockage is cut around
 # them, since the placement check fails on a fixed cell under a blockage.
 set skid_spans [lsort -real -index 0 $skid_spans]
+set gap_slivers {}
 for {set slot 1} {$slot < [llength $skid_spans]} {incr slot} {
   set gap_y0 [expr {[lindex $skid_spans [expr {$slot - 1}] 1] + $macro_halo}]
   set gap_y1 [expr {[lindex $skid_spans $slot 0] - $macro_halo}]
@@ -158,6 +159,34 @@ for {set slot 1} {$slot < [llength $skid_spans]} {incr slot} {
   }
   if {$gap_x1 - $x >= $site_width} {
     create_blockage -region [list $x $gap_y0 $gap_x1 $gap_y1]
+  }
+
+  # Between the gap and the pin edge strip, the rows that cross the column
+  # have no end cap, so a cell there would have no tap. Those sites are
+  # blocked once the cells are placed, ahead of repair and legalization.
+  set sliver_taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    if {$x1 > $gap_x1 && $x0 < $strip_x0 && $y0 >= $gap_y0 - 1e-3 && $y0 < $gap_y1} {
+      lappend sliver_taps [list $x0 $x1]
+    }
+  }
+  set x $gap_x1
+  foreach span [lsort -real -index 0 [lsort -unique $sliver_taps]] {
+    lassign $span tap_x0 tap_x1
+    if {$tap_x0 - $x >= $site_width} {
+      lappend gap_slivers [list $x $gap_y0 $tap_x0 $gap_y1]
+    }
+    set x [expr {max($x, $tap_x1)}]
+  }
+  if {$strip_x0 - $x >= $site_width} {
+    lappend gap_slivers [list $x $gap_y0 $strip_x0 $gap_y1]
   }
   puts [format "skid column gap: y %.2f to %.2f um kept free of cells, %d taps" \
     $gap_y0 $gap_y1 [llength $tap_spans]]
@@ -256,6 +285,11 @@ stitch_scan_chains
 global_connect
 global_placement -incremental -routability_driven \
   -routability_target_rc_metric $route_demand_target -density $place_density
+
+foreach sliver $gap_slivers {
+  create_blockage -region $sliver
+}
+puts "skid column gap ends blocked after global placement: [llength $gap_slivers]"
 
 # ============================================================================
 # Repair and legalization

@@ -42,6 +42,7 @@ r25   1e4b92c   checks         \-         \-            \-     \-         \-    
 r26   0d5db99   sign-off       +38.3      0             +9.8   0          0     10,053        66,952
 r27   1631431   placement      +13.7      0             \-     \-         \-    10,329        69,262
 r28   fcf76d1   GDS            +26.0      0             +11.7  1          0     10,053        66,952
+r29   286493e   sign-off       +34.2      0             +9.9   0          0     10,329        69,262
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
@@ -49,7 +50,8 @@ the bench alone, on the frozen RTL, and run r25 the project's own checks on
 planted faults in copies of run r24's files. Runs r17 and r18 follow the change of the
 input hold after RTL freeze, and run r27 its exact header count, judged at
 placement. Run r28 judged the skid column's gaps in three placement draws
-and took the flow's draw to GDS on run r26's netlist. Runs r09, r10, r12 to r15, r17 to r22, r24 and r26
+and took the flow's draw to GDS on run r26's netlist. Run r29 is the first whole sign-off of the exact count with the new gaps,
+which failed LVS. Runs r09, r10, r12 to r15, r17 to r22, r24, r26 and r29
 give the sign-off command's slack; the others give the flow's own. Run r23
 was stopped after the sign-off command's drop check failed.
 Each record below gives its cause and fix.
@@ -82,3 +84,4 @@ Each record below gives its cause and fix.
 * Run r26: Whole Sign-off with the Fault Check
 * Run r27: Exact Header Count in the Input Hold
 * Run r28: Skid Column Gaps for Crossing Wires
+* Run r29: N-Wells without a Tap at the Skid Column Gap

@@ -71,19 +71,19 @@ fix that stands (commit 103f417) blocks the two sites of each row in the gap
 after global placement, ahead of repair and legalization. Global placement
 is then that of run r28, and only the legalized cells differ.
 
-================================ ============== ==============
-Figure                           Commit 286493e Commit 103f417
-================================ ============== ==============
-Sign-off LVS, n-wells with no tap 4             0 (``--only lvs``)
-Router violations                0              0
-Flow setup slack, SS             +18.9 ps       +37.5 ps
-Flow hold slack, FF              +11.2 ps       +10.2 ps
-Hold buffers on global routes    863            1,104
-Edges over adjusted capacity     0              10, one track each
-before detailed routing
-Edges over true capacity         0              0
-before detailed routing
-================================ ============== ==============
+================================= ============== ==================
+Figure                            Commit 286493e Commit 103f417
+================================= ============== ==================
+Sign-off LVS, n-wells with no tap 4              0 (``--only lvs``)
+Router violations                 0              0
+Flow setup slack, SS              +18.9 ps       +37.5 ps
+Flow hold slack, FF               +11.2 ps       +10.2 ps
+Hold buffers on global routes     863            1,104
+Edges over adjusted capacity      0              10, one track each
+Edges over true capacity          0              0
+================================= ============== ==================
+
+Both edge counts are taken before detailed routing.
 
 4. Draws
 ========

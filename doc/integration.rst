@@ -27,7 +27,7 @@ to east.
 ==================
 
 The following table gives the edge, span and layers of each interface. Spans are
-in die coordinates from the south-west corner, as the routed layout of run r13
+in die coordinates from the south-west corner, as the routed layout of run r30
 places the pins.
 
 .. list-table::
@@ -43,25 +43,25 @@ places the pins.
    * - Stream in, ``s_axis_*``
      - west
      - 579
-     - y 37 to 121
+     - y 40 to 121
      - M4, M6
      - ``core_clk``
    * - Stream out, ``m_axis_*``
      - east
      - 579
-     - y 20 to 154
+     - y 26 to 135
      - M4, M6
      - ``core_clk``
    * - Descriptor out, ``m_desc_*``
      - east
      - 514
-     - y 158 to 240
+     - y 158 to 235
      - M4, M6
      - ``core_clk``
    * - Control, ``s_axil_*``
      - south
      - 114
-     - x 10 to 163
+     - x 10 to 161
      - M5, M7
      - ``cfg_clk``
    * - Test, ``scan_*``
@@ -73,7 +73,7 @@ places the pins.
    * - Clocks and resets
      - south
      - 4
-     - ``core_clk`` at x 88.6, the others at x 25 to 34
+     - ``core_clk`` at x 88.6, the others at x 35 to 37
      - M5, M7
      -
 
@@ -93,8 +93,9 @@ or on a clock in its phase.
 
 The insertion delay of ``core_clk`` from the pin to the block's registers is at
 most 350 ps at SS, with 300 ps as the target, so that the chip can balance the
-block with its neighbours on one spine. In run r24 its mean at the registers
-was 300.6 ps at SS and its largest 327.8 ps. The Liberty views carry the
+block with its neighbours on one spine. In run r30, the release, its mean at
+the registers was 298.4 ps at SS, 229.6 ps at TT and 190.9 ps at FF, and its
+largest 331.7 ps at SS. The mean of ``cfg_clk`` was 291.1 ps at SS. The Liberty views carry the
 insertion delay of both trees.
 
 4. Resets
@@ -174,13 +175,35 @@ block is signed off flat, from its bumps down, so its own grid may use the
 whole of it. If the block becomes one level of a hierarchy, or the drop of the
 package and the chip's own grid is counted against the same limit, the limit
 must be shared out between the levels, since their drops add. The block's
-grid uses RELEASE_SHARE of the limit at its worst pin, which leaves
-RELEASE_LEFT of 0.7 V at 1.25 times the power for the levels above it.
+grid uses 1.54% of 0.7 V at its worst pin at 1.25 times the power (run r30), about
+half of the limit, which leaves 1.46% (10.2 mV) for the levels above it.
 
 6.3 Static drop at release
 --------------------------
 
-RELEASE_DROP
+The following maps give the static drop of both rails of the released
+database (run r30) at the power-virus workload's activity, coloured on a
+scale from 0 to 16.8 mV, the limit at the workload's own power. The worst
+pins are ringed and numbered. Each map gives the worst drop at 1 and 1.25
+times the workload's power (``make ir-maps``, from the sign-off's pin
+voltages).
+
+.. image:: ../runs/images/r30_ir_vdd.png
+   :width: 320
+   :alt: VDD static drop, run r30
+
+.. image:: ../runs/images/r30_ir_vss.png
+   :width: 320
+   :alt: VSS static rise, run r30
+
+The following table gives the worst pins.
+
+=========== ========== ========== =============================================
+Rail        Drop       At 1.25x   Worst pin
+=========== ========== ========== =============================================
+VDD         7.92 mV    9.90 mV    descriptor queue bank 1 SRAM clock repeater, (161.9, 193.1) um
+VSS         8.63 mV    10.79 mV   ``core_clk`` leaf buffer beside the VNI tables' halo, (81.5, 224.6) um
+=========== ========== ========== =============================================
 
 6.4 Hot-spot changes
 --------------------
@@ -188,25 +211,26 @@ RELEASE_DROP
 The grid of section 9 of the specification was first analysed at the
 workload's activity in run r07, and every routed run since has its maps in
 ``runs/``. Four changes were made for the drop, or changed it, after the
-layout of run r20, whose maps are the ones before any hot-spot change. The
-following table gives the figures of each layout. Drops are the sign-off
+layout of run r20, whose maps are the ones before any hot-spot change, and
+the release (run r30) keeps the grid of run r24. The following table gives
+the figures of each layout, the release's last. Drops are the sign-off
 command's worst pin at the workload's power, timing is the sign-off
 command's, insertion delay the clock report's at SS, and overflow the global
 router's before detailed routing.
 
-=========================== ========= ========= ========= ========= =========
-Figure                      r20       r21       r22       r23       r24
-=========================== ========= ========= ========= ========= =========
-Static drop, VDD            7.46 mV   9.62 mV   8.01 mV   43.8 mV   10.7 mV
-Static drop, VSS            10.2 mV   9.82 mV   8.53 mV   44.0 mV   11.4 mV
-Worst rail at 1.25x power   1.83%     1.75%     1.52%     7.85%     2.04%
-Setup slack, SS             +42.1 ps  +32.0 ps  +34.8 ps  +33.1 ps  +38.3 ps
-Hold slack, FF              +7.0 ps   +8.0 ps   +10.0 ps  +10.4 ps  +9.8 ps
-core_clk insertion, mean    309.8 ps  306.8 ps  309.0 ps  \-        300.6 ps
-core_clk insertion, largest 333.8 ps  344.6 ps  341.9 ps  \-        327.8 ps
-Overflow before detailed    7         4         1         0         0
+=========================== ========= ========= ========= ========= ========= =========
+Figure                      r20       r21       r22       r23       r24       r30
+=========================== ========= ========= ========= ========= ========= =========
+Static drop, VDD            7.46 mV   9.62 mV   8.01 mV   43.8 mV   10.7 mV   7.92 mV
+Static drop, VSS            10.2 mV   9.82 mV   8.53 mV   44.0 mV   11.4 mV   8.63 mV
+Worst rail at 1.25x power   1.83%     1.75%     1.52%     7.85%     2.04%     1.54%
+Setup slack, SS             +42.1 ps  +32.0 ps  +34.8 ps  +33.1 ps  +38.3 ps  +45.0 ps
+Hold slack, FF              +7.0 ps   +8.0 ps   +10.0 ps  +10.4 ps  +9.8 ps   +10.8 ps
+core_clk insertion, mean    309.8 ps  306.8 ps  309.0 ps  \-        300.6 ps  298.4 ps
+core_clk insertion, largest 333.8 ps  344.6 ps  341.9 ps  \-        327.8 ps  331.7 ps
+Overflow before detailed    7         4         1         0         0         10
 routing
-=========================== ========= ========= ========= ========= =========
+=========================== ========= ========= ========= ========= ========= =========
 
 Run r23 was stopped after its drop check, so its clock report was not made.
 The changes were these.
@@ -230,7 +254,16 @@ The changes were these.
    The worst pins moved to an SRAM clock tap and an SRAM clock repeater at
    the west ends of the rows above the skid column, beside the lane 1
    tables' halo, at 10.7 and 11.4 mV.
-RELEASE_CHANGE
+5. No further change, for run r30's worst pins. Run r30 carries the exact
+   header count and the skid column gaps of 5, 15 and 10 um, with the grid
+   of run r24. Its worst pins are again clock buffers at the ends of rows
+   beside macro halos: a ``core_clk`` leaf buffer beside the VNI tables'
+   halo on VSS, where run r24's worst pins stood, and the SRAM clock
+   repeater of the descriptor queue's second bank on VDD. A cure would be a
+   full-height M5 strap set at every halo edge, which would take M5 tracks
+   at the macro columns' pin edges, including the skid column's edge, where
+   the wires that cross the column already run short of tracks (run r29).
+   The worst pin stands at 51% of the limit, so no change was made.
 
 The following pictures are the VSS maps of runs r20, r21, r22 and r24, and
 the VDD map of run r23, each coloured from no drop (blue) to that run's worst
@@ -256,13 +289,19 @@ pin (red).
    :width: 160
    :alt: VSS drop, run r24
 
-RELEASE_REALIGNER
+The plan expected the realigner, the densest logic in the centre of the
+block, to show the largest drop. It does not. In run r30 its registers see
+at most 3.51 mV on VDD and 3.30 mV on VSS (means 2.16 mV and
+2.37 mV), against the block's worst pins of 7.92 mV and 8.63 mV,
+because the M8 and M9 straps feed the centre from the bumps directly above
+it, while the worst pins lie at row ends beside macro halos that one M5
+strap side feeds.
 
 7. Test
 =======
 
 The block has full scan in 16 chains, balanced to within one flop, with about
-625 flops each (estimate). ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+1,002 or 1,003 flops each (run r30). ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
 are on the south edge. Shift runs at 100 MHz with ``scan_en`` at 1 and both
 clock ports carrying the tester clock in phase. ``scan_en`` must be 0 in
 functional operation. Lockup latches are inside the block, where a chain

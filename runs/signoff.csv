@@ -1,11 +1,11 @@
 name,figure,value
 geneve_decap,bench_core_reset_aborted_descriptors,1
 geneve_decap,bench_core_reset_closed_frames,5
-geneve_decap,bench_core_reset_input_discards,8
-geneve_decap,bench_core_reset_one_beat_frames,5
+geneve_decap,bench_core_reset_input_discards,6
+geneve_decap,bench_core_reset_one_beat_frames,4
 geneve_decap,bench_core_reset_slverr,2
 geneve_decap,bench_cycles,2800
-geneve_decap,bench_first_beat_latency_cycles,13
+geneve_decap,bench_first_beat_latency_cycles,14
 geneve_decap,bench_line_rate_pct,100
 geneve_decap,bench_option_placements,3245
 geneve_decap,bench_option_sweep_frames,2194
@@ -23,18 +23,19 @@ geneve_decap,bench_single_frame_latency_cycles,10
 geneve_decap,bench_strip_offsets_seen,17
 geneve_decap,bench_traffic_end_ns,4437
 geneve_decap,bench_traffic_start_ns,2104.6
+geneve_decap,bench_two_ahead_latency_cycles,14
 geneve_decap,bench_vni_entries_loaded,460
 geneve_decap,bench_workload_latency_cycles,8
-geneve_decap,cell_area_um2,12969.3
+geneve_decap,cell_area_um2,13337
 geneve_decap,core_area_um2,44836.4
 geneve_decap,die_area_um2,46722.5
 geneve_decap,excepted_endpoints,8
 geneve_decap,exceptions,6
-geneve_decap,hold_slack_ns,0.009826
+geneve_decap,hold_slack_ns,0.010811
 geneve_decap,max_delays_ns,0.8333
 geneve_decap,period_ns,0.8333
-geneve_decap,power_mw,97.6494
-geneve_decap,setup_slack_ns,0.038309
-geneve_decap,synth_cells,66952
-geneve_decap,timed_endpoints,69624
-geneve_decap,wire_length_um,1.0211e+06
+geneve_decap,power_mw,98.0562
+geneve_decap,setup_slack_ns,0.044951
+geneve_decap,synth_cells,69262
+geneve_decap,timed_endpoints,69852
+geneve_decap,wire_length_um,1.03173e+06

@@ -43,6 +43,7 @@ r26   0d5db99   sign-off       +38.3      0             +9.8   0          0     
 r27   1631431   placement      +13.7      0             \-     \-         \-    10,329        69,262
 r28   fcf76d1   GDS            +26.0      0             +11.7  1          0     10,053        66,952
 r29   286493e   sign-off       +34.2      0             +9.9   0          0     10,329        69,262
+r30   0485a4c   sign-off       +45.0      0             +10.8  10         0     10,329        69,262
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
@@ -51,7 +52,8 @@ planted faults in copies of run r24's files. Runs r17 and r18 follow the change 
 input hold after RTL freeze, and run r27 its exact header count, judged at
 placement. Run r28 judged the skid column's gaps in three placement draws
 and took the flow's draw to GDS on run r26's netlist. Run r29 is the first whole sign-off of the exact count with the new gaps,
-which failed LVS. Runs r09, r10, r12 to r15, r17 to r22, r24, r26 and r29
+which failed LVS, and run r30 the release run, from a clean checkout beside
+the locked limits. Runs r09, r10, r12 to r15, r17 to r22, r24, r26, r29 and r30
 give the sign-off command's slack; the others give the flow's own. Run r23
 was stopped after the sign-off command's drop check failed.
 Each record below gives its cause and fix.
@@ -85,3 +87,4 @@ Each record below gives its cause and fix.
 * Run r27: Exact Header Count in the Input Hold
 * Run r28: Skid Column Gaps for Crossing Wires
 * Run r29: N-Wells without a Tap at the Skid Column Gap
+* Run r30: Release Run

@@ -671,6 +671,18 @@ Each SRAM is reached through its wrapper (``sram_64x256``, ``sram_256x64``,
 ``sram_256x32``). The kit ships no simulation model for ``fakeram7_64x256``, so
 the project writes its own behind ``sram_64x256``.
 
+Each wrapper clocks its macro through a clock gate of its own, enabled by the
+macro's chip enable and by ``scan_en`` on its test enable. The macros' Liberty
+views charge their clock pin on every edge, accessed or not, so an ungated
+macro draws about 3.2 mW at TT whether it works or idles. The gate holds the
+macro's clock in every cycle without an access. A macro that is not enabled
+does nothing on an edge, and its read data is used only in the cycle after a
+read, so the gate changes no port or register of the block. Note that the
+simulation models set the read data unknown on an edge without an access. With
+the gate that edge never comes, so the read data keeps its last value and a
+use of read data outside the cycle after a read no longer shows as an unknown
+in simulation.
+
 9. Power grid and IR drop
 =========================
 

@@ -7,6 +7,7 @@ module descriptor_queue
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // From frame control
   input  logic                 push_valid,
@@ -64,12 +65,13 @@ module descriptor_queue
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     sram_64x256 u_sram (
-      .clk  (clk),
-      .ce   (sram_ce),
-      .we   (write_now),
-      .addr (sram_addr),
-      .wdata(push_data[bank*256 +: 256]),
-      .rdata(sram_rdata[bank*256 +: 256])
+      .clk        (clk),
+      .test_enable(scan_en),
+      .ce         (sram_ce),
+      .we         (write_now),
+      .addr       (sram_addr),
+      .wdata      (push_data[bank*256 +: 256]),
+      .rdata      (sram_rdata[bank*256 +: 256])
     );
   end
 

@@ -417,6 +417,7 @@ module geneve_decap
   vni_lookup u_vni_lookup (
     .clk         (core_clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .vni_seed0   (vni_seed0),
     .vni_seed1   (vni_seed1),
     .header_valid(header_valid),
@@ -531,6 +532,7 @@ module geneve_decap
   descriptor_queue u_descriptor_queue (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .push_valid(desc_push_valid),
     .push_data (desc_push_data),
     .out_valid (desc_out_valid),
@@ -541,6 +543,7 @@ module geneve_decap
   skid_buffer u_skid_buffer (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_keep      (beat_keep),

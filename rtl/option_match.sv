@@ -50,21 +50,23 @@ module option_match (
   assign table_addr = table_claim ? table_index : lookup_hash;
 
   sram_256x64 u_hash_table (
-    .clk  (clk),
-    .ce   (table_ce),
-    .we   (table_we),
-    .addr (table_addr),
-    .wdata(table_bucket),
-    .rdata(bucket_rdata)
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (table_ce),
+    .we         (table_we),
+    .addr       (table_addr),
+    .wdata      (table_bucket),
+    .rdata      (bucket_rdata)
   );
 
   sram_256x32 u_action_table (
-    .clk  (clk),
-    .ce   (table_ce),
-    .we   (table_we),
-    .addr (table_addr),
-    .wdata(table_action),
-    .rdata(action_rdata)
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (table_ce),
+    .we         (table_we),
+    .addr       (table_addr),
+    .wdata      (table_action),
+    .rdata      (action_rdata)
   );
 
   // ==========================================================================

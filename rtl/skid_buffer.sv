@@ -9,6 +9,7 @@ module skid_buffer
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // Beat bus
   input  logic                  beat_valid,
@@ -145,12 +146,13 @@ module skid_buffer
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       sram_64x256 u_sram (
-        .clk  (clk),
-        .ce   (half_write || half_read),
-        .we   (half_write),
-        .addr (half_addr),
-        .wdata(beat_data[bank*256 +: 256]),
-        .rdata(half_rdata[half][bank*256 +: 256])
+        .clk        (clk),
+        .test_enable(scan_en),
+        .ce         (half_write || half_read),
+        .we         (half_write),
+        .addr       (half_addr),
+        .wdata      (beat_data[bank*256 +: 256]),
+        .rdata      (half_rdata[half][bank*256 +: 256])
       );
     end
   end

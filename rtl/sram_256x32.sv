@@ -4,6 +4,7 @@
 
 module sram_256x32 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -11,8 +12,19 @@ module sram_256x32 (
   output logic [31:0] rdata
 );
 
+  // The macro draws its clock power on every edge, accessed or not, so its
+  // clock stops in cycles without an access
+  logic macro_clk;
+
+  clock_gate u_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(test_enable),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),

@@ -7,6 +7,7 @@ module vni_lookup
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
   input  logic [23:0]     vni_seed0,
   input  logic [23:0]     vni_seed1,
 
@@ -134,21 +135,23 @@ module vni_lookup
   assign lookup_address = issue_second ? second_address : first_address;
 
   sram_256x64 u_bank0 (
-    .clk  (clk),
-    .ce   ((table_claim && table_bank[0]) || lookup_read),
-    .we   (table_claim && table_write),
-    .addr (table_claim ? table_index : lookup_address),
-    .wdata(table_entry),
-    .rdata(bank0_rdata)
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         ((table_claim && table_bank[0]) || lookup_read),
+    .we         (table_claim && table_write),
+    .addr       (table_claim ? table_index : lookup_address),
+    .wdata      (table_entry),
+    .rdata      (bank0_rdata)
   );
 
   sram_256x64 u_bank1 (
-    .clk  (clk),
-    .ce   ((table_claim && table_bank[1]) || lookup_read),
-    .we   (table_claim && table_write),
-    .addr (table_claim ? table_index : lookup_address),
-    .wdata(table_entry),
-    .rdata(bank1_rdata)
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         ((table_claim && table_bank[1]) || lookup_read),
+    .we         (table_claim && table_write),
+    .addr       (table_claim ? table_index : lookup_address),
+    .wdata      (table_entry),
+    .rdata      (bank1_rdata)
   );
 
   // ==========================================================================

@@ -33,13 +33,30 @@ proc to_um {value} {
 # built on M5, whose resistance is less than half of that
 set_wire_rc -clock -layer $clock_estimate_layer
 
-# SRAM clock pins come off the net, so that the tree builder does not put the
-# macros on a tree of their own. They are tapped from the register tree later.
+# Each SRAM is clocked through a clock gate of its own, which stops the
+# macro's clock in cycles without an access. The gate follows the SRAM's tap
+# and drives the macro pin, so its clock pin comes off the net, and the tree
+# builder does not put the macros on a tree of their own. They are tapped
+# from the register tree later.
+proc sram_gate {inst} {
+  foreach iterm [[[$inst findITerm $::sram_clock_pin] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match $::sram_gate_pattern [[$driver getMaster] getName]]} {
+      return $driver
+    }
+  }
+  error "cts: no clock gate drives [$inst getName]/$::sram_clock_pin"
+}
+
 set sram_insts {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend sram_insts $inst
-    [$inst findITerm $sram_clock_pin] disconnect
+    set gate [sram_gate $inst]
+    [$gate findITerm $sram_gate_input] disconnect
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    dict set sram_gates [$inst getName] $gate
   }
 }
 
@@ -151,9 +168,10 @@ foreach inst $sram_insts {
 }
 
 # Each SRAM gets a buffer of its own, standing beside a tree buffer nearby and
-# fed from that buffer's input net. Nets are ranked by their arrival plus a
-# rough delay of the tap and its wire, and the first few are tried in turn
-# until the SRAM pin lands within the tolerance of its aim.
+# fed from that buffer's input net, with the SRAM's gate beside it. Nets are
+# ranked by their arrival plus a rough delay of the tap, gate and wire, and
+# the first few are tried in turn until the SRAM pin lands within the
+# tolerance of its aim.
 set tap_master   [[ord::get_db] findMaster $sram_tap_buffer]
 set leaf_arrival [mean_clock_arrival $clock_reference func_slow]
 set tap_target   [expr {$leaf_arrival - $sram_tap_lead}]
@@ -170,8 +188,8 @@ proc sram_lead {name} {
 # with its stub and made every register later (run r15).
 proc set_repeater {name share master} {
   global block taps repeaters
-  set tap      [dict get $taps $name]
-  set tap_net  [[$tap findITerm Y] getNet]
+  set tap      [dict get $::sram_gates $name]
+  set tap_net  [[$tap findITerm $::sram_gate_output] getNet]
   set sram_pin [[$block findInst $name] findITerm $::sram_clock_pin]
   if {$share eq ""} {
     if {[dict exists $repeaters $name]} {
@@ -199,7 +217,7 @@ proc set_repeater {name share master} {
   }
   set repeater [dict get $repeaters $name]
   $repeater swapMaster [[ord::get_db] findMaster $master]
-  lassign [iterm_location [$tap findITerm Y]] tap_x tap_y
+  lassign [iterm_location [$tap findITerm $::sram_gate_output]] tap_x tap_y
   lassign [iterm_location $sram_pin] pin_x pin_y
   $repeater setLocation [expr {round(($tap_x + $share * ($pin_x - $tap_x)) * $::dbu)}] \
     [expr {round(($tap_y + $share * ($pin_y - $tap_y)) * $::dbu)}]
@@ -216,6 +234,9 @@ proc place_tap {name master net x y share} {
   $input connect $net
   $tap setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $tap setPlacementStatus PLACED
+  set gate [dict get $::sram_gates $name]
+  $gate setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $gate setPlacementStatus PLACED
   set_repeater $name $share $master
   detailed_placement
   estimate_parasitics -placement
@@ -265,7 +286,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       if {$distance > $sram_tap_reach} {
         continue
       }
-      set guess [expr {abs($arrival + $sram_tap_delay + $sram_tap_wire_delay * $distance - $tap_target)}]
+      set guess [expr {abs($arrival + $sram_tap_delay + $sram_gate_delay + $sram_tap_wire_delay * $distance - $tap_target)}]
       lappend ranked [list $guess $net $x $y]
     }
     if {![llength $ranked]} {
@@ -279,7 +300,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       $tap_net setSigType CLOCK
       set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$stem]
       [$tap findITerm Y] connect $tap_net
-      $clock_iterm connect $tap_net
+      set gate [dict get $sram_gates $name]
+      [$gate findITerm $sram_gate_input] connect $tap_net
+      set gated_net [[$gate findITerm $sram_gate_output] getNet]
+      $gated_net rename sram_clock_gated_$stem
+      $gated_net setSigType CLOCK
       global_connect
       dict set taps $name $tap
     }

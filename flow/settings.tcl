@@ -374,6 +374,15 @@ set sram_tap_tries       8
 # same size, the repeater at these shares of the way from the tap to the pin
 set sram_tap_far_buffers {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_tap_far_shares  {0.4 0.7}
+# Each SRAM's own clock gate follows its tap and drives the wire to the
+# macro, so it takes the strongest size. A tap buffer stays ahead of it,
+# because the gate's clock pin loads the tree net five times as much
+# (run r32).
+set sram_gate_pattern    ICG*
+set sram_gate_input      CLK
+set sram_gate_output     GCLK
+set sram_gate_cell       ICGx8DC_ASAP7_75t_L
+set sram_gate_delay      15.0
 
 # cfg_clk follows core_clk to within 15 ps at its register leaves. The lag
 # is what extraction added to cfg_clk against core_clk in run r26: -14.3 ps

@@ -22,7 +22,7 @@ export SIMULATE_REPEAT
 
 .PHONY: all ci check-tools bench seeds synth equiv floorplan pdn bumps bump-config place cts route eco finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
         check-layout early xcheck picture picture-routed power clean check-clocks check-floorplan check-scan \
-        check-placed fault-slow-cfg-clock unit-cells ir-maps
+        check-placed fault-slow-cfg-clock unit-cells ir-maps prove-mutant9
 
 all: place
 
@@ -47,6 +47,10 @@ xcheck:
 
 seeds:
 	scripts/bench_seeds.sh
+
+# Mutant 9 of the sign-off's draw, proved to change no output
+prove-mutant9:
+	scripts/prove_mutant9.sh
 
 # ============================================================================
 # Synthesis and equivalence

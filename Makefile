@@ -22,7 +22,7 @@ export SIMULATE_REPEAT
 
 .PHONY: all ci check-tools bench seeds synth equiv floorplan pdn bumps bump-config place cts route eco finish views clock-report scan-shift signoff layout activity equiv-synth equiv-place \
         check-layout early xcheck picture picture-routed power clean check-clocks check-floorplan check-scan \
-        check-placed fault-slow-cfg-clock unit-cells ir-maps prove-mutant9
+        check-placed fault-slow-cfg-clock unit-cells ir-maps prove-mutant9 power-breakdown hold-paths
 
 all: place
 
@@ -47,6 +47,14 @@ xcheck:
 
 seeds:
 	scripts/bench_seeds.sh
+
+# Power by group, threshold and unit, and hold buffers by kind of path,
+# from the sign-off's build of the routed design
+power-breakdown:
+	python3 scripts/power_breakdown.py build/signoff/geneve_decap
+
+hold-paths:
+	openroad -no_init -no_splash -exit scripts/hold_paths.tcl
 
 # Mutant 9 of the sign-off's draw, proved to change no output
 prove-mutant9:

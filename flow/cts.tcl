@@ -16,6 +16,7 @@ define_timing_scenes
 
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

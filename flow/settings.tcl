@@ -257,6 +257,11 @@ set select_padding      2
 set clock_uncertainty   25
 set ocv_derate          0.05
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+# The kit's delay cells are barred with the other weak cells above, and are
+# freed again for the hold repair of the tree, route and ECO stages. One of
+# them replaces a chain of buffers, which took 19% fewer hold cells at the
+# tree stage (run r33).
+set hold_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set signal_layers       M2-M7
 set clock_layers        M4-M7
 set layer_adjustment    0.25

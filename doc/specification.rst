@@ -501,9 +501,12 @@ same 50 ps. The paths into the SRAM inputs lose it, and they are the short ones
 need about 7,900 hold buffers. Those that remain are counted in the 7,000 um2
 of cells. Each tap is placed beside a tree buffer, where the tree's net
 already runs, so that the net gains a pin and no wire, and the buffers that
-drive tapped nets are BUFx24. A pin far from every early net of the tree, such
-as that of the descriptor queue's first bank in the north-east corner, gets a
-repeater on its tap's own net. A tap moved out toward its pin instead loads
+drive tapped nets are BUFx24. The SRAM's own clock gate (section 8) stands
+beside its tap and drives the wire to the macro, sized ICGx8DC. The gate's
+clock pin loads a net five times as much as the tap buffer's, so it follows
+the tap rather than taking its place (run r32). A pin far from every early
+net of the tree, such as that of the descriptor queue's first bank in the
+north-east corner, gets a repeater behind its gate. A tap moved out toward its pin instead loads
 the tree net with its stub and delays every register behind that net, which
 cost 13 ps of mean insertion delay (run r15). In run r30 every SRAM clock pin
 but one led the registers by 51.4 ps or more. The descriptor queue's first

@@ -129,8 +129,10 @@ def read_netlist(path):
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
+# The kit's delay cells (HB*) count as buffers, since the hold and repair
+# stages place them as such
 def is_buffer(cell):
-    return cell.startswith(("BUF", "INV", "CKINV"))
+    return cell.startswith(("BUF", "INV", "CKINV", "HB"))
 
 
 def is_register(cell):

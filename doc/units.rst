@@ -52,17 +52,19 @@ reset of the four open-frame flags.
 The following table gives the wrapper ports. Each SRAM is single-port with
 full-word writes: ``ce`` high with ``we`` high writes ``wdata`` at ``addr``;
 ``ce`` high with ``we`` low reads, and ``rdata`` holds the word in the next
-cycle. ``rdata`` is unknown in a cycle that follows no read.
+cycle. ``rdata`` is unknown in a cycle that follows no read. Each SRAM
+wrapper clocks its macro through a ``clock_gate`` enabled by ``ce``, with
+``test_enable`` as the gate's test enable.
 
 ================ ==============================================================
 Module           Ports
 ================ ==============================================================
-``sram_64x256``  ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``,
-                 ``rdata[255:0]``; wraps ``fakeram7_64x256``
-``sram_256x64``  ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``,
-                 ``rdata[63:0]``; wraps ``fakeram_256x64``
-``sram_256x32``  ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[31:0]``,
-                 ``rdata[31:0]``; wraps ``fakeram7_256x32``
+``sram_64x256``  ``clk``, ``test_enable``, ``ce``, ``we``, ``addr[5:0]``,
+                 ``wdata[255:0]``, ``rdata[255:0]``; wraps ``fakeram7_64x256``
+``sram_256x64``  ``clk``, ``test_enable``, ``ce``, ``we``, ``addr[7:0]``,
+                 ``wdata[63:0]``, ``rdata[63:0]``; wraps ``fakeram_256x64``
+``sram_256x32``  ``clk``, ``test_enable``, ``ce``, ``we``, ``addr[7:0]``,
+                 ``wdata[31:0]``, ``rdata[31:0]``; wraps ``fakeram7_256x32``
 ``clock_gate``   ``clk``, ``enable``, ``test_enable``, ``gated_clk``; wraps
                  ``ICGx1_ASAP7_75t_R``; ``test_enable`` is ``scan_en``
 ``reset_sync``   ``clk``, ``rst_n_in``, ``rst_early``, ``rst``; three plain

@@ -104,21 +104,21 @@ one track over the adjusted capacity before detailed routing (release 1.0:
 
 The following table compares the routed figures with release 1.0.
 
-=============================== ============== ==============
-Figure                          Run r30 (1.0)  Run r32
-=============================== ============== ==============
-Power, workload at TT           98.06 mW       78.20 mW
-SRAMs, Liberty and access       64.10 mW       44.37 mW
-Standard cells                  33.96 mW       33.82 mW
-Static drop, worst rail         8.63 mV        7.30 mV
-Setup slack, SS                 +45.0 ps       +30.4 ps
-Hold slack, FF                  +10.8 ps       +4.4 ps
-core_clk insertion, SS, max     331.7 ps       332.8 ps
-cfg_clk balance, SS/TT/FF       -7.2/-10.2/-12.8 ps  -12.5/-9.3/-9.6 ps
-Port registers from the mean    28.5 ps        19.5 ps
-SRAM lead, least                36.9 ps        30.3 ps
-Hold buffers                    6,607          8,297
-=============================== ============== ==============
+=============================== ================== ==================
+Figure                          Run r30 (1.0)      Run r32
+=============================== ================== ==================
+Power, workload at TT           98.06 mW           78.20 mW
+SRAMs, Liberty and access       64.10 mW           44.37 mW
+Standard cells                  33.96 mW           33.82 mW
+Static drop, worst rail         8.63 mV            7.30 mV
+Setup slack, SS                 +45.0 ps           +30.4 ps
+Hold slack, FF                  +10.8 ps           +4.4 ps
+core_clk insertion, SS, max     331.7 ps           332.8 ps
+cfg_clk balance, SS, TT, FF     -7.2, -10.2, -12.8 -12.5, -9.3, -9.6
+Port registers from the mean    28.5 ps            19.5 ps
+SRAM lead, least                36.9 ps            30.3 ps
+Hold buffers                    6,607              8,297
+=============================== ================== ==================
 
 The power fell by 19.86 mW, 20.3% of release 1.0, against the 19.56 mW
 that the breakdown predicted. The drop fell with it, since the sign-off

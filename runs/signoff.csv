@@ -26,16 +26,16 @@ geneve_decap,bench_traffic_start_ns,2104.6
 geneve_decap,bench_two_ahead_latency_cycles,14
 geneve_decap,bench_vni_entries_loaded,460
 geneve_decap,bench_workload_latency_cycles,8
-geneve_decap,cell_area_um2,13337
+geneve_decap,cell_area_um2,13148.5
 geneve_decap,core_area_um2,44836.4
 geneve_decap,die_area_um2,46722.5
 geneve_decap,excepted_endpoints,8
 geneve_decap,exceptions,6
-geneve_decap,hold_slack_ns,0.010811
+geneve_decap,hold_slack_ns,0.010479
 geneve_decap,max_delays_ns,0.8333
 geneve_decap,period_ns,0.8333
-geneve_decap,power_mw,98.0562
-geneve_decap,setup_slack_ns,0.044951
-geneve_decap,synth_cells,69262
-geneve_decap,timed_endpoints,69852
-geneve_decap,wire_length_um,1.03173e+06
+geneve_decap,power_mw,77.3737
+geneve_decap,setup_slack_ns,0.047843
+geneve_decap,synth_cells,69217
+geneve_decap,timed_endpoints,69876
+geneve_decap,wire_length_um,1.02933e+06

@@ -27,8 +27,9 @@ to east.
 ==================
 
 The following table gives the edge, span and layers of each interface. Spans are
-in die coordinates from the south-west corner, as the routed layout of run r30
-places the pins.
+in die coordinates from the south-west corner, as the routed layout of
+release 1.1 (run r34) places the pins. Pins are placed from the placement,
+so their spans move between releases within their edges.
 
 .. list-table::
    :header-rows: 1
@@ -43,25 +44,25 @@ places the pins.
    * - Stream in, ``s_axis_*``
      - west
      - 579
-     - y 40 to 121
+     - y 45 to 121
      - M4, M6
      - ``core_clk``
    * - Stream out, ``m_axis_*``
      - east
      - 579
-     - y 26 to 135
+     - y 24 to 158
      - M4, M6
      - ``core_clk``
    * - Descriptor out, ``m_desc_*``
      - east
      - 514
-     - y 158 to 235
+     - y 158 to 234
      - M4, M6
      - ``core_clk``
    * - Control, ``s_axil_*``
      - south
      - 114
-     - x 10 to 161
+     - x 10 to 162
      - M5, M7
      - ``cfg_clk``
    * - Test, ``scan_*``
@@ -73,8 +74,8 @@ places the pins.
    * - Clocks and resets
      - south
      - 4
-     - ``core_clk`` at x 88.6, the others at x 35 to 37
-     - M5, M7
+     - ``core_clk`` at x 88.6, the others at x 33 to 36
+     - M5
      -
 
 The stream input lies on the southern part of the west edge, below the block's
@@ -93,9 +94,9 @@ or on a clock in its phase.
 
 The insertion delay of ``core_clk`` from the pin to the block's registers is at
 most 350 ps at SS, with 300 ps as the target, so that the chip can balance the
-block with its neighbours on one spine. In run r30, the release, its mean at
-the registers was 298.4 ps at SS, 229.6 ps at TT and 190.9 ps at FF, and its
-largest 331.7 ps at SS. The mean of ``cfg_clk`` was 291.1 ps at SS. The Liberty views carry the
+block with its neighbours on one spine. In release 1.1 (run r34) its mean
+at the registers was 310.8 ps at SS, 240.1 ps at TT and 200.8 ps at FF, and
+its largest 333.8 ps at SS. The mean of ``cfg_clk`` was 299.8 ps at SS. The Liberty views carry the
 insertion delay of both trees.
 
 4. Resets
@@ -175,34 +176,38 @@ block is signed off flat, from its bumps down, so its own grid may use the
 whole of it. If the block becomes one level of a hierarchy, or the drop of the
 package and the chip's own grid is counted against the same limit, the limit
 must be shared out between the levels, since their drops add. The block's
-grid uses 1.54% of 0.7 V at its worst pin at 1.25 times the power (run r30), about
-half of the limit, which leaves 1.46% (10.2 mV) for the levels above it.
+grid uses 1.35% of 0.7 V at its worst pin at 1.25 times the power (release
+1.1, run r34), less than half of the limit, which leaves 1.65% (11.6 mV)
+for the levels above it. That figure follows the workload run's mean power
+(section 6.5). A chip whose budget assumes back-to-back traffic alone
+should take release 1.0's 1.54% (run r30), since the power of the traffic
+cycles did not change.
 
 6.3 Static drop at release
 --------------------------
 
 The following maps give the static drop of both rails of the released
-database (run r30) at the power-virus workload's activity, coloured on a
+database (release 1.1, run r34) at the power-virus workload's activity, coloured on a
 scale from 0 to 16.8 mV, the limit at the workload's own power. The worst
 pins are ringed and numbered. Each map gives the worst drop at 1 and 1.25
 times the workload's power (``make ir-maps``, from the sign-off's pin
 voltages).
 
-.. image:: ../runs/images/r30_ir_vdd.png
+.. image:: ../runs/images/r34_ir_vdd.png
    :width: 320
-   :alt: VDD static drop, run r30
+   :alt: VDD static drop, run r34
 
-.. image:: ../runs/images/r30_ir_vss.png
+.. image:: ../runs/images/r34_ir_vss.png
    :width: 320
-   :alt: VSS static rise, run r30
+   :alt: VSS static rise, run r34
 
 The following table gives the worst pins.
 
 =========== ========== ========== =============================================
 Rail        Drop       At 1.25x   Worst pin
 =========== ========== ========== =============================================
-VDD         7.92 mV    9.90 mV    descriptor queue bank 1 SRAM clock repeater, (161.9, 193.1) um
-VSS         8.63 mV    10.79 mV   ``core_clk`` leaf buffer beside the VNI tables' halo, (81.5, 224.6) um
+VDD         7.55 mV    9.44 mV    ``core_clk`` tree buffer that carries the twelve SRAM taps, west of the skid column, (74.1, 114.8) um
+VSS         5.76 mV    7.20 mV    SRAM clock tap of skid half 0 bank 1, (60.6, 76.7) um
 =========== ========== ========== =============================================
 
 6.4 Hot-spot changes
@@ -212,25 +217,25 @@ The grid of section 9 of the specification was first analysed at the
 workload's activity in run r07, and every routed run since has its maps in
 ``runs/``. Four changes were made for the drop, or changed it, after the
 layout of run r20, whose maps are the ones before any hot-spot change, and
-the release (run r30) keeps the grid of run r24. The following table gives
-the figures of each layout, the release's last. Drops are the sign-off
+releases 1.0 (run r30) and 1.1 (run r34) keep the grid of run r24. The
+following table gives the figures of each layout, the releases' last. Drops are the sign-off
 command's worst pin at the workload's power, timing is the sign-off
 command's, insertion delay the clock report's at SS, and overflow the global
 router's before detailed routing.
 
-=========================== ========= ========= ========= ========= ========= =========
-Figure                      r20       r21       r22       r23       r24       r30
-=========================== ========= ========= ========= ========= ========= =========
-Static drop, VDD            7.46 mV   9.62 mV   8.01 mV   43.8 mV   10.7 mV   7.92 mV
-Static drop, VSS            10.2 mV   9.82 mV   8.53 mV   44.0 mV   11.4 mV   8.63 mV
-Worst rail at 1.25x power   1.83%     1.75%     1.52%     7.85%     2.04%     1.54%
-Setup slack, SS             +42.1 ps  +32.0 ps  +34.8 ps  +33.1 ps  +38.3 ps  +45.0 ps
-Hold slack, FF              +7.0 ps   +8.0 ps   +10.0 ps  +10.4 ps  +9.8 ps   +10.8 ps
-core_clk insertion, mean    309.8 ps  306.8 ps  309.0 ps  \-        300.6 ps  298.4 ps
-core_clk insertion, largest 333.8 ps  344.6 ps  341.9 ps  \-        327.8 ps  331.7 ps
-Overflow before detailed    7         4         1         0         0         10
+=========================== ========= ========= ========= ========= ========= ========= =========
+Figure                      r20       r21       r22       r23       r24       r30       r34
+=========================== ========= ========= ========= ========= ========= ========= =========
+Static drop, VDD            7.46 mV   9.62 mV   8.01 mV   43.8 mV   10.7 mV   7.92 mV   7.55 mV
+Static drop, VSS            10.2 mV   9.82 mV   8.53 mV   44.0 mV   11.4 mV   8.63 mV   5.76 mV
+Worst rail at 1.25x power   1.83%     1.75%     1.52%     7.85%     2.04%     1.54%     1.35%
+Setup slack, SS             +42.1 ps  +32.0 ps  +34.8 ps  +33.1 ps  +38.3 ps  +45.0 ps  +47.8 ps
+Hold slack, FF              +7.0 ps   +8.0 ps   +10.0 ps  +10.4 ps  +9.8 ps   +10.8 ps  +10.5 ps
+core_clk insertion, mean    309.8 ps  306.8 ps  309.0 ps  \-        300.6 ps  298.4 ps  310.8 ps
+core_clk insertion, largest 333.8 ps  344.6 ps  341.9 ps  \-        327.8 ps  331.7 ps  333.8 ps
+Overflow before detailed    7         4         1         0         0         10        0
 routing
-=========================== ========= ========= ========= ========= ========= =========
+=========================== ========= ========= ========= ========= ========= ========= =========
 
 Run r23 was stopped after its drop check, so its clock report was not made.
 The changes were these.
@@ -264,6 +269,12 @@ The changes were these.
    at the macro columns' pin edges, including the skid column's edge, where
    the wires that cross the column already run short of tracks (run r29).
    The worst pin stands at 51% of the limit, so no change was made.
+6. No change of the grid, for release 1.1 (run r34). The SRAM clock gates
+   of run r32 lower the workload run's mean power from 98.1 to 77.4 mW, and
+   the drop falls with it, although the power of the traffic cycles does
+   not. All twelve SRAM taps now hang on one ``core_clk`` tree buffer west
+   of the skid column, which is the worst VDD pin at 7.55 mV, 45% of the
+   limit.
 
 The following pictures are the VSS maps of runs r20, r21, r22 and r24, and
 the VDD map of run r23, each coloured from no drop (blue) to that run's worst
@@ -290,18 +301,52 @@ pin (red).
    :alt: VSS drop, run r24
 
 The plan expected the realigner, the densest logic in the centre of the
-block, to show the largest drop. It does not. In run r30 its registers see
-at most 3.51 mV on VDD and 3.30 mV on VSS (means 2.16 mV and
-2.37 mV), against the block's worst pins of 7.92 mV and 8.63 mV,
+block, to show the largest drop. It does not. In release 1.1 (run r34) its
+registers see at most 2.98 mV on VDD and 3.65 mV on VSS (means 2.02 mV and
+2.18 mV), against the block's worst pins of 7.55 mV and 5.76 mV,
 because the M8 and M9 straps feed the centre from the bumps directly above
 it, while the worst pins lie at row ends beside macro halos that one M5
 strap side feeds.
+
+6.5 Power
+---------
+
+The block draws 77.4 mW at TT on the power-virus workload in release 1.1
+(run r34), against 98.1 mW in release 1.0 (run r30). Both figures are the
+sign-off command's, from the workload run's activity on the routed netlist
+with its extracted parasitics, averaged over the whole run of 5,466
+``core_clk`` cycles, of which 2,800 carry traffic and the rest load the
+tables and reset the block. The following table splits them
+(``make power-breakdown``).
+
+=============================== ============== ==============
+Group (mW)                      1.0 (run r30)  1.1 (run r34)
+=============================== ============== ==============
+SRAMs, Liberty views            41.10          21.37
+SRAMs, access power             23.00          23.00
+Registers                       13.59          13.50
+Combinational logic             6.81           6.85
+Repair and port buffers         6.57           6.45
+Clock tree                      5.73           5.59
+Hold cells                      1.22           0.47
+Clock gates                     0.04           0.15
+Total                           98.06          77.37
+=============================== ============== ==============
+
+The access power is the specification's figure for each SRAM accessed in
+every cycle (2.5, 1.5 and 1.0 mW), added to each macro's own Liberty power.
+Each SRAM's clock now stops in cycles without an access, so its Liberty
+power follows its enable, and the SRAM saving of 1.1 lies in the idle
+cycles of the run. Every SRAM is enabled in each cycle of back-to-back
+traffic, so the gates save nothing there. The power of the traffic cycles
+alone was not computed. The SRAM views are typical only, so every power
+figure is an estimate.
 
 7. Test
 =======
 
 The block has full scan in 16 chains, balanced to within one flop, with about
-1,002 or 1,003 flops each (run r30). ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+1,002 or 1,003 flops each (run r34). ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
 are on the south edge. Shift runs at 100 MHz with ``scan_en`` at 1 and both
 clock ports carrying the tester clock in phase. ``scan_en`` must be 0 in
 functional operation. Lockup latches are inside the block, where a chain

@@ -123,7 +123,7 @@ anew: chosen on unestimated wires, that register arrived 29 ps late, and
 The hand-off sheet estimated about 47,000 standard cells. At
 ``METADATA_SLOTS`` = 4 the synthesized netlist has 69,262 cells, 16,042 of
 them flops, and the clock tree and hold repair add about 6,600 buffers after
-placement (6,607 hold buffers in run r30). The following table gives the
+placement (6,884 hold cells in run r34). The following table gives the
 cells of each unit, from a synthesis that keeps every module whole
 (``make unit-cells``, at commit 3e0d429), which counts 1% more cells than the
 flat netlist because no logic is shared across a unit's ports.
@@ -441,7 +441,7 @@ specified density. Line rate within that density is a requirement and the
 latency bound is stated for it, so the hold keeps the density's two headers
 a beat for unseen beats, and a frame behind a denser beat in those three
 cycles can leave after more than 14 cycles (16 in the dense_tail and
-dense_ahead runs of run r30).
+dense_ahead runs of runs r30 and r34).
 
 The count of cycle -2 holds the beats that reached the bus by cycle -3. The
 last beat of the frame ahead reaches the bus by cycle 0, so at most three of
@@ -508,11 +508,12 @@ the tap rather than taking its place (run r32). A pin far from every early
 net of the tree, such as that of the descriptor queue's first bank in the
 north-east corner, gets a repeater behind its gate. A tap moved out toward its pin instead loads
 the tree net with its stub and delays every register behind that net, which
-cost 13 ps of mean insertion delay (run r15). In run r30 every SRAM clock pin
-but one led the registers by 51.4 ps or more. The descriptor queue's first
-bank, in the north-east corner, led by 36.9 ps. Where a pin leads by less
-than 50 ps, as it did there and as two did by 43.5 and 43.7 ps in run r22,
-the hold repair covers the rest of its inputs' hold.
+cost 13 ps of mean insertion delay (run r15). In release 1.1 (run r34) the
+SRAM clock pins led the registers by 31.0 to 100.0 ps. The tenant context
+table's banks led by 31.0 and 48.4 ps and the descriptor queue's first bank
+by 39.4 ps, and for these the hold repair covers the rest of their inputs'
+hold. All twelve taps of that run hang on one early tree net, which carries
+28 loads.
 
 The ``cfg_clk`` tree is balanced to ``core_clk`` by a chain of buffers at its
 root, sized at the tree stage on estimated wires. Extraction reads the
@@ -521,8 +522,8 @@ aims below the mean of ``core_clk`` by that lag. The lag depends on the tree:
 -0.8 ps in run r17, 10.4 ps in run r18, 12.7 ps in run r22 and 21.4 ps in
 run r26 (-14.3 ps at the tree's estimate, +7.1 ps extracted at SS). The aim
 is therefore 21.4 ps, the extracted lag of run r26, in place of a first
-guess of 14 ps. In run r30 the extracted balance was -7.2 ps, -10.2 ps
-and -12.8 ps at SS, TT and FF, within the 15 ps limit.
+guess of 14 ps. In run r34 the extracted balance was -11.0 ps, -8.0 ps
+and -8.4 ps at SS, TT and FF, within the 15 ps limit.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with a 5%
 derate early and late. The SRAM views are typical only and take a 10% derate,
@@ -791,7 +792,7 @@ enable. The following table gives the scan plan.
 Item                            Plan
 =============================== ===============================================
 Chains                          16, balanced to within one flop
-Flops per chain                 1,002 or 1,003 (run r30)
+Flops per chain                 1,002 or 1,003 (run r34)
 Stitching                       by location after global placement
 Order                           behind the clock tree, each chain in groups of
                                 flops that share a clock net

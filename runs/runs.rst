@@ -44,6 +44,10 @@ r27   1631431   placement      +13.7      0             \-     \-         \-    
 r28   fcf76d1   GDS            +26.0      0             +11.7  1          0     10,053        66,952
 r29   286493e   sign-off       +34.2      0             +9.9   0          0     10,329        69,262
 r30   0485a4c   sign-off       +45.0      0             +10.8  10         0     10,329        69,262
+r31   0485a4c   analysis       \-         \-            \-     \-         \-    \-            \-
+r32   14107da   GDS            +30.4      0             +4.4   1          0     10,324        69,217
+r33   01d6753   GDS            +47.8      0             +10.5  0          0     10,324        69,217
+r34   8c34629   sign-off       +47.8      0             +10.5  0          0     10,324        69,217
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
@@ -52,10 +56,14 @@ planted faults in copies of run r24's files. Runs r17 and r18 follow the change 
 input hold after RTL freeze, and run r27 its exact header count, judged at
 placement. Run r28 judged the skid column's gaps in three placement draws
 and took the flow's draw to GDS on run r26's netlist. Run r29 is the first whole sign-off of the exact count with the new gaps,
-which failed LVS, and run r30 the release run, from a clean checkout beside
-the locked limits. Runs r09, r10, r12 to r15, r17 to r22, r24, r26, r29 and r30
-give the sign-off command's slack; the others give the flow's own. Run r23
-was stopped after the sign-off command's drop check failed.
+which failed LVS, and run r30 the release run of 1.0, from a clean checkout
+beside the locked limits. Run r31 made no layout and split release 1.0's
+power and hold buffers from the build of run r30. Runs r32 and r33 were
+routed and measured with the sign-off command's slack, electrical, power
+and drop checks alone, and run r34 is the release run of 1.1. Runs r09,
+r10, r12 to r15, r17 to r22, r24, r26, r29, r30 and r32 to r34 give the
+sign-off command's slack; the others give the flow's own. Run r23 was
+stopped after the sign-off command's drop check failed.
 Each record below gives its cause and fix.
 
 * Run r01: First Synthesis and Placement
@@ -88,3 +96,7 @@ Each record below gives its cause and fix.
 * Run r28: Skid Column Gaps for Crossing Wires
 * Run r29: N-Wells without a Tap at the Skid Column Gap
 * Run r30: Release Run
+* Run r31: Power Baseline of Release 1.0
+* Run r32: Clock Gates in Front of the SRAMs
+* Run r33: Delay Cells for Hold Repair
+* Run r34: Release Run

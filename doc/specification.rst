@@ -513,7 +513,8 @@ SRAM clock pins led the registers by 31.0 to 100.0 ps. The tenant context
 table's banks led by 31.0 and 48.4 ps and the descriptor queue's first bank
 by 39.4 ps, and for these the hold repair covers the rest of their inputs'
 hold. All twelve taps of that run hang on one early tree net, which carries
-28 loads.
+28 loads. Spread over more nets, they left the mean insertion delay as it
+was and made four SRAM pins late (run r35).
 
 The ``cfg_clk`` tree is balanced to ``core_clk`` by a chain of buffers at its
 root, sized at the tree stage on estimated wires. Extraction reads the

@@ -48,6 +48,7 @@ r31   0485a4c   analysis       \-         \-            \-     \-         \-    
 r32   14107da   GDS            +30.4      0             +4.4   1          0     10,324        69,217
 r33   01d6753   GDS            +47.8      0             +10.5  0          0     10,324        69,217
 r34   8c34629   sign-off       +47.8      0             +10.5  0          0     10,324        69,217
+r35   6009239   clock tree     \-         \-            \-     \-         \-    10,324        69,217
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
@@ -60,7 +61,8 @@ which failed LVS, and run r30 the release run of 1.0, from a clean checkout
 beside the locked limits. Run r31 made no layout and split release 1.0's
 power and hold buffers from the build of run r30. Runs r32 and r33 were
 routed and measured with the sign-off command's slack, electrical, power
-and drop checks alone, and run r34 is the release run of 1.1. Runs r09,
+and drop checks alone, and run r34 is the release run of 1.1. Run r35
+tried a change of the SRAM taps at the tree stage alone. Runs r09,
 r10, r12 to r15, r17 to r22, r24, r26, r29, r30 and r32 to r34 give the
 sign-off command's slack; the others give the flow's own. Run r23 was
 stopped after the sign-off command's drop check failed.
@@ -100,3 +102,4 @@ Each record below gives its cause and fix.
 * Run r32: Clock Gates in Front of the SRAMs
 * Run r33: Delay Cells for Hold Repair
 * Run r34: Release Run
+* Run r35: SRAM Taps Spread over Nets

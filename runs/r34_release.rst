@@ -80,7 +80,28 @@ the lock beside it.
 2. Release bars
 ===============
 
-@RELEASE@
+``signoff run signoff/geneve_decap.toml --release -j 8`` ran next on the
+same build and took 57 minutes 9 seconds. CI, from another clean clone,
+and a tree-stage trial (run r35) shared the machine for about 25 minutes
+of it, from its 15th minute on. It passed every check, the record check among them, which
+compared the 42 figures of the run with the ``runs/signoff.csv`` that the
+first run wrote.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1769 s
+   PASS  clocks       16 of 16 items passed, 3178 s
+   PASS  faults       5 of 5 items passed, 239 s
+   PASS  record       42 of 42 items passed, 0 s
+   SIGNOFF PASS geneve_decap: 30 passed; not applicable: frozen, antenna,
+   rebuilt, levels
+
+Its figures equal those of the first run. Mutant 9's proof took 21.6 s and
+25.0 s under that load, within the 33 s limit, and the full draw gave 28 of
+30 again. The release bars judge the sign-off command's own checks, and the
+one open row of ``signoff/pending`` is the bench sweep, a project check
+outside them, so the verdict names no open item. The design is still not
+signed off, because the bench sweep fails (section 3).
 
 3. Project checks
 =================
@@ -219,6 +240,7 @@ process. That machine was not measured here.
 
 The power of the traffic cycles alone was not computed, since the sign-off
 reports the mean over the whole workload run. The ``shift`` mode's hold
-buffers were not classified (run r31). CI was run on the commit that names
-this release in the README, not on commit 8c34629 itself, and the commits
-between them change only run records, documents and pictures.
+buffers were not classified (run r31). CI ran on commit d029fd4 and passed
+in 14 minutes 47 seconds, beside the release bars. The commits after
+8c34629 change only run records, documents, pictures, recorded figures
+and tool notes.

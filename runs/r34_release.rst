@@ -73,9 +73,10 @@ Coverage, lines / branches      99.5%, 99.3%   99.5%, 99.3%
 The mutant survivors are 14, 18 and 105, as in release 1.0. Mutant 9 was
 proved equivalent in 15.8 s of the sign-off's 33 s (section 5), and
 mutant 16, an address bit of the descriptor queue's first bank, was set
-aside as a change of an SRAM's pins alone. The lock check compared the
-clone's ``signoff/``, ``tb/``, ``model/`` and ``sim/`` files with the copy of
-the lock beside it.
+aside as a change of an SRAM's pins alone. The lock check found none of
+the nine locked files (the limits, the testbench's four files, the
+reference model and the three SRAM models) missing or changed, and no
+pending row outside the locked list.
 
 2. Release bars
 ===============

@@ -242,6 +242,7 @@ process. That machine was not measured here.
 The power of the traffic cycles alone was not computed, since the sign-off
 reports the mean over the whole workload run. The ``shift`` mode's hold
 buffers were not classified (run r31). CI ran on commit d029fd4 and passed
-in 14 minutes 47 seconds, beside the release bars. The commits after
+in 14 minutes 47 seconds, beside the release bars, and on commit f4970b5 in
+10 minutes 31 seconds with nothing else running. The commits after
 8c34629 change only run records, documents, pictures, recorded figures
 and tool notes.

@@ -6,7 +6,8 @@ module frame_control
   import geneve_decap_pkg::*;
 #(
   parameter int FRAME_SLOTS  = 32,
-  parameter int SHIFT_COPIES = 16
+  parameter int SHIFT_COPIES = 16,
+  parameter int LAG_LIMIT    = 9
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -22,7 +23,9 @@ module frame_control
   input  frame_result_t                 result,
   input  logic                          beat_valid,
   input  logic                          beat_first,
+  input  logic [7:0]                    walk_owed,
   output logic                          back_hold,
+  output logic                          lag_hold,
 
   // Control plane
   input  logic [3:0]                    drop_rules,
@@ -40,8 +43,10 @@ module frame_control
   output logic                          verdict_valid,
   output logic                          verdict_pass,
   input  logic                          frame_take,
+  input  logic [1:0]                    beats_used,
 
   // Skid buffer
+  input  logic                          beat_skipped,
   input  logic                          buffer_low,
 
   // Descriptor queue
@@ -361,5 +366,26 @@ module frame_control
                                                 : (frames_kept > (INDEX_BITS + 1)'(FRAME_SLOTS - 8)));
     end
   end
+
+  // ==========================================================================
+  // Output lag
+  // ==========================================================================
+
+  // Beats on the bus that the realigner has not yet used or the skid buffer
+  // dropped. They drain at a beat a cycle once the walks still owed have
+  // ended, so a frame start is held while the two together exceed
+  // LAG_LIMIT. A frame that left late, after a long walk or a dense beat,
+  // then passes none of its lag on to the frames behind it.
+  logic [7:0] beats_owed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_owed <= '0;
+    end else begin
+      beats_owed <= beats_owed + 8'(beat_valid) - 8'(beat_skipped) - 8'(beats_used);
+    end
+  end
+
+  assign lag_hold = ({1'b0, beats_owed} + {1'b0, walk_owed}) > 9'(LAG_LIMIT);
 
 endmodule

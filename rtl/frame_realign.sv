@@ -29,6 +29,7 @@ module frame_realign
   input  logic                          verdict_valid,
   input  logic                          verdict_pass,
   output logic                          frame_take,
+  output logic [1:0]                    beats_used,
 
   // Realigned beats to the output stage
   output logic                          out_valid,
@@ -195,6 +196,8 @@ module frame_realign
       pops = tail_in_second ? 2'd2 : 2'd1;
     end
   end
+
+  assign beats_used = pops;
 
   always_ff @(posedge clk) begin
     if (rst) begin

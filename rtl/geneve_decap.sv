@@ -115,6 +115,7 @@ module geneve_decap
   logic [23:0]         vni_seed1;
   logic [COUNTERS-1:0] count_event;
   logic                back_hold;
+  logic                lag_hold;
 
   axil_slave u_axil_slave (
     .clk            (cfg_clk),
@@ -202,6 +203,7 @@ module geneve_decap
   logic                  frame_start_ok;
   logic                  walk_hold;
   logic                  walk_hold_unseen;
+  logic [7:0]            walk_owed;
 
   logic                  header_valid;
   logic                  header_window;
@@ -273,6 +275,7 @@ module geneve_decap
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
     .back_hold      (back_hold),
+    .lag_hold       (lag_hold),
     .walk_hold      (walk_hold),
     .walk_hold_unseen(walk_hold_unseen),
     .table_clearing (table_clearing),
@@ -339,6 +342,7 @@ module geneve_decap
     .frame_start_ok   (frame_start_ok),
     .walk_hold        (walk_hold),
     .walk_hold_unseen (walk_hold_unseen),
+    .walk_owed        (walk_owed),
     .lookup_valid     (lookup_valid),
     .lookup_hash      (lookup_hash),
     .lane_valid       (lane_valid),
@@ -479,6 +483,8 @@ module geneve_decap
   logic                         verdict_valid;
   logic                         verdict_pass;
   logic                         frame_take;
+  logic [1:0]                   beats_used;
+  logic                         beat_skipped;
   logic                         buffer_low;
   logic                         desc_push_valid;
   logic [BEAT_BITS-1:0]         desc_push_data;
@@ -512,7 +518,9 @@ module geneve_decap
     .result             (result),
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
+    .walk_owed          (walk_owed),
     .back_hold          (back_hold),
+    .lag_hold           (lag_hold),
     .drop_rules         (drop_rules),
     .count_event        (count_event),
     .bus_strip_beats    (bus_strip_beats),
@@ -524,6 +532,8 @@ module geneve_decap
     .verdict_valid      (verdict_valid),
     .verdict_pass       (verdict_pass),
     .frame_take         (frame_take),
+    .beats_used         (beats_used),
+    .beat_skipped       (beat_skipped),
     .buffer_low         (buffer_low),
     .desc_valid         (desc_push_valid),
     .desc_data          (desc_push_data)
@@ -557,6 +567,7 @@ module geneve_decap
     .fill_data      (fill_data),
     .fill_last      (fill_last),
     .fill_bytes     (fill_bytes),
+    .beat_skipped   (beat_skipped),
     .buffer_low     (buffer_low)
   );
 
@@ -581,6 +592,7 @@ module geneve_decap
     .verdict_valid  (verdict_valid),
     .verdict_pass   (verdict_pass),
     .frame_take     (frame_take),
+    .beats_used     (beats_used),
     .out_valid      (realign_valid),
     .out_data       (realign_data),
     .out_keep       (realign_keep),

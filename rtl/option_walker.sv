@@ -41,6 +41,7 @@ module option_walker
   output logic                  frame_start_ok,
   output logic                  walk_hold,
   output logic                  walk_hold_unseen,
+  output logic [7:0]            walk_owed,
 
   // Lookups, in the walk cycle
   output logic [1:0]            lookup_valid,
@@ -889,9 +890,11 @@ module option_walker
     if (rst) begin
       walk_hold        <= 1'b0;
       walk_hold_unseen <= 1'b0;
+      walk_owed        <= '0;
     end else begin
       walk_hold        <= (owed_older > 8'(HOLD_LIMIT)) || (owed_total > 8'(HOLD_LIMIT + 2));
       walk_hold_unseen <= owed_total > 8'(HOLD_LIMIT);
+      walk_owed        <= owed_total;
     end
   end
 

@@ -30,6 +30,9 @@ module skid_buffer
   output logic                  fill_last,
   output logic [5:0]            fill_bytes,
 
+  // Header beat dropped from the bus
+  output logic                  beat_skipped,
+
   // Fewer than eight free beats
   output logic                  buffer_low
 );
@@ -53,6 +56,7 @@ module skid_buffer
   assign beat_position = beat_first ? 3'd0 : bus_position;
   assign beat_dropped  = (beat_position >= 3'd2) && (beat_position < bus_strip_beats) && !beat_last;
   assign beat_kept     = beat_valid && !beat_dropped;
+  assign beat_skipped  = beat_valid && beat_dropped;
 
   always_ff @(posedge clk) begin
     if (rst) begin

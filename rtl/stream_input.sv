@@ -20,6 +20,7 @@ module stream_input
 
   // Holds
   input  logic                  back_hold,
+  input  logic                  lag_hold,
   input  logic                  walk_hold,
   input  logic                  walk_hold_unseen,
   input  logic                  table_clearing,
@@ -167,13 +168,13 @@ module stream_input
   logic start_unseen;
   logic frame_hold;
 
-  // The walk hold stops only the start of a frame, so that a frame whose
-  // options are still owed is never held in its own middle. The walker's
+  // The walk and lag holds stop only the start of a frame, so that a frame
+  // whose options are still owed is never held in its own middle. The walker's
   // count of two cycles ago has not seen a frame whose first beat reached
   // the bus since, and the stricter hold applies behind such a frame.
   assign open_next    = accept ? !s_axis_tlast : open_frame;
   assign start_unseen = start_last_cycle || (main_valid && main_first) || (skid_valid && skid_first) || (accept && take_first);
-  assign frame_hold   = (start_unseen ? walk_hold_unseen : walk_hold) && !open_next;
+  assign frame_hold   = ((start_unseen ? walk_hold_unseen : walk_hold) || lag_hold) && !open_next;
 
   // Ready falls once the skid entry is taken, and one cycle ahead of the core
   // reset so that no beat enters logic in reset

@@ -100,7 +100,7 @@ module stream_output
   // A first beat may be loaded while no descriptor is owed, a descriptor
   // while no first beat is owed, counting this cycle's transfers. A first
   // beat also waits until its own descriptor is loaded, in the same cycle at
-  // the latest. First beats are loaded at least two cycles apart.
+  // the latest.
   logic                  skid_valid;
   logic [BEAT_BITS-1:0]  skid_data;
   logic [BEAT_BYTES-1:0] skid_keep;
@@ -128,7 +128,7 @@ module stream_output
     localparam bit BEAT_READY = readies / 2;
 
     assign main_load_after[readies] = !repair && source_valid && (!m_axis_tvalid || BEAT_READY) &&
-                                      (!source_first || ((!lead_after[readies][0] || lead_after[readies][1]) && !first_loaded &&
+                                      (!source_first || ((!lead_after[readies][0] || lead_after[readies][1]) &&
                                                          (desc_ahead || desc_load_after[readies])));
   end
 

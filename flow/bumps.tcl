@@ -17,17 +17,19 @@ set die_y1 [expr {double([$die yMax]) / $dbu}]
 # Bump array
 # ============================================================================
 
-# Positions along one side, centred on the die; of the two centred phases
-# the one that puts more bumps over the block is taken
+# Positions along one side, centred on the die. A bump counts only where its
+# pad lies wholly over the die, and of the two centred phases the one with
+# more such bumps is taken.
 proc bump_positions {length} {
   set best {}
+  set half_pad [expr {$::bump_pad_size / 2}]
   foreach phase {0.0 0.5} {
     set positions {}
     set centre [expr {$length / 2}]
     set reach [expr {int(ceil($length / $::bump_pitch)) + 1}]
     for {set k -$reach} {$k <= $reach} {incr k} {
       set position [expr {$centre + ($k + $phase) * $::bump_pitch}]
-      if {$position >= 0 && $position <= $length} {
+      if {$position >= $half_pad && $position <= $length - $half_pad} {
         lappend positions $position
       }
     }

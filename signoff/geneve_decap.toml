@@ -106,9 +106,13 @@ reason = "reset pins are asynchronous; the second stage is the synchronized rese
 # Power
 # ----------------------------------------------------------------------------
 
+# The workload run loads the tables and resets the block before its traffic,
+# so power is taken over the traffic alone, the power virus's own load
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"
 
 # ----------------------------------------------------------------------------
 # Planted faults of the project's own checks

@@ -184,9 +184,61 @@ package tb_frames_pkg;
     return recipe;
   endfunction
 
+  typedef int beat_counts_t [$];
+
+  // Option headers of a frame by beat. A header counts in the beat that holds
+  // its length byte, the beat in which the whole header has arrived.
+  function automatic beat_counts_t headers_by_beat(const ref frame_bytes_t frame);
+    beat_counts_t counts;
+    int           length;
+    int           network;
+    int           udp;
+    int           start;
+    int           area;
+    int           position;
+    int           words;
+    bit [15:0]    ethertype;
+
+    length = frame.size();
+    for (int beat = 0; beat < (length + 63) / 64; beat++) counts.push_back(0);
+
+    // Headers as the classification reads them
+    network = (length >= 14 && be16(frame, 12) == 16'h8100) ? 18 : 14;
+    if (length < network) return counts;
+    ethertype = be16(frame, network - 2);
+    if (ethertype == 16'h0800) begin
+      if (length < network + 20) return counts;
+      if (frame[network][7:4] != 4 || frame[network][3:0] < 5) return counts;
+      if (frame[network+6][5] || (be16(frame, network + 6) & 16'h1FFF) != 0) return counts;
+      if (frame[network+9] != 17) return counts;
+      udp = network + 4 * int'(frame[network][3:0]);
+    end else if (ethertype == 16'h86DD) begin
+      if (length < network + 40) return counts;
+      if (frame[network][7:4] != 6 || frame[network+6] != 17) return counts;
+      udp = network + 40;
+    end else begin
+      return counts;
+    end
+    if (length < udp + 16 || be16(frame, udp + 2) != 16'd6081) return counts;
+    if (frame[udp+8][7:6] != 0 || be16(frame, udp + 10) != 16'h6558) return counts;
+    start = udp + 16;
+    area  = 4 * int'(frame[udp+8][5:0]);
+    if (length <= start + area) return counts;
+
+    // Option walk, up to and including a header that overruns the area
+    position = 0;
+    while (position < area) begin
+      counts[(start + position + 3) / 64]++;
+      words = int'(frame[start+position+3][4:0]);
+      position += 4 + 4 * words;
+    end
+    return counts;
+  endfunction
+
   // A frame as the source offers it
   class stream_frame;
     frame_bytes_t bytes;
+    beat_counts_t headers;
     int           id             = 0;
     int           gap_before     = 0;
     int           option_count   = 0;
@@ -194,6 +246,7 @@ package tb_frames_pkg;
     bit           timed          = 0;
     bit           discarded      = 0;
     int           beats_accepted = 0;
+    bit           dense_ahead    = 0;
 
     function int beats();
       return (bytes.size() + 63) / 64;

@@ -1468,6 +1468,119 @@ module tb_geneve_decap;
     return recipe;
   endfunction
 
+  // Frame of many options whose option area ends at least four beats before
+  // its end, so the frames behind it see only payload in the three beats ahead
+  function automatic frame_recipe long_walk_frame(int beats, int layout);
+    frame_recipe recipe;
+    int          strip;
+    recipe = new();
+    set_encapsulation(recipe, $urandom_range(3));
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    case (layout)
+      0: repeat (63) add_sized_option(recipe, 1);
+      1: begin
+        while (recipe.option_area() + 8 <= 252) add_sized_option(recipe, $urandom_range(1, 2));
+        if (recipe.option_area() < 252) add_sized_option(recipe, 1);
+      end
+      2: begin
+        repeat ($urandom_range(1, 3)) add_sized_option(recipe, $urandom_range(8, 24));
+        while (recipe.option_area() + 4 <= 252) add_sized_option(recipe, 1);
+      end
+      default: begin
+        for (int i = $urandom_range(9, 40); i > 0 && recipe.option_area() + 4 <= 252; i--) begin
+          int words;
+          words = $urandom_range(1, 6);
+          if (recipe.option_area() + 4 * words > 252) words = 1;
+          add_sized_option(recipe, words);
+        end
+      end
+    endcase
+    strip = recipe.strip_offset();
+    if (beats < strip / 64 + 5) beats = strip / 64 + 5;
+    recipe.inner_length = 64 * beats - $urandom_range(0, 63) - strip;
+    recipe.name = $sformatf("long walk, %0d options, %0d beats", recipe.options.size(), beats);
+    return recipe;
+  endfunction
+
+  // Tunnel frame of one to eight options in any layout
+  function automatic frame_recipe walk_follower();
+    frame_recipe recipe;
+    int          beats;
+    int          lowest;
+    recipe = new();
+    set_encapsulation(recipe, $urandom_range(3));
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    for (int i = $urandom_range(1, 8); i > 0; i--) begin
+      int words;
+      words = ($urandom_range(3) == 0) ? $urandom_range(5, 24) : $urandom_range(1, 3);
+      if (recipe.option_area() + 4 * words > 252) words = 1;
+      add_sized_option(recipe, words);
+    end
+    beats  = $urandom_range(recipe.strip_offset() / 64 + 1, 6);
+    lowest = 64 * beats - 63;
+    if (lowest <= recipe.strip_offset()) lowest = recipe.strip_offset() + 1;
+    recipe.inner_length = $urandom_range(lowest, 64 * beats) - recipe.strip_offset();
+    recipe.name = $sformatf("%0d options, behind a long walk", recipe.options.size());
+    return recipe;
+  endfunction
+
+  // Tunnel frame with its options in the word sizes given and a chosen
+  // encapsulation and length
+  function automatic frame_recipe sized_frame(int kind, int sizes [$], int length, string name);
+    frame_recipe recipe;
+    recipe = new();
+    set_encapsulation(recipe, kind);
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    foreach (sizes[i]) add_sized_option(recipe, sizes[i]);
+    recipe.inner_length = length - recipe.strip_offset();
+    recipe.name = name;
+    return recipe;
+  endfunction
+
+  // Long walks of many options, each followed at once by frames of up to
+  // eight options. The hold at the next frame start must keep those frames
+  // within the bound, because the beats just ahead of them carry no option.
+  task automatic long_walks(int draws);
+    stream_frame followers [$];
+    int          worst;
+
+    // VLAN and IPv6, 63 options, then a five-beat frame with four headers in
+    // its second beat and a four-beat frame with seven options
+    send(make_frame(sized_frame(3, '{63{1}}, 3326, "long walk, 52 beats"), 0, 0));
+    followers.push_back(make_frame(sized_frame(3, '{3, 3, 3, 2}, $urandom_range(257, 320), "4 options in beat 1"), 0));
+    send(followers[$]);
+    wait_idle();
+    send(make_frame(sized_frame(3, '{63{1}}, 780, "long walk, 13 beats"), 0, 0));
+    followers.push_back(make_frame(sized_frame(3, '{3, 3, 3, 2, 2, 2, 2}, $urandom_range(193, 256),
+                                               "7 options, 4 beats"), 0));
+    send(followers[$]);
+    wait_idle();
+
+    for (int draw = 0; draw < draws; draw++) begin
+      int beats;
+      beats = ($urandom_range(1) == 1) ? $urandom_range(9, 16) : $urandom_range(17, 56);
+      send(make_frame(long_walk_frame(beats, $urandom_range(3)), 0, 0));
+      if ($urandom_range(4) == 0) send(make_frame(long_walk_frame($urandom_range(9, 14), $urandom_range(3)), 0, 0));
+      for (int k = $urandom_range(1, 4); k > 0; k--) begin
+        frame_recipe recipe;
+        recipe = ($urandom_range(5) == 0) ? random_plain(3) : walk_follower();
+        followers.push_back(make_frame(recipe, 0));
+        send(followers[$]);
+      end
+      if ($urandom_range(2) == 0) wait_idle();
+      if (source_queue.size() > 16) wait_queue(4);
+    end
+    wait_idle();
+
+    worst = 0;
+    foreach (followers[i]) begin
+      if (!followers[i].dense_ahead && frame_latency.exists(followers[i].id) && frame_latency[followers[i].id] > worst) begin
+        worst = frame_latency[followers[i].id];
+      end
+    end
+    figure("long_walk_latency_cycles", worst);
+  endtask
+
   task automatic test_overload();
     start_up();
     void'(load_rules(16));
@@ -1487,6 +1600,7 @@ module tb_geneve_decap;
       if (burst % 5 == 4) wait_idle();
     end
     wait_idle();
+    long_walks(24);
     figure("overload_latency_cycles", latency_max);
     finish_run();
   endtask

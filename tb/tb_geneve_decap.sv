@@ -340,7 +340,9 @@ module tb_geneve_decap;
   int            repairs_aborted     = 0;
   int            input_discards      = 0;
   int            strip_seen [int];
-  int            recent_headers [3] = '{0, 0, 0};
+  int            dense_latency_max   = 0;
+  int            dense_frames        = 0;
+  int            recent_headers [3]  = '{0, 0, 0};
 
   logic [511:0]  last_m_data  = '0;
   logic [63:0]   last_m_keep  = '0;
@@ -1808,6 +1810,164 @@ module tb_geneve_decap;
     measure_rate(name);
   endtask
 
+  // Tunnel frame without options of the given encapsulation and length
+  function automatic frame_recipe bare_tunnel(int kind, int length);
+    frame_recipe recipe;
+    recipe = new();
+    set_encapsulation(recipe, kind);
+    if (!recipe.ipv6) recipe.ihl = 5;
+    recipe.vni          = vnis[$urandom_range(vnis.size() - 1)];
+    recipe.inner_length = length - recipe.strip_offset();
+    recipe.name         = "no options";
+    return recipe;
+  endfunction
+
+  // Line rate and the worst latency of the queued frames
+  task automatic measure_stream(string name);
+    int worst;
+    worst       = latency_max;
+    latency_max = 0;
+    measure_rate($sformatf("rate_%s_pct", name));
+    figure($sformatf("rate_%s_latency_cycles", name), latency_max);
+    if (worst > latency_max) latency_max = worst;
+  endtask
+
+  // Two-beat non-tunnel frames and two-beat IPv6 tunnel frames in turn, the
+  // inner frame of each tunnel one beat long
+  task automatic plain_tunnel_pairs(int pairs);
+    for (int p = 0; p < pairs; p++) begin
+      send(make_frame(plain_recipe($urandom_range(65, 128)), 0));
+      send(make_frame(bare_tunnel(2, $urandom_range(71, 128)), 0));
+    end
+    measure_stream("plain_tunnel");
+  endtask
+
+  // A one-beat non-tunnel frame, a cycle without a beat, then two IPv4 tunnel
+  // frames of two to six beats
+  task automatic one_beat_groups(int groups);
+    for (int g = 0; g < groups; g++) begin
+      send(make_frame(plain_recipe($urandom_range(1, 64), 'h88B5, $urandom_range(1)), 0));
+      for (int k = 0; k < 2; k++) begin
+        int beats;
+        beats = $urandom_range(2, 6);
+        send(make_frame(bare_tunnel(0, $urandom_range(64 * beats - 63, 64 * beats)), 0));
+      end
+    end
+    measure_stream("one_beat_groups");
+  endtask
+
+  // Tunnel frame with no more than two option headers in any 68 bytes of its
+  // option area, so in no beat either, whatever beat a header that crosses a
+  // beat boundary is counted in. Any two neighbouring options of the frame
+  // take 17 words or more, unless the second is the last. The frame ends up
+  // to the given number of beats after the beat of its strip offset, or has
+  // an inner frame of one beat.
+  function automatic frame_recipe spread_option_frame(int kind, int options, int extra_beats, bit inner_one_beat);
+    frame_recipe recipe;
+    int          previous;
+    int          area;
+    int          strip;
+    int          last;
+    int          lowest;
+    recipe = new();
+    set_encapsulation(recipe, kind);
+    recipe.vni      = ($urandom_range(9) > 0) ? vnis[$urandom_range(vnis.size() - 1)] : unknown_vni();
+    recipe.oam      = ($urandom_range(9) == 0);
+    recipe.critical = ($urandom_range(3) == 0);
+    previous = 17;
+    area     = 0;
+    for (int i = 0; i < options; i++) begin
+      int words;
+      int least;
+      least = (i == options - 1) ? 1 : 17 - previous;
+      if (least < 1) least = 1;
+      words = ($urandom_range(1) == 1) ? $urandom_range(least, least + 3) : $urandom_range(least, 32);
+      if (area + words > 63) words = least;
+      if (area + words > 63) break;
+      if ($urandom_range(9) < 7) add_rule_option(recipe, words - 1);
+      else add_unknown_option(recipe, words - 1, $urandom_range(3) == 0);
+      area    += words;
+      previous = words;
+    end
+    strip = recipe.strip_offset();
+    if (inner_one_beat) begin
+      recipe.inner_length = $urandom_range(1, 64);
+    end else begin
+      last   = strip / 64 + $urandom_range(0, extra_beats);
+      lowest = 64 * last + 1;
+      if (lowest <= strip) lowest = strip + 1;
+      recipe.inner_length = $urandom_range(lowest, 64 * last + 64) - strip;
+    end
+    recipe.name = $sformatf("%0d options spread", recipe.options.size());
+    return recipe;
+  endfunction
+
+  // One frame shape of the rated mix
+  typedef struct {
+    bit plain;
+    int variant;
+    int beats;
+    int kind;
+    int options;
+    bit inner_one_beat;
+  } frame_shape_t;
+
+  function automatic frame_shape_t random_shape();
+    frame_shape_t shape;
+    shape.plain          = ($urandom_range(99) < 35);
+    shape.variant        = $urandom_range(3);
+    shape.beats          = ($urandom_range(2) == 0) ? $urandom_range(1, 6) : $urandom_range(1, 3);
+    shape.kind           = $urandom_range(3);
+    shape.options        = $urandom_range(8);
+    shape.inner_one_beat = ($urandom_range(2) == 0);
+    return shape;
+  endfunction
+
+  function automatic frame_recipe shaped_frame(frame_shape_t shape);
+    if (shape.plain) begin
+      case (shape.variant)
+        0:       return random_bypass(shape.beats);
+        1:       return random_plain(shape.beats);
+        default: return plain_recipe($urandom_range(64 * shape.beats - 63, 64 * shape.beats), 'h88B5,
+                                     $urandom_range(1));
+      endcase
+    end
+    return spread_option_frame(shape.kind, shape.options, shape.beats - 1, shape.inner_one_beat);
+  endfunction
+
+  // Random frames within the rates, passed and dropped, with idle gaps at
+  // times; every one is timed. Each phase mixes two shapes for 40 to 120
+  // frames, in turn or at random, with a frame of another shape now and then,
+  // because a pair of shapes repeated can lose a cycle that neither loses
+  // alone.
+  task automatic rated_mix(int frames, bit [3:0] drop_rules);
+    int dense_before;
+    int sent;
+    write_reg(REG_DROP_RULES, 32'(drop_rules));
+    dense_before = dense_frames;
+    sent         = 0;
+    while (sent < frames) begin
+      frame_shape_t shapes [2];
+      bit           in_turn;
+      int           gap_percent;
+      shapes[0]   = random_shape();
+      shapes[1]   = random_shape();
+      in_turn     = $urandom_range(1);
+      gap_percent = ($urandom_range(2) == 0) ? 10 : 0;
+      for (int f = 0; f < 120 && sent < frames; f++) begin
+        frame_shape_t shape;
+        shape = in_turn ? shapes[f % 2] : shapes[$urandom_range(1)];
+        if ($urandom_range(9) == 0) shape = random_shape();
+        send(make_frame(shaped_frame(shape), ($urandom_range(99) < gap_percent) ? $urandom_range(1, 3) : 0));
+        sent++;
+        if (f >= 40 && $urandom_range(39) == 0) break;
+      end
+    end
+    measure_stream($sformatf("mix_drop_%0h", drop_rules));
+    if (dense_frames != dense_before) fail("rated mix: a frame followed a beat of more than two option headers");
+    write_reg(REG_DROP_RULES, 32'h0);
+  endtask
+
   task automatic test_spacing();
     longint burst_end;
     bit     recovered;
@@ -1836,6 +1996,12 @@ module tb_geneve_decap;
     latency_checked = 1;
     for (int beats = 1; beats <= 6; beats++) rate_stream(beats, 40, 0);
     for (int beats = 1; beats <= 2; beats++) rate_stream(beats, 30, 1);
+
+    // Frame starts two cycles apart in every shape that the rate allows
+    plain_tunnel_pairs(300);
+    one_beat_groups(120);
+    rated_mix(300, 4'h0);
+    rated_mix(300, 4'($urandom_range(1, 15)));
     figure("rate_latency_cycles", latency_max);
     finish_run();
   endtask
@@ -2617,9 +2783,6 @@ module tb_geneve_decap;
   // Bound for a frame with one of its three preceding beats holding more than
   // two option headers, which the input hold cannot see in time
   localparam int DENSE_LATENCY_LIMIT = 16;
-
-  int dense_latency_max = 0;
-  int dense_frames      = 0;
 
   function automatic void check_dense_latency(expected_frame frame, int latency);
     dense_frames++;

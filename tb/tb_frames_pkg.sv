@@ -246,7 +246,9 @@ package tb_frames_pkg;
     bit           timed          = 0;
     bit           discarded      = 0;
     int           beats_accepted = 0;
-    bit           dense_ahead    = 0;
+    int           dense_beat     = 0;
+    int           dense_beats    = 0;
+    int           dense_headers  = 0;
 
     function int beats();
       return (bytes.size() + 63) / 64;

@@ -379,8 +379,14 @@ module tb_geneve_decap;
     source_frame.beats_accepted++;
     if (source_beat == 0) begin
       frames_accepted++;
-      source_frame.headers     = headers_by_beat(source_frame.bytes);
-      source_frame.dense_ahead = recent_headers[0] > 2 || recent_headers[1] > 2 || recent_headers[2] > 2;
+      source_frame.headers = headers_by_beat(source_frame.bytes);
+      for (int back = 2; back >= 0; back--) begin
+        if (recent_headers[back] > 2) begin
+          source_frame.dense_beat = back + 1;
+          source_frame.dense_beats++;
+          source_frame.dense_headers += recent_headers[back];
+        end
+      end
       expected             = new();
       expected.source      = source_frame;
       expected.outcome     = model.process(source_frame.bytes);
@@ -439,7 +445,7 @@ module tb_geneve_decap;
         if (trace) $display("edge %0d: frame %0d first beat out, latency %0d", cycle_now(), output_frame.source.id, latency);
         if (latency_checked && output_frame.source.timed && output_frame.outcome.option_count <= 8) begin
           latency_frames++;
-          if (output_frame.source.dense_ahead) begin
+          if (output_frame.source.dense_beat > 0) begin
             check_dense_latency(output_frame, latency);
           end else begin
             if (latency > latency_max) latency_max = latency;
@@ -1071,7 +1077,7 @@ module tb_geneve_decap;
     return recipe;
   endfunction
 
-  task automatic wait_idle(int limit = 20000);
+  task automatic wait_idle(int limit = 20000, int settle = 24);
     int waited;
     waited = 0;
     while (source_queue.size() > 0 || source_frame != null || expected_frames.size() > 0 ||
@@ -1089,7 +1095,7 @@ module tb_geneve_decap;
         return;
       end
     end
-    wait_core(24);
+    wait_core(settle);
   endtask
 
   // Source queue down to a depth, so that long runs keep few frames ahead
@@ -1576,7 +1582,7 @@ module tb_geneve_decap;
 
     worst = 0;
     foreach (followers[i]) begin
-      if (!followers[i].dense_ahead && frame_latency.exists(followers[i].id) && frame_latency[followers[i].id] > worst) begin
+      if (followers[i].dense_beat == 0 && frame_latency.exists(followers[i].id) && frame_latency[followers[i].id] > worst) begin
         worst = frame_latency[followers[i].id];
       end
     end
@@ -2784,14 +2790,203 @@ module tb_geneve_decap;
   // two option headers, which the input hold cannot see in time
   localparam int DENSE_LATENCY_LIMIT = 16;
 
+  // Worst latency and frames by the dense beats ahead: how many, their
+  // headers together, and the place of the nearest
+  int dense_worst [int];
+  int dense_seen [int];
+
   function automatic void check_dense_latency(expected_frame frame, int latency);
+    int key;
+    key = 1024 * frame.source.dense_beats + 4 * frame.source.dense_headers + frame.source.dense_beat;
     dense_frames++;
     if (latency > dense_latency_max) dense_latency_max = latency;
+    if (!dense_worst.exists(key) || latency > dense_worst[key]) dense_worst[key] = latency;
+    dense_seen[key] = dense_seen.exists(key) ? dense_seen[key] + 1 : 1;
     if (latency > DENSE_LATENCY_LIMIT) begin
-      fail($sformatf("frame %0d (%s, %s) latency %0d cycles behind a dense beat", frame.source.id,
-                     frame.source.name, frame.outcome.describe(), latency));
+      fail($sformatf("frame %0d (%s, %s) latency %0d cycles, %0d option headers in %0d beats from %0d beats ahead",
+                     frame.source.id, frame.source.name, frame.outcome.describe(), latency,
+                     frame.source.dense_headers, frame.source.dense_beats, frame.source.dense_beat));
     end
   endfunction
+
+  task automatic report_dense();
+    foreach (dense_worst[key]) begin
+      $display("dense_latency: %0d dense beats, %0d headers, nearest %0d beats ahead: worst %0d cycles in %0d frames",
+               key / 1024, key % 1024 / 4, key % 4, dense_worst[key], dense_seen[key]);
+    end
+    figure("dense_latency_cycles", dense_latency_max);
+  endtask
+
+  // Size of the last of the long options that fill the given bytes ahead of
+  // a dense beat, none longer than 128 bytes
+  function automatic int lead_last(int lead);
+    return 4 * ((lead / 4) / ((lead + 127) / 128));
+  endfunction
+
+  // Frame whose option area ends in a beat of the given number of one-word
+  // option headers, followed by the given number of payload beats. Ahead of
+  // that beat come the given number of beats full of one-word options, 16
+  // headers each, and ahead of those options 32 bytes or longer, or one
+  // shorter option, so no other beat holds more than two headers. The place
+  // of a lone dense run in its beat is drawn from every place that fits.
+  function automatic frame_recipe dense_beat_frame(int kind, int count, int full, int after);
+    frame_recipe recipe;
+    int          start;
+    int          strips [$];
+    int          strip;
+    int          run;
+    int          beat;
+    int          lead;
+    int          parts;
+    int          lowest;
+    recipe = new();
+    set_encapsulation(recipe, kind);
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    start = recipe.header_length();
+    run   = count + 16 * full;
+    for (int candidate = start + 4 * run; candidate <= start + 252; candidate += 4) begin
+      beat = (candidate - 1) / 64 - full;
+      lead = candidate - 4 * run - start;
+      if (full > 0 ? lead + start != 64 * beat - 2 : lead + start + 3 < 64 * beat) continue;
+      if (lead > 0 && lead + start - lead_last(lead) + 3 >= 64 * beat) continue;
+      strips.push_back(candidate);
+    end
+    strip = strips[$urandom_range(strips.size() - 1)];
+    lead  = strip - 4 * run - start;
+    if (lead > 0) begin
+      parts = (lead + 127) / 128;
+      for (int part = 0; part < parts; part++) begin
+        add_sized_option(recipe, (lead / 4) / parts + ((part < (lead / 4) % parts) ? 1 : 0));
+      end
+    end
+    repeat (run) add_sized_option(recipe, 1);
+    beat   = (strip - 1) / 64 + after;
+    lowest = 64 * beat + 1;
+    if (lowest <= strip) lowest = strip + 1;
+    recipe.inner_length = $urandom_range(lowest, 64 * beat + 64) - strip;
+    recipe.name = $sformatf("%0d headers in beat %0d of %0d", run, (strip - 1) / 64, beat + 1);
+    return recipe;
+  endfunction
+
+  // Frame of one to eight options packed from the area start, spread at
+  // random, or with long options first and the last headers late in the area
+  function automatic frame_recipe behind_frame(int options, int layout);
+    frame_recipe recipe;
+    int          tail;
+    int          total;
+    recipe = new();
+    set_encapsulation(recipe, $urandom_range(3));
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    case (layout)
+      0: repeat (options) add_sized_option(recipe, $urandom_range(1, 2));
+      1: begin
+        for (int i = 0; i < options; i++) begin
+          int words;
+          int room;
+          room  = 63 - recipe.option_area() / 4 - (options - i - 1);
+          words = $urandom_range(1, 16);
+          if (words > room) words = room;
+          add_sized_option(recipe, words);
+        end
+      end
+      default: begin
+        tail  = $urandom_range(1, (options > 1) ? options - 1 : 1);
+        total = $urandom_range(63 - 4 * tail, 63 - tail);
+        for (int i = 0; i < options - tail; i++) begin
+          int words;
+          words = (total - tail - recipe.option_area() / 4) / (options - tail - i);
+          if (words > 32) words = 32;
+          add_sized_option(recipe, words);
+        end
+        repeat (tail) add_sized_option(recipe, $urandom_range(1, 2));
+      end
+    endcase
+    recipe.inner_length = $urandom_range(1, 192);
+    recipe.name = $sformatf("%0d options, layout %0d", options, layout);
+    return recipe;
+  endfunction
+
+  // Frame of one beat, or two, with at most two option headers a beat
+  function automatic frame_recipe between_frame(int beats);
+    if (beats == 1) return one_beat_frame();
+    if ($urandom_range(1) == 1) return plain_recipe($urandom_range(65, 128), 'h88B5, $urandom_range(1));
+    return sparse_pair();
+  endfunction
+
+  // Five-beat frame with 15 one-word option headers in its fourth beat, then
+  // at once a five-beat frame with eight options and strip offset 170
+  task automatic dense_fourth_beat();
+    frame_recipe dense;
+    frame_recipe recipe;
+    stream_frame behind;
+    int          sizes [8];
+    dense      = new();
+    dense.vlan = 1;
+    dense.ipv6 = 1;
+    dense.vni  = vnis[$urandom_range(vnis.size() - 1)];
+    add_sized_option(dense, 29);
+    repeat (15) add_sized_option(dense, 1);
+    dense.inner_length = $urandom_range(257, 320) - dense.strip_offset();
+    dense.name         = "15 headers in beat 3 of 5";
+
+    recipe = new();
+    set_encapsulation(recipe, $urandom_range(3));
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    foreach (sizes[i]) sizes[i] = 1;
+    for (int w = (170 - recipe.header_length()) / 4 - 8; w > 0; w--) sizes[$urandom_range(7)]++;
+    foreach (sizes[i]) add_sized_option(recipe, sizes[i]);
+    recipe.inner_length = $urandom_range(257, 320) - recipe.strip_offset();
+    recipe.name         = "8 options, strip offset 170";
+    behind = make_frame(recipe, 0);
+    send(make_frame(dense, 0, 0));
+    send(behind);
+    wait_idle();
+    $display("dense_tail: 15 headers in beat 3 of 5, then %s: latency %0d", behind.name, frame_latency[behind.id]);
+  endtask
+
+  // Frames behind a dense beat of each header count from 3 to 16, with the
+  // given beats full of one-word options ahead of it, the given payload beats
+  // after it in its own frame and the given beats of frames between. The
+  // frames behind take one to eight options in turn, the first eight draws
+  // with their last headers late in the option area, where the walk ends
+  // latest, and the others packed or spread. The encapsulation of the dense
+  // frame turns with the draw, and the frames between and behind are timed.
+  // A dense frame shorter than the three beats can leave a dense beat of the
+  // frame before it among them, which the frame behind then counts as well.
+  task automatic dense_sweep(int full, int after, int between, int draws);
+    for (int count = 3; count <= 16; count++) begin
+      for (int draw = 0; draw < draws; draw++) begin
+        stream_frame  ahead;
+        stream_frame  behind;
+        beat_counts_t counts;
+        int           dense;
+        int           expected;
+        ahead  = make_frame(dense_beat_frame((count + draw) % 4, count, full, after), 0, 0);
+        counts = headers_by_beat(ahead.bytes);
+        dense  = counts.size() - 1 - after;
+        foreach (counts[beat]) begin
+          expected = (beat == dense) ? count : (beat < dense && beat >= dense - full) ? 16 : -1;
+          if (expected >= 0 ? counts[beat] != expected : counts[beat] > 2) begin
+            fail($sformatf("dense sweep: %s holds %0d option headers in beat %0d", ahead.name, counts[beat], beat));
+          end
+        end
+        send(ahead);
+        if (between == 2 && $urandom_range(1) == 1) begin
+          send(make_frame(between_frame(1), 0));
+          send(make_frame(between_frame(1), 0));
+        end else if (between > 0) begin
+          send(make_frame(between_frame(between), 0));
+        end
+        behind = make_frame(behind_frame(draw % 8 + 1, (draw < 8) ? 2 : $urandom_range(1)), 0);
+        send(behind);
+        wait_idle(20000, 8);
+        if (behind.dense_beat != after + between + 1 || behind.dense_headers < count + 16 * full) begin
+          fail($sformatf("dense sweep: frame %0d follows %0d headers in %0d beats from %0d beats ahead",
+                         behind.id, behind.dense_headers, behind.dense_beats, behind.dense_beat));
+        end
+      end
+    end
+  endtask
 
   // Frame of five or six beats whose 252-byte option area holds the long
   // options first and one-word options from there to its end
@@ -2870,6 +3065,15 @@ module tb_geneve_decap;
       end
     end
     figure("dense_tail_latency_cycles", worst);
+
+    // Dense beat one to three beats from the end of the frame ahead, then
+    // two or three dense beats together
+    dense_fourth_beat();
+    for (int after = 0; after <= 2; after++) dense_sweep(0, after, 0, 12);
+    dense_sweep(1, 0, 0, 8);
+    dense_sweep(1, 1, 0, 8);
+    dense_sweep(2, 0, 0, 8);
+    report_dense();
     finish_run();
   endtask
 
@@ -3018,6 +3222,14 @@ module tb_geneve_decap;
 
     figure("dense_ahead_behind_latency_cycles", worst_behind);
     figure("dense_ahead_late_walk_latency_cycles", worst_late);
+
+    // Dense beat at the end of a frame one or two frames ahead, alone and
+    // behind a full one
+    dense_sweep(0, 0, 1, 12);
+    dense_sweep(0, 0, 2, 12);
+    dense_sweep(0, 1, 1, 12);
+    dense_sweep(1, 0, 1, 8);
+    report_dense();
     finish_run();
   endtask
 

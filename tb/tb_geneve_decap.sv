@@ -385,6 +385,7 @@ module tb_geneve_decap;
           source_frame.dense_beat = back + 1;
           source_frame.dense_beats++;
           source_frame.dense_headers += recent_headers[back];
+          source_frame.dense_excess  += recent_headers[back] - 2;
         end
       end
       expected             = new();
@@ -2787,8 +2788,12 @@ module tb_geneve_decap;
   // ==========================================================================
 
   // Bound for a frame with one of its three preceding beats holding more than
-  // two option headers, which the input hold cannot see in time
-  localparam int DENSE_LATENCY_LIMIT = 16;
+  // two option headers, which the input hold cannot see in time: the hold
+  // takes each of those beats to carry two headers, and each header beyond
+  // that costs half a walk cycle
+  function automatic int dense_latency_limit(stream_frame frame);
+    return LATENCY_LIMIT + (frame.dense_excess + 1) / 2;
+  endfunction
 
   // Worst latency and frames by the dense beats ahead: how many, their
   // headers together, and the place of the nearest
@@ -2802,9 +2807,9 @@ module tb_geneve_decap;
     if (latency > dense_latency_max) dense_latency_max = latency;
     if (!dense_worst.exists(key) || latency > dense_worst[key]) dense_worst[key] = latency;
     dense_seen[key] = dense_seen.exists(key) ? dense_seen[key] + 1 : 1;
-    if (latency > DENSE_LATENCY_LIMIT) begin
-      fail($sformatf("frame %0d (%s, %s) latency %0d cycles, %0d option headers in %0d beats from %0d beats ahead",
-                     frame.source.id, frame.source.name, frame.outcome.describe(), latency,
+    if (latency > dense_latency_limit(frame.source)) begin
+      fail($sformatf("frame %0d (%s, %s) latency %0d cycles, bound %0d, %0d option headers in %0d beats from %0d beats ahead",
+                     frame.source.id, frame.source.name, frame.outcome.describe(), latency, dense_latency_limit(frame.source),
                      frame.source.dense_headers, frame.source.dense_beats, frame.source.dense_beat));
     end
   endfunction
@@ -2979,6 +2984,9 @@ module tb_geneve_decap;
         end
         behind = make_frame(behind_frame(draw % 8 + 1, (draw < 8) ? 2 : $urandom_range(1)), 0);
         send(behind);
+
+        // The frame after it must not inherit the late walk's lag
+        send(make_frame(behind_frame($urandom_range(1, 8), 2), 0));
         wait_idle(20000, 8);
         if (behind.dense_beat != after + between + 1 || behind.dense_headers < count + 16 * full) begin
           fail($sformatf("dense sweep: frame %0d follows %0d headers in %0d beats from %0d beats ahead",

@@ -269,17 +269,19 @@ line rate. One exception stands within that density: 5-beat frames whose
 option headers are bunched at the start of the option area, back to back,
 are taken at 83.8% of line rate (6-beat frames of that kind at 100%). The
 hold of the next paragraph is decided before such a frame's last beats
-arrive, so it owes each of them two option headers. A frame start that
-comes one cycle after the previous one is taken into the input skid register
-and spaced internally, and ``s_axis_tready`` falls only while that register is
-full.
+arrive, so it owes each of them two option headers. The input register holds
+two beats. A frame start one cycle after the previous one waits a cycle there,
+so if its next beat follows at once the register is full and ``s_axis_tready``
+falls for one cycle.
 
 A frame with more options holds the input at the next frame start for the
 extra walk cycles, so that the frames behind it keep the latency bound of
 section 3.7. The hold is decided two cycles ahead of the start, and takes the
-beats that arrive after that point to carry at most two options each. A table command takes both walker lanes for one cycle,
+beats that arrive after that point to carry at most two options each. A command on table 0 takes both walker lanes for one cycle,
 so it can cost one input cycle while frames carry more than two options per
-64 bytes of option area, as the power virus does.
+64 bytes of option area, as the power virus does. A command on table 1 or 2
+takes the VNI banks, which every frame reads for two cycles, so it can cost
+one input cycle whenever frame starts are two cycles apart.
 
 ``s_axis_tready`` also falls while the internal buffer, frame record store or
 descriptor queue is full, which happens only when a sink holds its ready low.

@@ -63,7 +63,7 @@ gives the register at each group of ports.
    * - Ports
      - Register at the port
    * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``
-     - input register, then a two-entry skid register
+     - input register of two entries
    * - ``s_axis_tready``
      - flop, reset from the second synchronizer stage
    * - ``m_axis_*`` outputs, ``m_desc_data``, ``m_desc_valid``

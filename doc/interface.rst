@@ -298,10 +298,12 @@ transfer. At most one frame is ahead on either channel: the first beat of frame
 
 The latency of a passed frame is the number of ``core_clk`` rising edges from
 the edge that accepts its first beat to the edge that transfers its first
-output beat, with both sinks ready. It is at most 14 for every frame with up to
+output beat, with both sinks ready in every cycle and the frame's beats offered
+in consecutive cycles. It is at most 14 for every frame with up to
 eight options, behind any stream, unless one of the three beats accepted just
 before its first beat carries more than two option headers, whichever frame
-that beat belongs to. The hold of section 3.6 cannot see those headers in time,
+that beat belongs to. A header that straddles two beats is carried by the later
+one. The hold of section 3.6 cannot see those headers in time,
 and the frame can then leave later.
 A control table access during a frame's walk is included in the bound. The
 descriptor of such a frame is offered no later than its first output beat.

@@ -120,7 +120,10 @@ gives what the chip must know.
        every table entry is cleared over 256 cycles after release, with
        ``s_axis_tready`` low until the clear ends. Software must load the seeds,
        drop rules and tables again. Open-frame flags close a part-sent frame or
-       descriptor pair, so the east side stays paired.
+       descriptor pair, so the east side stays paired. The flags are kept when
+       ``core_rst_n`` falls at least three ``core_clk`` cycles after
+       ``cfg_rst_n`` last rose and rises no later than ``cfg_rst_n`` next
+       falls. Resets closer than that may clear them.
    * - ``cfg_rst_n`` alone
      - The AXI4-Lite slave drops a response not yet taken. Traffic, tables,
        registers and counters are untouched.

@@ -478,9 +478,12 @@ alone           was not yet taken. A request already passed to the core domain
 =============== ==============================================================
 
 Four open-frame flags survive a reset of the core domain alone. They are
-cleared only while both reset pins are low together, for four cycles of
-``core_clk``. After a reset of the core domain alone they act as follows, ahead
-of any new frame on the same channel:
+cleared when both reset pins are low together for at least four ``core_clk``
+cycles. A reset of the core domain keeps them when ``core_rst_n`` falls at
+least three ``core_clk`` cycles after ``cfg_rst_n`` last rose and rises no later
+than ``cfg_rst_n`` next falls. Resets closer than that may clear them. After a
+reset of the core domain that keeps them, they act as follows, ahead of any new
+frame on the same channel:
 
 =================================== ==========================================
 Flag set at the reset               Action after the reset

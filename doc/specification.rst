@@ -587,6 +587,12 @@ The following table gives what each reset does inside the block.
        macros each cycle for 256 cycles, and ``s_axis_tready`` stays low until
        it ends. ``core_busy`` holds the AXI4-Lite address and data readies low,
        and a request already passed to the core is answered with SLVERR.
+       The open-frame flags are kept when ``core_rst_n`` falls at least three
+       ``core_clk`` cycles after ``cfg_rst_n`` last rose and rises no later
+       than ``cfg_rst_n`` next falls. Resets closer than that may clear them,
+       because ``open_flag_clear`` is the AND of both domains' ``rst`` and the
+       cfg domain leaves reset only at the fourth ``cfg_clk`` edge after its
+       pin rises.
    * - ``cfg_rst_n`` alone
      - ``axil_slave`` returns to idle and drops a response not yet taken. A
        request already passed to the core completes there and its answer is

@@ -317,8 +317,10 @@ descriptor of such a frame is offered no later than its first output beat.
 Registers are 32 bits wide at word-aligned byte addresses; address bits 1 and 0
 are ignored. Writes always write all 32 bits, whatever ``s_axil_wstrb`` holds.
 A read or write of an address that is not in the map is answered with SLVERR
-(``2'b10``) and read data 0. A write to a read-only register is ignored and
-answered with OKAY. Fields marked reserved read 0.
+(``2'b10``). Every read answered with SLVERR returns 0. A write to a read-only
+register is ignored and answered with OKAY. Fields marked reserved read 0. A
+request is answered at most six ``cfg_clk`` cycles after it is taken, except
+while the core domain is in reset or clearing.
 
 The following table gives the map.
 
@@ -369,7 +371,7 @@ Table Name                  Write (read = 0) and read (read = 1)
                             ``TABLE_DATA2``.
 1     VNI bank 0 *index*    write: entry = {``TABLE_DATA1``, ``TABLE_DATA0``}.
                             Read: the entry into ``TABLE_DATA0`` and
-                            ``TABLE_DATA1``.
+                            ``TABLE_DATA1``. ``TABLE_DATA2`` keeps its value.
 2     VNI bank 1 *index*    as table 1
 3     none                  no action, answered with SLVERR
 ===== ===================== ==================================================

@@ -474,9 +474,10 @@ alone           three-word table data return to their reset values. After the
                 had already passed to the core domain with SLVERR; whatever
                 that request wrote is undone by the reset and the clear.
 ``cfg_rst_n``   The AXI4-Lite slave returns to idle and drops a response that
-alone           was not yet taken. A request already passed to the core domain
-                completes there, and its answer is discarded. Traffic,
-                tables, registers and counters are untouched.
+alone           was not yet taken. A write accepted before ``cfg_rst_n`` falls
+                takes effect, unless a reset of the core domain meets it. A
+                write accepted after the fall can be lost. Traffic, tables,
+                registers and counters are untouched.
 =============== ==============================================================
 
 Four open-frame flags survive a reset of the core domain alone. They are
@@ -524,10 +525,19 @@ counter read against an increment           the read sees the count before or
                                             after it; the increment is kept
 ``DROP_RULES`` write against a frame's      the frame takes the old or the new
 verdict                                     rules
-AXI4-Lite write and read pending together   the read is taken first
+``OPTION_SEED``, ``VNI_SEED0`` or           the lookup uses the old or the new
+``VNI_SEED1`` write against a lookup        seed; the options of one frame can
+                                            use both
+AXI4-Lite write and read both waiting       a write is not taken while a read
+                                            has been waiting for three
+                                            ``cfg_clk`` cycles or more, and
+                                            that read is taken first
 AXI4-Lite request across ``core_rst_n``     SLVERR if it was already passed to
                                             the core domain, else held until
                                             the clear has ended
-AXI4-Lite request across ``cfg_rst_n``      dropped; a passed write still
-                                            takes effect
+AXI4-Lite request across ``cfg_rst_n``      response dropped if not yet taken;
+                                            a write accepted before
+                                            ``cfg_rst_n`` falls takes effect
+                                            unless a reset of the core domain
+                                            meets it
 =========================================== ==================================

@@ -414,8 +414,8 @@ entry is invalid.
 A bucket holds two rules. With a random seed, a set of 16 rules places in its
 buckets without a third rule in any bucket with a chance of about 99%, 32 rules
 with about 93% and 64 rules with about 57%. The hash reaches all 256 buckets,
-and up to 64 types of one class never share a bucket three ways. When a rule
-does not fit, software
+and for any seed the 64 types 64\ *m* to 64\ *m* + 63 of one class never
+share a bucket three ways. When a rule does not fit, software
 chooses a new ``OPTION_SEED``, clears the table and loads it again. VNI entries
 are placed by cuckoo insertion over the four candidates, which loads about 90%
 of the 512 entries.

@@ -249,7 +249,8 @@ A dropped frame leaves no beat and no descriptor. A passed tunnel frame leaves
 as its bytes *S* to *L* - 1, so byte *S* is in lane 0 of the first output beat.
 A passed non-tunnel frame leaves unchanged. Output ``m_axis_tkeep`` is all ones
 on every beat but the last, and contiguous from lane 0 on the last. Output bytes
-outside ``m_axis_tkeep`` are unspecified. Frames and descriptors leave in the
+outside ``m_axis_tkeep`` are unspecified. Frames get their verdicts in the
+order in which they arrived. Frames and descriptors leave in the
 order in which the frames arrived. ``DROP_RULES`` is sampled once for each
 frame, at its verdict, so a frame in flight during a write of that register
 takes either the old or the new rules.

@@ -277,8 +277,11 @@ falls for one cycle.
 
 A frame with more options holds the input at the next frame start for the
 extra walk cycles, so that the frames behind it keep the latency bound of
-section 3.7. The hold is decided two cycles ahead of the start, and takes the
-beats that arrive after that point to carry at most two options each. A command on table 0 takes both walker lanes for one cycle,
+section 3.7. The input is also held at a frame start while the frames ahead
+still owe the output more than that bound leaves room for, as after a long
+walk, until the lag is worked off. The hold is decided two cycles ahead of the
+start, and takes the beats that arrive after that point to carry at most two
+options each. A command on table 0 takes both walker lanes for one cycle,
 so it can cost one input cycle while frames carry more than two options per
 64 bytes of option area, as the power virus does. A command on table 1 or 2
 takes the VNI banks, which every frame reads for two cycles, so it can cost
@@ -304,8 +307,11 @@ in consecutive cycles. It is at most 14 for every frame with up to
 eight options, behind any stream, unless one of the three beats accepted just
 before its first beat carries more than two option headers, whichever frame
 that beat belongs to. A header that straddles two beats is carried by the later
-one. The hold of section 3.6 cannot see those headers in time,
-and the frame can then leave later.
+one. The hold of section 3.6 cannot see those headers in time. Such a frame
+leaves at most 14 + *E* cycles after its first beat, where *E* is half the
+number of headers beyond two that each of those three beats carries, rounded
+up. A beat carries at most 16 headers, so *E* is at most 21 and the latency at
+most 35. The frames behind it keep the bound of 14.
 A control table access during a frame's walk is included in the bound. The
 descriptor of such a frame is offered no later than its first output beat.
 

@@ -439,9 +439,10 @@ frame start behind a frame whose option area was still arriving, including
 the 2-beat frames of the power virus, whose four options are within the
 specified density. Line rate within that density is a requirement and the
 latency bound is stated for it, so the hold keeps the density's two headers
-a beat for unseen beats, and a frame behind a denser beat in those three
-cycles can leave after more than 14 cycles (16 in the dense_tail and
-dense_ahead runs of runs r30 and r34).
+a beat for unseen beats. Each header beyond two in those beats costs the
+walk half a cycle, so a frame behind a denser beat in those three cycles
+leaves within 14 cycles plus that half a cycle a header, rounded up, at most
+35 cycles (30 at most in the dense_tail and dense_ahead runs).
 
 The count of cycle -2 holds the beats that reached the bus by cycle -3. The
 last beat of the frame ahead reaches the bus by cycle 0, so at most three of
@@ -453,6 +454,19 @@ is free when a beat arrives takes its two options in the next cycle and keeps
 pace with the beats, so it ends by cycle 1. A header whose first data words lie
 in the next beat is walked a cycle later, by cycle 2. The frame ahead is thus
 walked by cycle 2 in every case.
+
+The walk holds cover the walk, not the output. A frame that leaves late, after
+a long walk, is still sending when the frames behind it start, and each of them
+would inherit its lag. ``frame_control`` therefore counts the beats on the bus
+that the realigner has not used and the skid buffer has not dropped, split by
+whether their frame has its verdict, and ``lag_hold`` stops a frame start while
+the longer of two waits, plus the beats still waiting for a verdict, exceeds 12
+cycles. One wait is the beats whose frame has its verdict, which drain at one a
+cycle. The other is the walk cycles still owed plus three cycles to the
+verdict. The limit was set with the overload and spacing runs. At 11 the mixed
+streams of the spacing run lose up to 0.8% of line rate, and at 12 the estimate
+can still be a cycle short, so a frame behind a long walk can leave after 15
+cycles (the overload run does so in six of seeds 1 to 12).
 
 The power virus of section 11 meets ``walk_hold_unseen`` at every frame start
 and owes exactly three cycles there, so it keeps line rate with no margin: the last two options of the frame being
@@ -672,9 +686,12 @@ The descriptor queue writes in even cycles and reads in odd ones. It is
 bypassed while empty, so a descriptor goes straight to the output register when
 nothing waits ahead of it. Descriptors come at most one every two cycles on
 average. A one-entry hold in ``frame_control`` takes a second verdict that
-follows a late walk in the next cycle, and the output stage starts frames at
-least two cycles apart, so a backlog of one-beat frames never asks for a
-descriptor every cycle. A full skid buffer, frame record store, option window
+follows a late walk in the next cycle. The output stage starts a frame as soon
+as its descriptor is loaded, in consecutive cycles where the frame ahead has
+one output beat, because a tunnel frame can lose its header beat in the
+realigner and so take one cycle fewer at the output than at the input. A
+backlog of one-beat frames, which only a stalled sink leaves, drains at the
+queue's rate of one descriptor every two cycles. A full skid buffer, frame record store, option window
 pair or descriptor queue deasserts ``s_axis_tready`` through ``back_hold`` and
 never overflows.
 
@@ -719,11 +736,14 @@ Total                               16.8 mV
 ---------
 
 Bumps sit on a 50 um array centred on the die, VDD and VSS alternating in a
-checkerboard, so each rail has a bump about every 71 um. Along each side the
-array takes the phase (a bump on the centre line, or the centre line midway
-between two bumps) that puts more bumps over the die. At the estimated outline
-that gives four columns at ±25 and ±75 um from the centre and five rows at 0,
-±50 and ±100 um, 20 bumps and 10 per rail. Each bump has a 16 um pad and feeds
+checkerboard, so each rail has a bump about every 71 um. A bump serves the
+block only where its pad lies wholly over the die. Along each side the array
+takes the phase (a bump on the centre line, or the centre line midway between
+two bumps) that puts more such bumps over the die. At the frozen outline, a die
+of 177.12 x 263.79 um, that gives four columns at ±25 and ±75 um from the
+centre and five rows at 0, ±50 and ±100 um, 20 bumps and 10 per rail. The
+integration notes, section 6.1, ask the chip for this plan, and the sign-off
+solves the drop for it. Each bump has a 16 um pad and feeds
 every M9 strap of its net under the pad at three points along it. The block has
 no supply pins.
 
@@ -830,6 +850,9 @@ routes at the tree stage, this cut the links between two clock nets from
 
 The power virus is the testbench's workload run. It loads every table and the
 realigner in every cycle, and its activity sets the power for the IR run. The
+run loads the tables and resets the block before its traffic, so power is
+averaged over the traffic alone, from ``traffic_start_ns`` to
+``traffic_end_ns``, which the run prints. The
 following table defines it.
 
 =============================== ===============================================

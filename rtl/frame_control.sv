@@ -7,8 +7,7 @@ module frame_control
 #(
   parameter int FRAME_SLOTS  = 32,
   parameter int SHIFT_COPIES = 16,
-  parameter int LAG_LIMIT    = 12,
-  parameter int LAG_VERDICT  = 3
+  parameter int LAG_LIMIT    = 9
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -373,79 +372,20 @@ module frame_control
   // ==========================================================================
 
   // Beats on the bus that the realigner has not yet used or the skid buffer
-  // dropped, split by whether their frame has its verdict. Beats of frames
-  // with a verdict drain at a beat a cycle. Beats of frames still waiting
-  // drain after the walks still owed and the verdict's own cycles, so a
-  // frame start is held while the longer of the two waits, plus the waiting
-  // beats, exceeds LAG_LIMIT. A frame that left late, after a long walk,
-  // then passes none of its lag on to the frames behind it. Verdicts come
-  // in frame order, so the waiting frames are the newest ones, and the
-  // realigner's head frame waits only while no verdict is stored at all.
-  logic [7:0]                      beats_ready;
-  logic [7:0]                      beats_pending;
-  logic [FRAME_SLOTS-1:0][7:0]     pending_count;
-  logic [INDEX_BITS:0]             pending_frames;
-  logic [INDEX_BITS-1:0]           pending_oldest;
-  logic [INDEX_BITS-1:0]           pending_next;
-  logic                            still_pending;
-  logic                            bus_to_pending;
-  logic [7:0]                      bus_added;
-  logic                            head_pending;
-  logic [7:0]                      head_used;
-  logic [7:0]                      ready_used;
-  logic [7:0]                      verdict_moved;
-  logic [8:0]                      verdict_wait;
-  logic [8:0]                      lag_wait;
-
-  assign still_pending  = (pending_frames - (INDEX_BITS + 1)'(verdict_in_valid)) != '0;
-  assign bus_added      = 8'(beat_valid) - 8'(beat_skipped);
-  assign bus_to_pending = beat_valid && (beat_first || still_pending);
-  assign head_pending   = !verdict_valid && (pending_frames != '0);
-  assign head_used      = head_pending ? 8'(beats_used) : 8'd0;
-  assign ready_used     = head_pending ? 8'd0 : 8'(beats_used);
-  assign verdict_moved  = verdict_in_valid ? pending_count[pending_oldest] : 8'd0;
+  // dropped. They drain at a beat a cycle once the walks still owed have
+  // ended, so a frame start is held while the two together exceed
+  // LAG_LIMIT. A frame that left late, after a long walk or a dense beat,
+  // then passes none of its lag on to the frames behind it.
+  logic [7:0] beats_owed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beats_ready    <= '0;
-      beats_pending  <= '0;
-      pending_frames <= '0;
-      pending_oldest <= '0;
-      pending_next   <= '0;
+      beats_owed <= '0;
     end else begin
-      beats_ready    <= beats_ready + verdict_moved - ready_used + (bus_to_pending ? 8'd0 : bus_added);
-      beats_pending  <= beats_pending - verdict_moved - head_used + (bus_to_pending ? bus_added : 8'd0);
-      pending_frames <= pending_frames + (INDEX_BITS + 1)'(beat_valid && beat_first)
-                                       - (INDEX_BITS + 1)'(verdict_in_valid);
-      if (beat_valid && beat_first) begin
-        pending_next <= pending_next + 1'b1;
-      end
-      if (verdict_in_valid) begin
-        pending_oldest <= pending_oldest + 1'b1;
-      end
+      beats_owed <= beats_owed + 8'(beat_valid) - 8'(beat_skipped) - 8'(beats_used);
     end
   end
 
-  // The bus adds to the newest waiting frame, the realigner takes from the
-  // oldest
-  for (genvar slot = 0; slot < FRAME_SLOTS; slot++) begin : g_pending
-    logic bus_here;
-    logic head_here;
-
-    assign bus_here  = bus_to_pending && !beat_first && ((pending_next - 1'b1) == INDEX_BITS'(slot));
-    assign head_here = head_pending && (pending_oldest == INDEX_BITS'(slot));
-
-    always_ff @(posedge clk) begin
-      if (beat_valid && beat_first && (pending_next == INDEX_BITS'(slot))) begin
-        pending_count[slot] <= bus_added;
-      end else if (bus_here || head_here) begin
-        pending_count[slot] <= pending_count[slot] + (bus_here ? bus_added : 8'd0) - (head_here ? head_used : 8'd0);
-      end
-    end
-  end
-
-  assign verdict_wait = {1'b0, walk_owed} + 9'(LAG_VERDICT);
-  assign lag_wait     = ((beats_pending != 8'd0) && (verdict_wait > {1'b0, beats_ready})) ? verdict_wait : {1'b0, beats_ready};
-  assign lag_hold     = (lag_wait + {1'b0, beats_pending}) > 9'(LAG_LIMIT);
+  assign lag_hold = ({1'b0, beats_owed} + {1'b0, walk_owed}) > 9'(LAG_LIMIT);
 
 endmodule

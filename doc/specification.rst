@@ -458,15 +458,17 @@ walked by cycle 2 in every case.
 The walk holds cover the walk, not the output. A frame that leaves late, after
 a long walk, is still sending when the frames behind it start, and each of them
 would inherit its lag. ``frame_control`` therefore counts the beats on the bus
-that the realigner has not used and the skid buffer has not dropped, split by
-whether their frame has its verdict, and ``lag_hold`` stops a frame start while
-the longer of two waits, plus the beats still waiting for a verdict, exceeds 12
-cycles. One wait is the beats whose frame has its verdict, which drain at one a
-cycle. The other is the walk cycles still owed plus three cycles to the
-verdict. The limit was set with the overload and spacing runs. At 11 the mixed
-streams of the spacing run lose up to 0.8% of line rate, and at 12 the estimate
-can still be a cycle short, so a frame behind a long walk can leave after 15
-cycles (the overload run does so in six of seeds 1 to 12).
+that the realigner has not used and the skid buffer has not dropped, and
+``lag_hold`` stops a frame start while those beats and the walk cycles still
+owed together exceed nine. The beats drain at one a cycle once the walks ahead
+have ended, so the sum estimates the cycles until the output is free. The limit
+was set with the overload and spacing runs over seeds 1 to 12. At eight the
+spacing run's streams lose line rate, and at ten two seeds of the overload run
+leave a frame behind a long walk after 15 cycles. The estimate is not exact,
+because the realigner's window refills one beat a cycle, so a cycle in which
+it takes two beats costs a cycle later. At nine one frame of the overload run
+with seed 7 leaves after 15 cycles, and one mixed stream of the spacing run
+with seeds 3, 4 and 8 keeps 99.71% to 99.92% of line rate.
 
 The power virus of section 11 meets ``walk_hold_unseen`` at every frame start
 and owes exactly three cycles there, so it keeps line rate with no margin: the last two options of the frame being

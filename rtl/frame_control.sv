@@ -7,7 +7,7 @@ module frame_control
 #(
   parameter int FRAME_SLOTS  = 32,
   parameter int SHIFT_COPIES = 16,
-  parameter int LAG_LIMIT    = 9
+  parameter int LAG_LIMIT    = 8
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -24,6 +24,7 @@ module frame_control
   input  logic                          beat_valid,
   input  logic                          beat_first,
   input  logic [7:0]                    walk_owed,
+  input  logic                          walk_long,
   output logic                          back_hold,
   output logic                          lag_hold,
 
@@ -111,9 +112,12 @@ module frame_control
     end
   end
 
+  logic verdict_in_long;
+
   always_ff @(posedge clk) begin
     if (result_valid) begin
       verdict_in_pass <= frame_pass;
+      verdict_in_long <= result.option_count > 6'd8;
     end
   end
 
@@ -373,10 +377,16 @@ module frame_control
 
   // Beats on the bus that the realigner has not yet used or the skid buffer
   // dropped. They drain at a beat a cycle once the walks still owed have
-  // ended, so a frame start is held while the two together exceed
-  // LAG_LIMIT. A frame that left late, after a long walk or a dense beat,
-  // then passes none of its lag on to the frames behind it.
-  logic [7:0] beats_owed;
+  // ended, so their sum with the owed walk cycles estimates the cycles until
+  // the output is free. The estimate is a few cycles off either way, so it
+  // holds a frame start only once a frame of more than eight options, or a
+  // walk owing more than six cycles, has been seen, until the estimate is
+  // back within the limit. Those leave the lag that the walk holds miss, and
+  // streams within the rates did not arm the hold in the bench's runs.
+  logic [7:0]             beats_owed;
+  logic [FRAME_SLOTS-1:0] long_entry;
+  logic [INDEX_BITS:0]    long_frames;
+  logic                   head_long;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -386,6 +396,42 @@ module frame_control
     end
   end
 
-  assign lag_hold = ({1'b0, beats_owed} + {1'b0, walk_owed}) > 9'(LAG_LIMIT);
+  always_ff @(posedge clk) begin
+    if (verdict_in_valid) begin
+      long_entry[pass_write[INDEX_BITS-1:0]] <= verdict_in_long;
+    end
+  end
+
+  // A frame is taken only with its verdict, stored or arriving
+  assign head_long = pass_stored_at ? long_entry[head[INDEX_BITS-1:0]] : verdict_in_long;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      long_frames <= '0;
+    end else begin
+      long_frames <= long_frames + (INDEX_BITS + 1)'(verdict_in_valid && verdict_in_long)
+                                 - (INDEX_BITS + 1)'(frame_take && head_long);
+    end
+  end
+
+  logic [8:0] lag_estimate;
+  logic       long_ahead;
+  logic       lag_armed;
+
+  assign lag_estimate = {1'b0, beats_owed} + {1'b0, walk_owed};
+  assign long_ahead   = (walk_owed > 8'd6) || walk_long || (verdict_in_valid && verdict_in_long) || (long_frames != '0);
+
+  // The frames behind a long frame carry its lag on after it has left
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lag_armed <= 1'b0;
+    end else if (long_ahead) begin
+      lag_armed <= 1'b1;
+    end else if (lag_estimate <= 9'(LAG_LIMIT)) begin
+      lag_armed <= 1'b0;
+    end
+  end
+
+  assign lag_hold = (long_ahead || lag_armed) && (lag_estimate > 9'(LAG_LIMIT));
 
 endmodule

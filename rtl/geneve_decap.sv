@@ -116,6 +116,7 @@ module geneve_decap
   logic [COUNTERS-1:0] count_event;
   logic                back_hold;
   logic                lag_hold;
+  logic                walk_long;
 
   axil_slave u_axil_slave (
     .clk            (cfg_clk),
@@ -415,7 +416,8 @@ module geneve_decap
     .match_words        (match_words),
     .match_data         (match_data),
     .result_valid       (result_valid),
-    .result             (result)
+    .result             (result),
+    .walk_long          (walk_long)
   );
 
   vni_lookup u_vni_lookup (
@@ -519,6 +521,7 @@ module geneve_decap
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .walk_owed          (walk_owed),
+    .walk_long          (walk_long),
     .back_hold          (back_hold),
     .lag_hold           (lag_hold),
     .drop_rules         (drop_rules),

@@ -46,7 +46,10 @@ module metadata_extract
 
   // Frame result
   output logic                 result_valid,
-  output frame_result_t        result
+  output frame_result_t        result,
+
+  // More than eight options walked so far in the frame being walked
+  output logic                 walk_long
 );
 
   // ==========================================================================
@@ -200,6 +203,7 @@ module metadata_extract
   end
 
   assign result_valid = end_valid;
+  assign walk_long    = option_count > 6'd8;
 
   always_comb begin
     result                    = '0;

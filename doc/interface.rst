@@ -277,9 +277,9 @@ falls for one cycle.
 
 A frame with more options holds the input at the next frame start for the
 extra walk cycles, so that the frames behind it keep the latency bound of
-section 3.7. The input is also held at a frame start while the frames ahead
-still owe the output more than that bound leaves room for, as after a long
-walk, until the lag is worked off. The hold is decided two cycles ahead of the
+section 3.7. After a frame with more than eight options, the input is also
+held at frame starts while the frames ahead still owe the output more than
+that bound leaves room for, until the lag is worked off. The hold is decided two cycles ahead of the
 start, and takes the beats that arrive after that point to carry at most two
 options each. A command on table 0 takes both walker lanes for one cycle,
 so it can cost one input cycle while frames carry more than two options per

@@ -458,17 +458,26 @@ walked by cycle 2 in every case.
 The walk holds cover the walk, not the output. A frame that leaves late, after
 a long walk, is still sending when the frames behind it start, and each of them
 would inherit its lag. ``frame_control`` therefore counts the beats on the bus
-that the realigner has not used and the skid buffer has not dropped, and
-``lag_hold`` stops a frame start while those beats and the walk cycles still
-owed together exceed nine. The beats drain at one a cycle once the walks ahead
-have ended, so the sum estimates the cycles until the output is free. The limit
-was set with the overload and spacing runs over seeds 1 to 12. At eight the
-spacing run's streams lose line rate, and at ten two seeds of the overload run
-leave a frame behind a long walk after 15 cycles. The estimate is not exact,
-because the realigner's window refills one beat a cycle, so a cycle in which
-it takes two beats costs a cycle later. At nine one frame of the overload run
-with seed 7 leaves after 15 cycles, and one mixed stream of the spacing run
-with seeds 3, 4 and 8 keeps 99.71% to 99.92% of line rate.
+that the realigner has not used and the skid buffer has not dropped. These
+drain at one a cycle once the walks ahead have ended, so their sum with the
+walk cycles still owed estimates the cycles until the output is free, and
+``lag_hold`` stops a frame start while the sum exceeds eight. The estimate is
+a cycle or two off either way, because the realigner's window refills one beat
+a cycle, so a cycle in which it takes two beats costs a cycle later. Applied
+to every frame start it lost up to 1.5% of line rate within the rates at a
+limit of nine and still let frames behind long walks leave after 15 cycles.
+The hold is therefore armed only by a frame of more than eight options, from
+the walk of its ninth option until the realigner has taken it, or by a walk
+that owes more than six cycles, and it stays armed until the sum is back
+within the limit. Frames within the rates did not arm it in any run of the
+bench, and with it the overload run passes with seeds 1 to 32.
+
+The realigner takes at most one beat a cycle on average, so a stream at full
+rate cannot make up a cycle that the window loses after a two-beat step. In
+the mixed streams of the spacing run such cycles add up: seeds 12 and 32
+leave one frame after 15 cycles and seed 30 leaves frames after up to 21
+cycles, at 100% of line rate. This is a miss of the latency bound that no
+hold covers without losing line rate.
 
 The power virus of section 11 meets ``walk_hold_unseen`` at every frame start
 and owes exactly three cycles there, so it keeps line rate with no margin: the last two options of the frame being

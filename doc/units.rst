@@ -127,9 +127,9 @@ Signal               Width  Meaning
                             together owe more than three walk cycles. It
                             stops a frame start behind a frame whose first
                             beat reached the bus since the count.
-``lag_hold``         1      from ``frame_control``, high while the beats owed
-                            to the realigner and the walk still owed would
-                            keep the next frame's output past the bound.
+``lag_hold``         1      from ``frame_control``, high after a long walk
+                            while the beats owed to the realigner and the
+                            walk cycles still owed exceed eight.
 ``frame_start_ok``   1      the option window for the next frame is free or
                             closes this cycle. A first beat waits in the input
                             register while it is low.

@@ -92,44 +92,8 @@ module skid_buffer
   assign write_now  = beat_kept && !bypass;
   assign write_half = write_ptr[0];
 
-  // A read keeps its half. A beat that arrives for the half that a read may
-  // take waits a cycle in the staging register and is written in the next
-  // cycle, when reads have moved to the other half; that write in turn
-  // keeps a read of its half waiting, which happens only after a cycle
-  // without a read.
-  logic                 stage_valid;
-  logic                 stage_half;
-  logic [5:0]           stage_word;
-  logic [BEAT_BITS-1:0] stage_data;
-  logic                 stage_load;
-  logic                 stage_clk;
-  logic                 write_direct;
-
-  assign stage_load   = beat_kept && !buffer_empty && (write_half == read_ptr[0]);
-  assign write_direct = write_now && !stage_load;
-
-  assign read_now = !buffer_empty && read_room && !(stage_valid && (stage_half == read_ptr[0]));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= stage_load;
-    end
-  end
-
-  clock_gate u_stage_gate (
-    .clk        (clk),
-    .enable     (stage_load),
-    .test_enable(scan_en),
-    .gated_clk  (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_half <= write_half;
-    stage_word <= write_ptr[6:1];
-    stage_data <= beat_data;
-  end
+  // A write takes its half in its arrival cycle, so a read of that half waits
+  assign read_now = !buffer_empty && read_room && !(write_now && (write_half == read_ptr[0]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -170,23 +134,19 @@ module skid_buffer
 
   logic [BEAT_BITS-1:0] half_rdata [2];
 
-  // A half takes the staged write's address when one is due there, else the
-  // read address whenever a read may take it, else the write address. This
-  // keeps the window's late room off the address.
+  // A half takes the write address whenever a kept beat is due there. A
+  // bypass then leaves it unused, and no read can be issued, because the
+  // buffer is empty. This keeps the window's late room off the address.
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic                 half_write;
-    logic                 half_staged;
-    logic                 half_read;
-    logic                 half_readable;
-    logic [5:0]           half_addr;
-    logic [BEAT_BITS-1:0] half_wdata;
+    logic       half_write;
+    logic       half_read;
+    logic       half_due;
+    logic [5:0] half_addr;
 
-    assign half_staged   = stage_valid && (stage_half == 1'(half));
-    assign half_readable = !buffer_empty && (read_ptr[0] == 1'(half));
-    assign half_write    = half_staged || (write_direct && (write_half == 1'(half)));
-    assign half_read     = read_now && (read_ptr[0] == 1'(half));
-    assign half_addr     = half_staged ? stage_word : half_readable ? read_ptr[6:1] : write_ptr[6:1];
-    assign half_wdata    = half_staged ? stage_data : beat_data;
+    assign half_due   = beat_kept && (write_half == 1'(half));
+    assign half_write = write_now && (write_half == 1'(half));
+    assign half_read  = read_now && (read_ptr[0] == 1'(half));
+    assign half_addr  = half_due ? write_ptr[6:1] : read_ptr[6:1];
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       sram_64x256 u_sram (
@@ -195,7 +155,7 @@ module skid_buffer
         .ce         (half_write || half_read),
         .we         (half_write),
         .addr       (half_addr),
-        .wdata      (half_wdata[bank*256 +: 256]),
+        .wdata      (beat_data[bank*256 +: 256]),
         .rdata      (half_rdata[half][bank*256 +: 256])
       );
     end

@@ -311,10 +311,8 @@ one. The hold of section 3.6 cannot see those headers in time. Such a frame
 leaves at most 14 + *E* cycles after its first beat, where *E* is half the
 number of headers beyond two that each of those three beats carries, rounded
 up. A beat carries at most 16 headers, so *E* is at most 21 and the latency at
-most 35. The frames behind it keep the bound of 14. In some mixes of frame
-shapes offered at full rate the realigner falls behind a cycle at a time, and
-a frame can then leave after more than 14 cycles (up to 21 in the testbench's
-spacing run).
+most 35. The frame right behind it can leave after 15 cycles, and the frames
+after that keep the bound of 14.
 A control table access during a frame's walk is included in the bound. The
 descriptor of such a frame is offered no later than its first output beat.
 

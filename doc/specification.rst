@@ -459,25 +459,22 @@ The walk holds cover the walk, not the output. A frame that leaves late, after
 a long walk, is still sending when the frames behind it start, and each of them
 would inherit its lag. ``frame_control`` therefore counts the beats on the bus
 that the realigner has not used and the skid buffer has not dropped. These
-drain at one a cycle once the walks ahead have ended, so their sum with the
-walk cycles still owed estimates the cycles until the output is free, and
-``lag_hold`` stops a frame start while the sum exceeds eight. The estimate is
-a cycle or two off either way, because the realigner's window refills one beat
-a cycle, so a cycle in which it takes two beats costs a cycle later. Applied
-to every frame start it lost up to 1.5% of line rate within the rates at a
-limit of nine and still let frames behind long walks leave after 15 cycles.
-The hold is therefore armed only by a frame of more than eight options, from
-the walk of its ninth option until the realigner has taken it, or by a walk
-that owes more than six cycles, and it stays armed until the sum is back
-within the limit. Frames within the rates did not arm it in any run of the
-bench, and with it the overload run passes with seeds 1 to 32.
-
-The realigner takes at most one beat a cycle on average, so a stream at full
-rate cannot make up a cycle that the window loses after a two-beat step. In
-the mixed streams of the spacing run such cycles add up: seeds 12 and 32
-leave one frame after 15 cycles and seed 30 leaves frames after up to 21
-cycles, at 100% of line rate. This is a miss of the latency bound that no
-hold covers without losing line rate.
+drain at about one a cycle once the walks ahead have ended, so their sum with
+the walk cycles still owed estimates the cycles until the output is free, and
+``lag_hold`` stops a frame start while the sum exceeds seven. The estimate is a
+cycle or two off either way, because the realigner's window refills one beat a
+cycle and a read of a half that is being written waits. Applied to every frame
+start, at a limit of nine, it lost up to 1.5% of line rate within the rates
+and still let frames behind long walks leave after 15 cycles. The hold is
+therefore armed only by a frame of more than eight options, from the walk of
+its ninth option until the realigner has taken it, or by a walk that owes more
+than six cycles, and it stays armed until the sum is back within the limit.
+Frames within the rates did not arm it in any run of the bench. With it the
+overload and spacing runs pass with seeds 1 to 32. A frame right behind a
+frame that is exempt under the Geneve Decapsulation Engine Interface, section
+3.7, can still leave after 15 cycles (the dense_tail run with 17 of seeds 1 to
+32), because the dense beats ahead of the exempt frame owe a walk that the
+estimate sees late.
 
 The power virus of section 11 meets ``walk_hold_unseen`` at every frame start
 and owes exactly three cycles there, so it keeps line rate with no margin: the last two options of the frame being
@@ -688,9 +685,8 @@ The skid buffer is split into two halves, macros 0 and 1 (half 0) and macros 2
 and 3 (half 1). Beat *n* of the stream goes to half *n* mod 2 at word (*n* / 2)
 mod 64, and each macro of a half holds 256 bits of the beat. Half 0 is written in
 even cycles and read in odd ones, and half 1 the other way round, so the buffer
-takes one beat and gives one beat every cycle. A beat that arrives in its half's
-read slot waits one cycle in a staging register and is written in the next
-slot. No beat ever waits for a following beat, so a lone one-beat frame leaves
+takes one beat and gives one beat every cycle. A write takes its half in its
+arrival cycle, and a read of that half waits a cycle. No beat ever waits for a following beat, so a lone one-beat frame leaves
 as soon as its verdict is known. Pointers count beats, not words.
 
 The descriptor queue writes in even cycles and reads in odd ones. It is

@@ -64,8 +64,8 @@ and spacing runs.
 ========================================== ===================== ========================
 Form of the hold                           Overload, seeds fail  Spacing, seeds fail
 ========================================== ===================== ========================
-sum > 9 at every start, no staging         1 of 8 (15 cycles)    0 of 8, but 99.5% in a
-(commit 2d1afa8)                                                 rated stream at 8
+sum > 9 at every start, no staging         3 of 8 (15 cycles)    0 of 8 (at 8: 8 of 8,
+(commit 2d1afa8)                                                 down to 99.4%)
 sum > 9 at every start, staging            5 of 32 (15 cycles)   10 of 32 (99.71% to
 (commit f7e6b2b)                                                 98.5% of line rate)
 split by verdict, > 12, staging            6 of 12 (15 cycles)   1 of 12 (15 cycles)

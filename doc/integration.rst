@@ -179,38 +179,36 @@ block is signed off flat, from its bumps down, so its own grid may use the
 whole of it. If the block becomes one level of a hierarchy, or the drop of the
 package and the chip's own grid is counted against the same limit, the limit
 must be shared out between the levels, since their drops add. The block's
-grid uses 1.35% of 0.7 V at its worst pin at 1.25 times the power (release
-1.1, run r34), less than half of the limit, which leaves 1.65% (11.6 mV)
-for the levels above it. That figure follows the workload run's mean power
-(section 6.5). A chip whose budget assumes back-to-back traffic alone
-should take release 1.0's 1.54% (run r30), since the power of the traffic
-cycles did not change.
+grid uses 1.83% of 0.7 V at its worst pin at 1.25 times the power (release
+1.2, run r37), which leaves 1.17% (8.2 mV) for the levels above it. The
+figure is solved at the bump plan of section 6.1 and at the power of the
+workload run's traffic span, the power virus's own load (section 6.5).
 
 6.3 Static drop at release
 --------------------------
 
 The following maps give the static drop of both rails of the released
-database (release 1.1, run r34) at the power-virus workload's activity, coloured on a
+database (release 1.2, run r37) at the power-virus workload's activity, coloured on a
 scale from 0 to 16.8 mV, the limit at the workload's own power. The worst
 pins are ringed and numbered. Each map gives the worst drop at 1 and 1.25
 times the workload's power (``make ir-maps``, from the sign-off's pin
 voltages).
 
-.. image:: ../runs/images/r34_ir_vdd.png
+.. image:: ../runs/images/r37_ir_vdd.png
    :width: 320
-   :alt: VDD static drop, run r34
+   :alt: VDD static drop, run r37
 
-.. image:: ../runs/images/r34_ir_vss.png
+.. image:: ../runs/images/r37_ir_vss.png
    :width: 320
-   :alt: VSS static rise, run r34
+   :alt: VSS static rise, run r37
 
 The following table gives the worst pins.
 
 =========== ========== ========== =============================================
 Rail        Drop       At 1.25x   Worst pin
 =========== ========== ========== =============================================
-VDD         7.55 mV    9.44 mV    ``core_clk`` tree buffer that carries the twelve SRAM taps, west of the skid column, (74.1, 114.8) um
-VSS         5.76 mV    7.20 mV    SRAM clock tap of skid half 0 bank 1, (60.6, 76.7) um
+VDD         10.27 mV   12.84 mV   ``core_clk`` leaf buffer west of the skid column, (74.6, 118.5) um
+VSS         9.84 mV    12.30 mV   clock pin of VNI bank 0, north-west corner, (10.5, 240.4) um
 =========== ========== ========== =============================================
 
 6.4 Hot-spot changes
@@ -226,19 +224,19 @@ command's worst pin at the workload's power, timing is the sign-off
 command's, insertion delay the clock report's at SS, and overflow the global
 router's before detailed routing.
 
-=========================== ========= ========= ========= ========= ========= ========= =========
-Figure                      r20       r21       r22       r23       r24       r30       r34
-=========================== ========= ========= ========= ========= ========= ========= =========
-Static drop, VDD            7.46 mV   9.62 mV   8.01 mV   43.8 mV   10.7 mV   7.92 mV   7.55 mV
-Static drop, VSS            10.2 mV   9.82 mV   8.53 mV   44.0 mV   11.4 mV   8.63 mV   5.76 mV
-Worst rail at 1.25x power   1.83%     1.75%     1.52%     7.85%     2.04%     1.54%     1.35%
-Setup slack, SS             +42.1 ps  +32.0 ps  +34.8 ps  +33.1 ps  +38.3 ps  +45.0 ps  +47.8 ps
-Hold slack, FF              +7.0 ps   +8.0 ps   +10.0 ps  +10.4 ps  +9.8 ps   +10.8 ps  +10.5 ps
-core_clk insertion, mean    309.8 ps  306.8 ps  309.0 ps  \-        300.6 ps  298.4 ps  310.8 ps
-core_clk insertion, largest 333.8 ps  344.6 ps  341.9 ps  \-        327.8 ps  331.7 ps  333.8 ps
-Overflow before detailed    7         4         1         0         0         10        0
+=========================== ========= ========= ========= ========= ========= ========= ========= =========
+Figure                      r20       r21       r22       r23       r24       r30       r34       r37
+=========================== ========= ========= ========= ========= ========= ========= ========= =========
+Static drop, VDD            7.46 mV   9.62 mV   8.01 mV   43.8 mV   10.7 mV   7.92 mV   7.55 mV   10.3 mV
+Static drop, VSS            10.2 mV   9.82 mV   8.53 mV   44.0 mV   11.4 mV   8.63 mV   5.76 mV   9.84 mV
+Worst rail at 1.25x power   1.83%     1.75%     1.52%     7.85%     2.04%     1.54%     1.35%     1.83%
+Setup slack, SS             +42.1 ps  +32.0 ps  +34.8 ps  +33.1 ps  +38.3 ps  +45.0 ps  +47.8 ps  +33.7 ps
+Hold slack, FF              +7.0 ps   +8.0 ps   +10.0 ps  +10.4 ps  +9.8 ps   +10.8 ps  +10.5 ps  +10.4 ps
+core_clk insertion, mean    309.8 ps  306.8 ps  309.0 ps  \-        300.6 ps  298.4 ps  310.8 ps  310.9 ps
+core_clk insertion, largest 333.8 ps  344.6 ps  341.9 ps  \-        327.8 ps  331.7 ps  333.8 ps  345.4 ps
+Overflow before detailed    7         4         1         0         0         10        0         1
 routing
-=========================== ========= ========= ========= ========= ========= ========= =========
+=========================== ========= ========= ========= ========= ========= ========= ========= =========
 
 Run r23 was stopped after its drop check, so its clock report was not made.
 The changes were these.
@@ -278,6 +276,12 @@ The changes were these.
    not. All twelve SRAM taps now hang on one ``core_clk`` tree buffer west
    of the skid column, which is the worst VDD pin at 7.55 mV, 45% of the
    limit.
+7. No change of the grid, for release 1.2 (run r37). The drop is now solved
+   at the chip's bump plan of section 6.1, 20 bumps against the 24 of the
+   earlier plan, whose north and south rows stood on the die edge, and at
+   the power of the workload run's traffic span, 112.7 mW against the whole
+   run's mean of 77.4 mW in run r34. The worst pin is again the ``core_clk``
+   leaf buffer west of the skid column, at 10.3 mV, 61% of the limit.
 
 The following pictures are the VSS maps of runs r20, r21, r22 and r24, and
 the VDD map of run r23, each coloured from no drop (blue) to that run's worst
@@ -314,8 +318,17 @@ strap side feeds.
 6.5 Power
 ---------
 
-The block draws 77.4 mW at TT on the power-virus workload in release 1.1
-(run r34), against 98.1 mW in release 1.0 (run r30). Both figures are the
+The block draws 112.7 mW at TT on the power-virus workload in release 1.2
+(run r37). The figure is the sign-off command's, from the workload run's
+activity on the routed netlist with its extracted parasitics, taken over the
+run's traffic span of 2,800 ``core_clk`` cycles of back-to-back two-beat
+frames that read every table in every cycle. It is the power for the drop of
+section 6.2 and the figure for a chip's budget. Its split by group was not
+made, because the split reads the sign-off's final report, which run r37 had
+not written when this was recorded.
+
+The earlier releases took the power over the whole workload run instead.
+Release 1.1 drew 77.4 mW (run r34) and release 1.0 98.1 mW (run r30). Both figures are the
 sign-off command's, from the workload run's activity on the routed netlist
 with its extracted parasitics, averaged over the whole run of 5,466
 ``core_clk`` cycles, of which 2,800 carry traffic and the rest load the
@@ -341,9 +354,8 @@ every cycle (2.5, 1.5 and 1.0 mW), added to each macro's own Liberty power.
 Each SRAM's clock now stops in cycles without an access, so its Liberty
 power follows its enable, and the SRAM saving of 1.1 lies in the idle
 cycles of the run. Every SRAM is enabled in each cycle of back-to-back
-traffic, so the gates save nothing there. The power of the traffic cycles
-alone was not computed. The SRAM views are typical only, so every power
-figure is an estimate.
+traffic, so the gates save nothing there. The SRAM views are typical only,
+so every power figure is an estimate.
 
 7. Test
 =======

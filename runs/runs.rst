@@ -49,6 +49,8 @@ r32   14107da   GDS            +30.4      0             +4.4   1          0     
 r33   01d6753   GDS            +47.8      0             +10.5  0          0     10,324        69,217
 r34   8c34629   sign-off       +47.8      0             +10.5  0          0     10,324        69,217
 r35   6009239   clock tree     \-         \-            \-     \-         \-    10,324        69,217
+r36   80c9c25   bench          \-         \-            \-     \-         \-    \-            \-
+r37   80c9c25   sign-off       +33.7      0             +10.4  1          0     \-            69,417
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
@@ -103,3 +105,5 @@ Each record below gives its cause and fix.
 * Run r33: Delay Cells for Hold Repair
 * Run r34: Release Run
 * Run r35: SRAM Taps Spread over Nets
+* Run r36: Lag Hold, Output Starts and Skid Staging
+* Run r37: Release Run

@@ -57,9 +57,14 @@ had ended when this record was written passed:
    PASS  gatesim      24 of 24 items passed, 1742 s
    PASS  ir           2 of 2 items passed, 1986 s
    PASS  routing      6 of 6 items passed, 2092 s
+   PASS  drc          3 of 3 items passed, 2469 s
+   PASS  mutants      2 of 2 items passed, 2622 s
 
-The timing audit (exceptions, constrained, clocks, SDC), mutants, DRC, the
-fault check and the project's checks after the sign-off command were still
+The mutant check caught 27 of 30 in the full draw and 19 of 20 in control
+logic; the survivors are 9, 14 and 18, and 105 in control logic, as in run
+r34 (mutant 9, proved equivalent by ``make prove-mutant9``, counts as a
+survivor when the sign-off's own proof is cut off). The timing audit
+(exceptions, constrained, clocks, SDC), the fault check and the project's checks after the sign-off command were still
 running when the session's time ran out, so their verdicts on this commit
 are not recorded here, and neither is ``runs/signoff.csv``, which the run
 writes at its end; the file in the repository is still release 1.1's. In

@@ -53,7 +53,8 @@ nearest the hand-off sheet's estimate of 47,000 cells (run r03).
 =================
 
 Every port passes through exactly one flop inside the block, with no logic
-between pin and flop, except the four incoming readies. The following table
+between pin and flop, except the four incoming readies and the stream input's
+first entry. The following table
 gives the register at each group of ports.
 
 .. list-table::
@@ -63,7 +64,8 @@ gives the register at each group of ports.
    * - Ports
      - Register at the port
    * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``
-     - input register of two entries
+     - input register of two entries, whose first entry takes the pins or
+       the second entry through a two-input select
    * - ``s_axis_tready``
      - flop, reset from the second synchronizer stage
    * - ``m_axis_*`` outputs, ``m_desc_data``, ``m_desc_valid``
@@ -104,8 +106,8 @@ This leaves 478 ps for a buffer tree to 578 enables on the stream side, about
 440 ps after the 5% derate and flop setup (estimate). The two output channels
 are independent masters. The output stage counts the frames that each channel is
 ahead and offers at most one frame ahead on either, as the Geneve Decapsulation
-Engine Interface, section 3.6, requires. It also starts frames at least two
-cycles apart.
+Engine Interface, section 3.6, requires. A frame can start on ``m_axis`` in
+the cycle after the last beat of the frame ahead.
 
 The readies reach logic through a buffer at the port and nothing else, so
 their hold paths are short. The port delays count from the register nearest

@@ -49,6 +49,11 @@ module frame_control
   // Skid buffer
   input  logic                          beat_skipped,
   input  logic                          buffer_low,
+  input  logic                          read_frame_end,
+  input  logic [2:0]                    beats_passed,
+  output logic                          read_strip_valid,
+  output logic [2:0]                    read_strip_beats,
+  output logic                          read_drop,
 
   // Descriptor queue
   output logic                          desc_valid,
@@ -289,6 +294,34 @@ module frame_control
   assign pass_arrives_after  = verdict_in_valid && (pass_ahead == (INDEX_BITS + 1)'(1));
 
   // ==========================================================================
+  // Frame at the buffer's read side
+  // ==========================================================================
+
+  // The skid buffer passes over stored beats that the realigner would drop,
+  // so it needs the strip and verdict of the frame of its next beat. Only
+  // stored entries are used, since an entry written this cycle is a cycle
+  // late for the pointer logic.
+  logic [INDEX_BITS:0] read_frame;
+  logic [INDEX_BITS:0] read_strips;
+  logic [INDEX_BITS:0] read_verdicts;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_frame <= '0;
+    end else if (read_frame_end) begin
+      read_frame <= read_frame + (INDEX_BITS + 1)'(1);
+    end
+  end
+
+  // Entries ahead of the read frame, negative while its record is due
+  assign read_strips   = strip_write - read_frame;
+  assign read_verdicts = pass_write - read_frame;
+
+  assign read_strip_valid = !read_strips[INDEX_BITS] && (read_strips != '0);
+  assign read_strip_beats = strip_entry[read_frame[INDEX_BITS-1:0]][8:6];
+  assign read_drop        = !read_verdicts[INDEX_BITS] && (read_verdicts != '0) && !pass_entry[read_frame[INDEX_BITS-1:0]];
+
+  // ==========================================================================
   // Head registers
   // ==========================================================================
 
@@ -392,7 +425,7 @@ module frame_control
     if (rst) begin
       beats_owed <= '0;
     end else begin
-      beats_owed <= beats_owed + 8'(beat_valid) - 8'(beat_skipped) - 8'(beats_used);
+      beats_owed <= beats_owed + 8'(beat_valid) - 8'(beat_skipped) - 8'(beats_used) - 8'(beats_passed);
     end
   end
 

@@ -17,6 +17,7 @@ module frame_realign
   input  logic [BEAT_BITS-1:0]          fill_data,
   input  logic                          fill_last,
   input  logic [5:0]                    fill_bytes,
+  input  logic [1:0]                    fill_position,
   output logic                          window_room,
   output logic                          window_room_two,
 
@@ -55,7 +56,6 @@ module frame_realign
   logic [1:0]           count;
   logic [1:0]           pops;
   logic [1:0]           remaining;
-  logic [1:0]           fill_position;
 
   assign remaining       = count - pops;
   assign window_room     = remaining != 2'd3;
@@ -112,20 +112,11 @@ module frame_realign
     end
   end
 
-  // Beat position in its frame, counted up to 2
   always_ff @(posedge clk) begin
     if (rst) begin
-      count         <= '0;
-      fill_position <= '0;
+      count <= '0;
     end else begin
       count <= remaining + 2'(fill_valid);
-      if (fill_valid) begin
-        if (fill_last) begin
-          fill_position <= 2'd0;
-        end else if (fill_position != 2'd2) begin
-          fill_position <= fill_position + 2'd1;
-        end
-      end
     end
   end
 
@@ -133,10 +124,11 @@ module frame_realign
   // Head frame
   // ==========================================================================
 
-  // The first and second beats of a frame wait in the window until the
-  // strip is known, and are dropped here if they lie before it. Later header
-  // beats never reach the window. A record arriving this cycle serves only
-  // to drop them, so output beats are built from the registered strip alone.
+  // The first and second beats of a frame that reached the window before
+  // its strip was known are dropped here if they lie before it. Other header
+  // beats never reach the window, and each beat brings its position from the
+  // skid buffer. A record arriving this cycle serves only to drop them, so
+  // output beats are built from the registered strip alone.
   logic       first_valid;
   logic       second_valid;
   logic       first_header;
@@ -164,8 +156,7 @@ module frame_realign
 
   assign first_header = !entry_last[0] && header_beat(entry_position[0], shift_beats);
   assign first_skip   = first_valid && strip_valid && !entry_last[0] && header_beat(entry_position[0], strip_beats);
-  assign second_skip  = first_skip && (entry_position[0] == 2'd0) && second_valid && (strip_beats > 3'd1)
-                     && !entry_last[1];
+  assign second_skip  = first_skip && second_valid && !entry_last[1] && header_beat(entry_position[1], strip_beats);
   assign first_used   = first_valid && shift_valid && !first_header;
 
   assign shift_zero   = shift[0] == 6'd0;

@@ -488,6 +488,11 @@ module geneve_decap
   logic [1:0]                   beats_used;
   logic                         beat_skipped;
   logic                         buffer_low;
+  logic                         read_frame_end;
+  logic [2:0]                   beats_passed;
+  logic                         read_strip_valid;
+  logic [2:0]                   read_strip_beats;
+  logic                         read_drop;
   logic                         desc_push_valid;
   logic [BEAT_BITS-1:0]         desc_push_data;
   logic                         desc_out_valid;
@@ -500,6 +505,7 @@ module geneve_decap
   logic [BEAT_BITS-1:0]         fill_data;
   logic                         fill_last;
   logic [5:0]                   fill_bytes;
+  logic [1:0]                   fill_position;
   logic                         realign_valid;
   logic [BEAT_BITS-1:0]         realign_data;
   logic [BEAT_BYTES-1:0]        realign_keep;
@@ -538,6 +544,11 @@ module geneve_decap
     .beats_used         (beats_used),
     .beat_skipped       (beat_skipped),
     .buffer_low         (buffer_low),
+    .read_frame_end     (read_frame_end),
+    .beats_passed       (beats_passed),
+    .read_strip_valid   (read_strip_valid),
+    .read_strip_beats   (read_strip_beats),
+    .read_drop          (read_drop),
     .desc_valid         (desc_push_valid),
     .desc_data          (desc_push_data)
   );
@@ -563,6 +574,11 @@ module geneve_decap
     .beat_first     (beat_first),
     .beat_last      (beat_last),
     .bus_strip_beats(bus_strip_beats),
+    .read_strip_valid(read_strip_valid),
+    .read_strip_beats(read_strip_beats),
+    .read_drop      (read_drop),
+    .read_frame_end (read_frame_end),
+    .beats_passed   (beats_passed),
     .window_room    (window_room),
     .window_room_two(window_room_two),
     .fill_valid     (fill_valid),
@@ -570,6 +586,7 @@ module geneve_decap
     .fill_data      (fill_data),
     .fill_last      (fill_last),
     .fill_bytes     (fill_bytes),
+    .fill_position  (fill_position),
     .beat_skipped   (beat_skipped),
     .buffer_low     (buffer_low)
   );
@@ -585,6 +602,7 @@ module geneve_decap
     .fill_data      (fill_data),
     .fill_last      (fill_last),
     .fill_bytes     (fill_bytes),
+    .fill_position  (fill_position),
     .window_room    (window_room),
     .window_room_two(window_room_two),
     .strip_valid    (strip_valid),

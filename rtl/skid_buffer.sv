@@ -21,6 +21,13 @@ module skid_buffer
   // Strip of the frame on the bus
   input  logic [2:0]            bus_strip_beats,
 
+  // Frame of the next beat to leave the buffer
+  input  logic                  read_strip_valid,
+  input  logic [2:0]            read_strip_beats,
+  input  logic                  read_drop,
+  output logic                  read_frame_end,
+  output logic [2:0]            beats_passed,
+
   // Realigner window
   input  logic                  window_room,
   input  logic                  window_room_two,
@@ -29,6 +36,7 @@ module skid_buffer
   output logic [BEAT_BITS-1:0]  fill_data,
   output logic                  fill_last,
   output logic [5:0]            fill_bytes,
+  output logic [1:0]            fill_position,
 
   // Header beat dropped from the bus
   output logic                  beat_skipped,
@@ -84,6 +92,7 @@ module skid_buffer
   logic       write_half;
   logic       read_now;
   logic       read_room;
+  logic [2:0] skip_count;
 
   assign buffer_empty = stored == 8'd0;
   assign read_room    = read_pending ? window_room_two : window_room;
@@ -92,8 +101,9 @@ module skid_buffer
   assign write_now  = beat_kept && !bypass;
   assign write_half = write_ptr[0];
 
-  // A write takes its half in its arrival cycle, so a read of that half waits
-  assign read_now = !buffer_empty && read_room && !(write_now && (write_half == read_ptr[0]));
+  // A write takes its half in its arrival cycle, so a read of that half
+  // waits. A cycle that passes over stored beats reads none.
+  assign read_now = !buffer_empty && read_room && (skip_count == 3'd0) && !(write_now && (write_half == read_ptr[0]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,12 +116,8 @@ module skid_buffer
       if (write_now) begin
         write_ptr <= write_ptr + 8'd1;
       end
-      if (read_now) begin
-        read_ptr <= read_ptr + 8'd1;
-      end
-      if (write_now != read_now) begin
-        stored <= write_now ? stored + 8'd1 : stored - 8'd1;
-      end
+      read_ptr <= read_ptr + 8'(read_now) + 8'(skip_count);
+      stored   <= stored + 8'(write_now) - 8'(read_now) - 8'(skip_count);
     end
   end
 
@@ -227,6 +233,74 @@ module skid_buffer
   end
 
   // ==========================================================================
+  // Beats passed over
+  // ==========================================================================
+
+  // Stored beats that the realigner would only drop are passed over without
+  // a read: up to four a cycle of a dropped frame, and the header beats at
+  // the head of a frame whose strip is known. The output then catches up on
+  // a stream at full rate. A frame's last beat is always read, because the
+  // realigner ends the frame on it.
+  logic [1:0] read_position;
+  logic [1:0] pending_position;
+  logic [3:0] passable;
+
+  function automatic logic [1:0] capped(input logic [2:0] position);
+    capped = (position > 3'd2) ? 2'd2 : position[1:0];
+  endfunction
+
+  function automatic logic header_beat(input logic [1:0] position, input logic [2:0] beats);
+    header_beat = ((position == 2'd0) && (beats != 3'd0)) || ((position == 2'd1) && (beats > 3'd1));
+  endfunction
+
+  for (genvar ahead = 0; ahead < 4; ahead++) begin : g_pass
+    logic [6:0] slot;
+    logic [1:0] position;
+
+    assign slot     = read_ptr[6:0] + 7'(ahead);
+    assign position = capped(3'(read_position) + 3'(ahead));
+    assign passable[ahead] = (stored > 8'(ahead)) && !slot_last[slot]
+                          && (read_drop || (read_strip_valid && header_beat(position, read_strip_beats)));
+  end
+
+  always_comb begin
+    skip_count = 3'd0;
+    if (passable[0]) begin
+      skip_count = 3'd1;
+      if (passable[1]) begin
+        skip_count = 3'd2;
+        if (passable[2]) begin
+          skip_count = 3'd3;
+          if (passable[3]) begin
+            skip_count = 3'd4;
+          end
+        end
+      end
+    end
+  end
+
+  assign beats_passed = skip_count;
+
+  // Position in its frame of the next beat to leave, counted up to 2
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_position <= 2'd0;
+    end else if (bypass) begin
+      read_position <= beat_last ? 2'd0 : ((beat_position == 3'd0) ? 2'd1 : 2'd2);
+    end else if (read_now) begin
+      read_position <= slot_last[read_ptr[6:0]] ? 2'd0 : capped(3'(read_position) + 3'd1);
+    end else if (skip_count != 3'd0) begin
+      read_position <= capped(3'(read_position) + skip_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_position <= read_position;
+  end
+
+  assign read_frame_end = (read_now && slot_last[read_ptr[6:0]]) || (bypass && beat_last);
+
+  // ==========================================================================
   // Window fill
   // ==========================================================================
 
@@ -235,5 +309,6 @@ module skid_buffer
   assign fill_data  = read_pending ? half_rdata[read_half] : beat_data;
   assign fill_last  = read_pending ? read_last : beat_last;
   assign fill_bytes = read_pending ? end_bytes[end_read[COUNT_BITS-1:0]] : keep_bytes;
+  assign fill_position = read_pending ? pending_position : capped(beat_position);
 
 endmodule

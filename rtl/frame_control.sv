@@ -7,7 +7,8 @@ module frame_control
 #(
   parameter int FRAME_SLOTS  = 32,
   parameter int SHIFT_COPIES = 16,
-  parameter int LAG_LIMIT    = 7
+  parameter int LAG_LIMIT      = 9,
+  parameter int LONG_LAG_LIMIT = 7
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -408,14 +409,15 @@ module frame_control
   // Output lag
   // ==========================================================================
 
-  // Beats on the bus that the realigner has not yet used or the skid buffer
-  // dropped. They drain at a beat a cycle once the walks still owed have
-  // ended, so their sum with the owed walk cycles estimates the cycles until
-  // the output is free. The estimate is a few cycles off either way, so it
-  // holds a frame start only once a frame of more than eight options, or a
-  // walk owing more than six cycles, has been seen, until the estimate is
-  // back within the limit. Those leave the lag that the walk holds miss, and
-  // streams within the rates did not arm the hold in the bench's runs.
+  // Beats on the bus that the realigner has not yet used and the skid buffer
+  // has not dropped or passed over. They drain at a beat a cycle once the
+  // walks still owed have ended, so their sum with the owed walk cycles
+  // estimates the cycles until the output is free, whatever made it late. A
+  // frame start is held while the sum exceeds LAG_LIMIT. The sum runs low
+  // after a long walk, whose verdict and drops come later than it counts, so
+  // from a frame of more than eight options or a walk owing more than six
+  // cycles on, the lower LONG_LAG_LIMIT applies until the sum is back
+  // within it.
   logic [7:0]             beats_owed;
   logic [FRAME_SLOTS-1:0] long_entry;
   logic [INDEX_BITS:0]    long_frames;
@@ -460,11 +462,11 @@ module frame_control
       lag_armed <= 1'b0;
     end else if (long_ahead) begin
       lag_armed <= 1'b1;
-    end else if (lag_estimate <= 9'(LAG_LIMIT)) begin
+    end else if (lag_estimate <= 9'(LONG_LAG_LIMIT)) begin
       lag_armed <= 1'b0;
     end
   end
 
-  assign lag_hold = (long_ahead || lag_armed) && (lag_estimate > 9'(LAG_LIMIT));
+  assign lag_hold = (lag_estimate > 9'(LAG_LIMIT)) || ((long_ahead || lag_armed) && (lag_estimate > 9'(LONG_LAG_LIMIT)));
 
 endmodule

@@ -277,11 +277,14 @@ falls for one cycle.
 
 A frame with more options holds the input at the next frame start for the
 extra walk cycles, so that the frames behind it keep the latency bound of
-section 3.7. After a frame with more than eight options, the input is also
-held at frame starts while the frames ahead still owe the output more than
-that bound leaves room for, until the lag is worked off. The hold is decided two cycles ahead of the
-start, and takes the beats that arrive after that point to carry at most two
-options each. A command on table 0 takes both walker lanes for one cycle,
+section 3.7. The input is also held at frame starts while the frames ahead
+still owe the output more than that bound leaves room for, whatever put the
+output behind, until the lag is worked off. The block passes over the beats of
+a dropped frame and the outer header beats faster than they arrive, so within
+the rates above the output keeps pace and this hold costs no input cycle
+beyond those of the table commands below. The holds are decided two cycles
+ahead of the start, and take the beats that arrive after that point to carry
+at most two options each. A command on table 0 takes both walker lanes for one cycle,
 so it can cost one input cycle while frames carry more than two options per
 64 bytes of option area, as the power virus does. A command on table 1 or 2
 takes the VNI banks, which every frame reads for two cycles, so it can cost
@@ -311,8 +314,9 @@ one. The hold of section 3.6 cannot see those headers in time. Such a frame
 leaves at most 14 + *E* cycles after its first beat, where *E* is half the
 number of headers beyond two that each of those three beats carries, rounded
 up. A beat carries at most 16 headers, so *E* is at most 21 and the latency at
-most 35. The frame right behind it can leave after 15 cycles, and the frames
-after that keep the bound of 14.
+most 35. This exception falls short of the bound of 14 and is a known
+shortfall of the design. Every other frame keeps the bound of 14, the frames
+right behind such a frame included.
 A control table access during a frame's walk is included in the bound. The
 descriptor of such a frame is offered no later than its first output beat.
 

@@ -457,20 +457,24 @@ pace with the beats, so it ends by cycle 1. A header whose first data words lie
 in the next beat is walked a cycle later, by cycle 2. The frame ahead is thus
 walked by cycle 2 in every case.
 
-The walk holds cover the walk, not the output. A frame that leaves late, after
-a long walk, is still sending when the frames behind it start, and each of them
-would inherit its lag. ``frame_control`` therefore counts the beats on the bus
-that the realigner has not used and the skid buffer has not dropped. These
-drain at about one a cycle once the walks ahead have ended, so their sum with
-the walk cycles still owed estimates the cycles until the output is free, and
-``lag_hold`` stops a frame start while the sum exceeds seven. The estimate is a
-cycle or two off either way, because the realigner's window refills one beat a
-cycle and a read of a half that is being written waits. Applied to every frame
-start, at a limit of nine, it lost up to 1.5% of line rate within the rates
-and still let frames behind long walks leave after 15 cycles. The hold is
-therefore armed only by a frame of more than eight options, from the walk of
-its ninth option until the realigner has taken it, or by a walk that owes more
-than six cycles, and it stays armed until the sum is back within the limit.
+The walk holds cover the walk, not the output. The path from the skid buffer
+through the realigner moves at most one beat a cycle, the input's own rate.
+Once the output is behind, after a late verdict, a table command's cycle or a
+dropped frame, a stream at full rate would never let it catch up, and every
+frame behind would inherit the lag and add its own. Two measures keep the
+bound. The skid buffer passes over stored beats that the realigner would only
+drop, without reading them (section 8), so the output gains on the input
+during dropped frames and outer header beats. ``frame_control`` counts the
+beats on the bus that the realigner has not used and the skid buffer has not
+dropped or passed over. These drain at about one a cycle once the walks ahead
+have ended, so their sum with the walk cycles still owed estimates the cycles
+until the output is free, whatever made it late, and ``lag_hold`` stops a
+frame start while the sum exceeds nine. The sum runs low after a long walk,
+whose verdict and drops come later than it counts, so from a frame of more
+than eight options, or a walk owing more than six cycles, the limit is seven
+until the sum is back within it. With the limit of nine alone, a frame behind
+a long walk left after 15 cycles (overload run, seed 7), and a limit of eight
+cost the spacing run up to 0.6% of line rate.
 Frames within the rates did not arm it in any run of the bench. With it the
 overload and spacing runs pass with seeds 1 to 32. A frame right behind a
 frame that is exempt under the Geneve Decapsulation Engine Interface, section
@@ -690,6 +694,15 @@ even cycles and read in odd ones, and half 1 the other way round, so the buffer
 takes one beat and gives one beat every cycle. A write takes its half in its
 arrival cycle, and a read of that half waits a cycle. No beat ever waits for a following beat, so a lone one-beat frame leaves
 as soon as its verdict is known. Pointers count beats, not words.
+
+The read side passes over stored beats that the realigner would only drop. In
+a cycle without a read it advances its pointer by up to four beats of a frame
+whose verdict is a drop, or by the first and second beats of a frame whose
+strip is known, where they lie before the strip. A frame's last beat is always
+read, because the realigner ends the frame on it. ``frame_control`` gives the
+strip and verdict of the frame of the next beat to leave, which it finds by
+counting the last beats that have left, and each beat carries its position in
+its frame into the realigner's window.
 
 The descriptor queue writes in even cycles and reads in odd ones. It is
 bypassed while empty, so a descriptor goes straight to the output register when

@@ -127,9 +127,9 @@ Signal               Width  Meaning
                             together owe more than three walk cycles. It
                             stops a frame start behind a frame whose first
                             beat reached the bus since the count.
-``lag_hold``         1      from ``frame_control``, high after a long walk
-                            while the beats owed to the realigner and the
-                            walk cycles still owed exceed seven.
+``lag_hold``         1      from ``frame_control``, high while the beats
+                            owed to the realigner and the walk cycles still
+                            owed exceed nine, or seven after a long walk.
 ``frame_start_ok``   1      the option window for the next frame is free or
                             closes this cycle. A first beat waits in the input
                             register while it is low.
@@ -146,8 +146,9 @@ cycle through them, so the count is exact for every beat that has arrived.
 --------------------
 
 The back end transfers a passed frame's first output beat, with the sinks
-ready, no later than the second rising edge after the edge that ends the cycle
-in which ``result_valid`` is high. It offers the descriptor no later than that
+ready and the frames ahead of it gone from the realigner, no later than the
+second rising edge after the edge that ends the cycle in which
+``result_valid`` is high. It offers the descriptor no later than that
 beat.
 
 5. Control plane

@@ -469,12 +469,13 @@ beats on the bus that the realigner has not used and the skid buffer has not
 dropped or passed over. These drain at about one a cycle once the walks ahead
 have ended, so their sum with the walk cycles still owed estimates the cycles
 until the output is free, whatever made it late, and ``lag_hold`` stops a
-frame start while the sum exceeds nine. The sum runs low after a long walk,
+frame start while the sum exceeds ten. The sum runs low after a long walk,
 whose verdict and drops come later than it counts, so from a frame of more
 than eight options, or a walk owing more than six cycles, the limit is seven
-until the sum is back within it. With the limit of nine alone, a frame behind
-a long walk left after 15 cycles (overload run, seed 7), and a limit of eight
-cost the spacing run up to 0.6% of line rate.
+until the sum is back within it. With the limit of ten alone, a frame behind
+a long walk left after 15 cycles (overload run). A limit of nine cost the
+sign-off bench's spacing run one input cycle (200 beats in 201 offered
+cycles), and eight up to 0.6% of line rate.
 Frames within the rates did not arm it in any run of the bench. With it the
 overload and spacing runs pass with seeds 1 to 32. A frame right behind a
 frame that is exempt under the Geneve Decapsulation Engine Interface, section
@@ -695,14 +696,23 @@ takes one beat and gives one beat every cycle. A write takes its half in its
 arrival cycle, and a read of that half waits a cycle. No beat ever waits for a following beat, so a lone one-beat frame leaves
 as soon as its verdict is known. Pointers count beats, not words.
 
-The read side passes over stored beats that the realigner would only drop. In
-a cycle without a read it advances its pointer by up to four beats of a frame
-whose verdict is a drop, or by the first and second beats of a frame whose
-strip is known, where they lie before the strip. A frame's last beat is always
-read, because the realigner ends the frame on it. ``frame_control`` gives the
-strip and verdict of the frame of the next beat to leave, which it finds by
-counting the last beats that have left, and each beat carries its position in
-its frame into the realigner's window.
+Header beats from the third up to the one before the beat holding the strip
+offset are never written, because the strip is known by the time the third
+beat arrives. A frame's last beat is always written, even where it lies before
+the strip (a malformed frame), and a beat that is not written never takes the
+bypass.
+
+The read side also passes over stored beats that the realigner would only
+drop. In a cycle without a read it advances its pointer by up to four beats of
+a frame whose verdict is a drop, or by the first and second beats of a frame
+whose strip is known, where they lie before the strip. A frame's last beat is
+always read, because the realigner ends the frame on it. ``frame_control``
+gives the strip and verdict of the frame of the next beat to leave, which it
+finds by counting the last beats that have left, read or bypassed. This index
+runs ahead of the realigner's head frame, whose strip and verdict still come
+from the head registers that advance as the realigner takes each frame. Each
+beat carries its position in its frame into the realigner's window, so that a
+beat after passed-over header beats is not taken for a header beat.
 
 The descriptor queue writes in even cycles and reads in odd ones. It is
 bypassed while empty, so a descriptor goes straight to the output register when

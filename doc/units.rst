@@ -129,7 +129,7 @@ Signal               Width  Meaning
                             beat reached the bus since the count.
 ``lag_hold``         1      from ``frame_control``, high while the beats
                             owed to the realigner and the walk cycles still
-                            owed exceed nine, or seven after a long walk.
+                            owed exceed ten, or seven after a long walk.
 ``frame_start_ok``   1      the option window for the next frame is free or
                             closes this cycle. A first beat waits in the input
                             register while it is low.

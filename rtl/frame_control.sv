@@ -7,7 +7,7 @@ module frame_control
 #(
   parameter int FRAME_SLOTS  = 32,
   parameter int SHIFT_COPIES = 16,
-  parameter int LAG_LIMIT      = 9,
+  parameter int LAG_LIMIT      = 10,
   parameter int LONG_LAG_LIMIT = 7
 ) (
   input  logic                          clk,

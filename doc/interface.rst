@@ -279,14 +279,11 @@ A frame with more options holds the input at the next frame start for the
 extra walk cycles, so that the frames behind it keep the latency bound of
 section 3.7. The input is also held at frame starts while the frames ahead
 still owe the output more than that bound leaves room for, whatever put the
-output behind, until the lag is worked off. Inside the block, up to four beats
-a cycle of a dropped frame, and both first beats of a frame when they carry
-outer headers alone, are discarded in one cycle, so the output gains on the
-input after a late verdict. The holds are decided two cycles
+output behind, until the lag is worked off. The holds are decided two cycles
 ahead of the start, and take the beats that arrive after that point to carry
-at most two options each. A command on table 0 takes both walker lanes for one cycle,
-so it can cost one input cycle while frames carry more than two options per
-64 bytes of option area, as the power virus does. A command on table 1 or 2
+at most two options each. A command on table 0 takes both walker lanes for one
+cycle, so it can cost one input cycle while frames carry more than two options
+per 64 bytes of option area, as the power virus does. A command on table 1 or 2
 takes the VNI banks, which every frame reads for two cycles, so it can cost
 one input cycle whenever frame starts are two cycles apart.
 

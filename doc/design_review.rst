@@ -394,3 +394,55 @@ followed. The following table gives the findings of that reading.
      - Text corrected.
      - workload run
 
+
+5. Findings on the output catch-up
+==================================
+
+In release 1.3 the skid buffer passes over stored beats that the realigner
+would only drop, and the lag hold acts on every frame start. The change was
+read against the requirements and the specification in the same way, without
+the RTL, and the following table gives its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The memories section named one frame index, at the buffer's read side,
+       as the source of strips and verdicts. A one-beat tunnel frame that
+       takes the bypass into an empty window leaves the read side before its
+       strip is stored, so that index has moved on to the next frame while
+       the window still needs the strip. A lone such frame would never
+       leave, and one followed by a non-tunnel frame would leave unstripped.
+     - high as written
+     - The realigner keeps its own head frame, whose strip and verdict come
+       from the head registers that advance as it takes each frame. The
+       read-side index serves only the passing over. The memories section now
+       states both.
+     - single_frames run (1, 2, 3 and 7 beats each followed by idle),
+       spacing run's one-beat groups
+   * - L2
+     - The specification still said that a frame right behind an exempt frame
+       can leave after 15 cycles, while the Geneve Decapsulation Engine
+       Interface, section 3.7, gives it 14.
+     - medium
+     - Text corrected. With the passing over, these frames meet 14 with
+       seeds 1 to 32.
+     - dense_tail, dense_ahead and lag_exempt runs
+   * - L3
+     - The passing over relies on header beats from the third up to the beat
+       before the strip offset never being written, which the memories
+       section did not say. Followed as written, a frame with strip offset
+       346 would be cut at byte 154. The rule needs a last beat to be written
+       even where it lies before the strip (a malformed frame of 200 bytes
+       with strip offset 346 ends in its fourth beat), and no unwritten beat
+       to take the bypass.
+     - low
+     - Stated in the memories section. The skid buffer already keeps both
+       conditions.
+     - offsets run (strip offsets into the sixth beat), corners run

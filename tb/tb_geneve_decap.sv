@@ -3460,6 +3460,100 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: frames right behind an exempt frame
+  // ==========================================================================
+
+  // Tunnel frame of a fixed encapsulation, option sizes in words with the
+  // header, and length
+  function automatic frame_recipe fixed_tunnel(bit vlan, bit ipv6, int ihl, int sizes [$], int length, string name);
+    frame_recipe recipe;
+    recipe      = new();
+    recipe.vlan = vlan;
+    recipe.ipv6 = ipv6;
+    recipe.ihl  = ihl;
+    recipe.vni  = vnis[$urandom_range(vnis.size() - 1)];
+    foreach (sizes[i]) add_sized_option(recipe, sizes[i]);
+    recipe.inner_length = length - recipe.strip_offset();
+    recipe.name = name;
+    return recipe;
+  endfunction
+
+  // Strip offset and option headers by beat as the case needs them, so that
+  // a slip in a recipe fails the run
+  function automatic void expect_headers(stream_frame frame, int strip, int counts [$]);
+    beat_counts_t headers;
+    string        text;
+    headers = headers_by_beat(frame.bytes);
+    text    = "";
+    foreach (headers[beat]) text = {text, $sformatf(" %0d", headers[beat])};
+    if (headers.size() != counts.size() || model.classify(frame.bytes).strip_offset != strip) begin
+      fail($sformatf("%s: %0d beats, option headers by beat%s", frame.name, headers.size(), text));
+      return;
+    end
+    foreach (counts[beat]) begin
+      if (headers[beat] != counts[beat]) fail($sformatf("%s: option headers by beat%s", frame.name, text));
+    end
+  endfunction
+
+  // Worst latency of the frames given, leaving out frames behind a dense
+  // beat and frames of more than eight options
+  function automatic int worst_latency(stream_frame frames [$]);
+    int worst;
+    worst = 0;
+    foreach (frames[i]) begin
+      if (frames[i].dense_beat == 0 && frames[i].option_count <= 8 && frame_latency.exists(frames[i].id) &&
+          frame_latency[frames[i].id] > worst) begin
+        worst = frame_latency[frames[i].id];
+      end
+    end
+    return worst;
+  endfunction
+
+  // Ten options, seven of them one-word headers in the last beat, then seven
+  // headers in the second beat of a 6-beat frame, then a 5-beat frame whose
+  // three beats ahead carry no header. A frame follows at once, because the
+  // late output shows only while the input keeps streaming.
+  task automatic exempt_case(ref stream_frame followers [$]);
+    stream_frame dense;
+    stream_frame exempt;
+    stream_frame behind;
+    stream_frame next;
+    dense  = make_frame(fixed_tunnel(0, 1, 5, '{5, 5, 4, 1, 1, 1, 1, 1, 1, 1}, 168, "ten options, 3 beats"), 0, 0);
+    exempt = make_frame(fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 331, "seven options in beat 1 of 6"), 0);
+    behind = make_frame(fixed_tunnel(0, 1, 5, '{4, 14, 5}, 261, "three options, 5 beats"), 0);
+    next   = make_frame(plain_recipe(200), 0);
+    expect_headers(dense, 154, '{0, 3, 7});
+    expect_headers(exempt, 126, '{0, 7, 0, 0, 0, 0});
+    expect_headers(behind, 162, '{0, 2, 1, 0, 0});
+    send(dense);
+    send(exempt);
+    send(behind);
+    send(next);
+    wait_idle(20000, 8);
+    followers.push_back(behind);
+    followers.push_back(next);
+    $display("lag_exempt: first beats at edges 0, %0d, %0d, %0d; latency %0d, %0d, %0d, %0d",
+             frame_start_edge[exempt.id] - frame_start_edge[dense.id],
+             frame_start_edge[behind.id] - frame_start_edge[dense.id],
+             frame_start_edge[next.id] - frame_start_edge[dense.id],
+             frame_latency[dense.id], frame_latency[exempt.id], frame_latency[behind.id], frame_latency[next.id]);
+  endtask
+
+  task automatic test_lag_exempt();
+    stream_frame followers [$];
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+    exempt_case(followers);
+    figure("lag_exempt_latency_cycles", worst_latency(followers));
+    report_dense();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3487,6 +3581,7 @@ module tb_geneve_decap;
       "dense_ahead":  test_dense_ahead();
       "bunched":      test_bunched();
       "table_burst":  test_table_burst();
+      "lag_exempt":   test_lag_exempt();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -3554,6 +3554,63 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: a frame right behind a dense beat
+  // ==========================================================================
+
+  localparam int DENSE_FOLLOW_LIMIT = 16;
+
+  int dense_follow_worst = 0;
+
+  // Lead frames, the dense frame, the frame under test, then a frame that
+  // keeps the input streaming behind it
+  task automatic dense_follow_case(frame_recipe lead [$], frame_recipe dense, frame_recipe recipe, string label,
+                                   output stream_frame behind);
+    foreach (lead[i]) send(make_frame(lead[i], 0));
+    send(make_frame(dense, 0, 0));
+    behind = make_frame(recipe, 0);
+    send(behind);
+    send(make_frame(plain_recipe($urandom_range(65, 256)), 0));
+    wait_idle(20000, 8);
+    if (frame_latency[behind.id] > dense_follow_worst) dense_follow_worst = frame_latency[behind.id];
+    $display("dense_follow: %s, %0d options, strip offset %0d: %0d headers in %0d dense beats ahead, latency %0d, bound %0d",
+             label, behind.option_count, model.classify(behind.bytes).strip_offset, behind.dense_headers,
+             behind.dense_beats, frame_latency[behind.id], dense_latency_limit(behind));
+  endtask
+
+  // Seventeen options, thirteen one-word headers in the second beat and three
+  // in the third, then a 3-beat frame of eight options. A frame of the same
+  // eight options goes ahead, whose walk the dense frame inherits.
+  task automatic dense_follow_exact();
+    frame_recipe lead [$];
+    frame_recipe dense;
+    frame_recipe recipe;
+    stream_frame behind;
+    lead.push_back(fixed_tunnel(0, 0, 5, '{3, 3, 3, 3, 3, 3, 2, 2}, 160, "8 options, 3 beats"));
+    dense  = fixed_tunnel(0, 0, 5, '{6, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, 141, "17 options, 3 beats");
+    recipe = fixed_tunnel(0, 0, 5, '{3, 3, 3, 3, 3, 3, 2, 2}, 160, "8 options, 3 beats");
+    expect_headers(make_frame(dense, 0, 0), 138, '{1, 13, 3});
+    expect_headers(make_frame(recipe, 0, 0), 138, '{1, 6, 1});
+    dense_follow_case(lead, dense, recipe, "13 and 3 headers ahead", behind);
+    if (frame_latency[behind.id] > DENSE_FOLLOW_LIMIT) begin
+      fail($sformatf("frame %0d (%s) right behind a dense beat: latency %0d cycles, limit %0d", behind.id,
+                     behind.name, frame_latency[behind.id], DENSE_FOLLOW_LIMIT));
+    end
+  endtask
+
+  task automatic test_dense_follow();
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+    dense_follow_exact();
+    figure("dense_follow_latency_cycles", dense_follow_worst);
+    report_dense();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3582,6 +3639,7 @@ module tb_geneve_decap;
       "bunched":      test_bunched();
       "table_burst":  test_table_burst();
       "lag_exempt":   test_lag_exempt();
+      "dense_follow": test_dense_follow();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -3554,6 +3554,336 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: a stream within the rates with table reads and drops
+  // ==========================================================================
+
+  // Core edges and tables of the TABLE_CMD writes taken by the slave
+  longint command_edges [$];
+  int     command_tables [$];
+
+  always @(posedge cfg_clk) begin
+    if (monitors_on && s_axil_wvalid && s_axil_wready && s_axil_awaddr == REG_TABLE_CMD) begin
+      command_edges.push_back(cycle_now());
+      command_tables.push_back(int'(s_axil_wdata[9:8]));
+    end
+  end
+
+  longint stream_offered   = 0;
+  longint stream_accepted  = 0;
+  int     stream_commands  = 0;
+  int     stream_worst     = 0;
+  int     stream_late      = 0;
+
+  function automatic bit [31:0] table_read_command();
+    return {15'd0, 1'b1, 6'd0, 2'($urandom_range(2)), 8'($urandom)};
+  endfunction
+
+
+  // Encapsulation, option sizes in words and verdict of a frame
+  function automatic string frame_shape(stream_frame frame);
+    frame_outcome outcome;
+    string        text;
+    int           network;
+    int           position;
+    int           words;
+    outcome = model.classify(frame.bytes);
+    if (outcome.kind != KIND_TUNNEL) begin
+      return $sformatf("%0d bytes, EtherType %h%h, %s", frame.bytes.size(), frame.bytes[12], frame.bytes[13],
+                       outcome.describe());
+    end
+    network = outcome.vlan ? 18 : 14;
+    text    = $sformatf("%0d bytes, VLAN %0b, IPv6 %0b, IHL %0d, option words", frame.bytes.size(), outcome.vlan,
+                        outcome.ipv6, outcome.ipv6 ? 0 : int'(frame.bytes[network][3:0]));
+    position = network + (outcome.ipv6 ? 40 : 4 * int'(frame.bytes[network][3:0])) + 16;
+    while (position < outcome.strip_offset) begin
+      words    = int'(frame.bytes[position + 3][4:0]) + 1;
+      text     = {text, $sformatf(" %0d", words)};
+      position += 4 * words;
+    end
+    return {text, ", ", outcome.describe()};
+  endfunction
+
+  // Sends the frames and table reads one behind the other, the reads from
+  // the given number of cycles after the frames are queued or the frames
+  // from minus that number after the reads. Every beat must be taken at
+  // once but for one cycle for each read of a VNI bank. A read taken just
+  // before the first beat can still cost a cycle of the stream, so the count
+  // of reads starts eight cycles ahead of it.
+  task automatic stream_draw(stream_frame frames [$], bit [31:0] commands [$], int command_delay, string label);
+    longint first_edge;
+    longint last_edge;
+    longint held;
+    int     vni_commands;
+    int     first_command;
+    int     worst;
+    first_command   = command_edges.size();
+    rate_offered    = 0;
+    rate_accepted   = 0;
+    rate_stall_edge = 0;
+    @(posedge cfg_clk);
+    fork
+      begin
+        if (command_delay < 0) wait_core(-command_delay);
+        foreach (frames[i]) send(frames[i]);
+        while (!s_axis_tvalid) @(posedge core_clk);
+        first_edge  = cycle_now();
+        rate_window = 1;
+        while (source_queue.size() > 0 || source_frame != null) @(posedge core_clk);
+        rate_window = 0;
+        last_edge   = cycle_now();
+      end
+      begin
+        if (command_delay > 0) wait_core(command_delay);
+        foreach (commands[c]) write_reg(REG_TABLE_CMD, commands[c]);
+      end
+    join
+    wait_idle(20000, 8);
+
+    // Held cycles against the reads of a VNI bank
+    held         = rate_offered - rate_accepted;
+    vni_commands = 0;
+    for (int c = first_command; c < command_edges.size(); c++) begin
+      if (command_tables[c] != 0 && command_edges[c] >= first_edge - 8 && command_edges[c] <= last_edge) vni_commands++;
+    end
+    stream_offered  += rate_offered;
+    stream_accepted += rate_accepted;
+    stream_commands += vni_commands;
+    if (held > vni_commands) begin
+      fail($sformatf("%s: s_axis_tready low in %0d of %0d offered cycles with %0d VNI table reads, first at edge %0d of the draw",
+                     label, held, rate_offered, vni_commands, rate_stall_edge - first_edge));
+    end
+
+    // Latency
+    foreach (frames[i]) begin
+      if (frames[i].dense_beat > 0) fail($sformatf("%s: frame %0d follows a beat of more than two option headers", label, frames[i].id));
+    end
+    worst = worst_latency(frames);
+    if (worst > stream_worst) stream_worst = worst;
+    if (worst > LATENCY_LIMIT) stream_late++;
+    if (trace || worst > LATENCY_LIMIT || held > vni_commands) begin
+      $display("lag_stream: %s, %0d frames, %0d beats in %0d cycles, %0d VNI table reads, worst latency %0d",
+               label, frames.size(), rate_accepted, rate_offered, vni_commands, worst);
+      foreach (frames[i]) begin
+        $display("lag_stream:   edge %0d, %0d beats, %s, latency %0d", frame_start_edge[frames[i].id] - first_edge,
+                 frames[i].beats(), frame_shape(frames[i]),
+                 frame_latency.exists(frames[i].id) ? frame_latency[frames[i].id] : -1);
+      end
+      for (int c = first_command; c < command_edges.size(); c++) begin
+        $display("lag_stream:   table %0d read taken at edge %0d", command_tables[c], command_edges[c] - first_edge);
+      end
+    end
+  endtask
+
+  // Non-tunnel frames of 18 and 12 beats, dropped, between tunnel frames of
+  // one, four and three options. The reads are taken about 2 cycles before
+  // the first beat, the first on a VNI bank, and 16, 34 and 52 cycles after.
+  task automatic stream_exact();
+    stream_frame frames [$];
+    bit [31:0]   commands [$];
+    longint      start;
+    write_reg(REG_DROP_RULES, 32'h1);
+    frames.push_back(make_frame(plain_recipe(1124), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 5, '{25}, 317, "one option, 5 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 5, '{10, 10, 10, 10}, 224, "four options, 4 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(759), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 1, 5, '{4, 14, 13}, 286, "three options, 5 beats"), 0));
+    expect_headers(frames[1], 150, '{1, 0, 0, 0, 0});
+    expect_headers(frames[2], 210, '{1, 1, 2, 0});
+    expect_headers(frames[4], 194, '{0, 2, 1, 0, 0});
+    repeat (4) commands.push_back(table_read_command());
+    commands[0][9:8] = 2'($urandom_range(1, 2));
+    stream_draw(frames, commands, -6, "first draw");
+    start = frame_start_edge[frames[0].id];
+    $display("lag_stream: first draw, first beats at edges 0, %0d, %0d, %0d, %0d; latency %0d, %0d, %0d",
+             frame_start_edge[frames[1].id] - start, frame_start_edge[frames[2].id] - start,
+             frame_start_edge[frames[3].id] - start, frame_start_edge[frames[4].id] - start,
+             frame_latency[frames[1].id], frame_latency[frames[2].id], frame_latency[frames[4].id]);
+    for (int c = command_edges.size() - 4; c < command_edges.size(); c++) begin
+      $display("lag_stream: first draw, table %0d read taken at edge %0d", command_tables[c], command_edges[c] - start);
+    end
+  endtask
+
+  // Tunnel frame with its strip offset in the given beat (0 to 3), up to
+  // eight options, no more than two option headers in a beat and no more
+  // than two for each 64 bytes of option area, or a single option. An
+  // option takes at most 32 words, the most that its length field holds.
+  // Null when the draw does not fit.
+  function automatic frame_recipe stream_tunnel(int strip_beat, int extra_beats);
+    frame_recipe recipe;
+    int          start;
+    int          lowest;
+    int          highest;
+    int          strip;
+    int          words;
+    int          options;
+    int          sizes [$];
+    int          counts [8];
+    int          position;
+    bit          fits;
+    recipe = new();
+    set_encapsulation(recipe, $urandom_range(3));
+    start   = recipe.header_length();
+    lowest  = (64 * strip_beat > start) ? 64 * strip_beat : start;
+    highest = 64 * strip_beat + 63;
+    if (highest > start + 252) highest = start + 252;
+    strip = lowest + 4 * $urandom_range(0, 16);
+    strip += (start - strip) % 4;
+    if (strip < lowest) strip += 4;
+    if (strip > highest) return null;
+    words   = (strip - start) / 4;
+    options = 0;
+    if (words > 0) begin
+      options = $urandom_range((words + 31) / 32, 8);
+      if (options > words) options = words;
+      if (options > words / 8 && options > 1) options = (words / 8 > 1) ? words / 8 : 1;
+    end
+
+    // Option sizes drawn until no beat holds more than two headers
+    fits = (options == 0);
+    for (int attempt = 0; attempt < 40 && !fits; attempt++) begin
+      int left;
+      sizes.delete();
+      left = words;
+      for (int i = 0; i < options; i++) begin
+        int least;
+        int most;
+        least = left - 32 * (options - i - 1);
+        if (least < 1) least = 1;
+        most = left - (options - i - 1);
+        if (most > 32) most = 32;
+        sizes.push_back($urandom_range(least, most));
+        left -= sizes[i];
+      end
+      foreach (counts[beat]) counts[beat] = 0;
+      position = start;
+      foreach (sizes[i]) begin
+        counts[(position + 3) / 64]++;
+        position += 4 * sizes[i];
+      end
+      fits = 1;
+      foreach (counts[beat]) if (counts[beat] > 2) fits = 0;
+      if (!fits && attempt % 10 == 9 && options > (words + 31) / 32) options--;
+    end
+    if (!fits) return null;
+
+    recipe.vni      = ($urandom_range(9) > 0) ? vnis[$urandom_range(vnis.size() - 1)] : unknown_vni();
+    recipe.oam      = ($urandom_range(9) == 0);
+    recipe.critical = ($urandom_range(3) == 0);
+    foreach (sizes[i]) begin
+      if ($urandom_range(9) < 7) add_rule_option(recipe, sizes[i] - 1);
+      else add_unknown_option(recipe, sizes[i] - 1, $urandom_range(3) == 0);
+    end
+    highest = 64 * (strip / 64 + extra_beats) + 64;
+    recipe.inner_length = $urandom_range(strip + 1, highest) - strip;
+    recipe.name = $sformatf("%0d options, strip offset %0d", options, strip);
+    return recipe;
+  endfunction
+
+  function automatic frame_recipe stream_frame_recipe();
+    frame_recipe recipe;
+    int          choice;
+    choice = $urandom_range(99);
+    if (choice < 10) return plain_recipe($urandom_range(193, 64 * $urandom_range(4, 20)), 'h88B5, $urandom_range(1));
+    if (choice < 30) return random_plain(3);
+    if (choice < 40) return random_bypass(4);
+    do recipe = stream_tunnel($urandom_range(3), ($urandom_range(1) == 1) ? 0 : $urandom_range(1, 4)); while (recipe == null);
+    return recipe;
+  endfunction
+
+  // Each drop rule is on in about a third of the draws. The reads start up
+  // to eight cycles before the frames or up to 16 after.
+  task automatic stream_random(int draw);
+    stream_frame frames [$];
+    bit [31:0]   commands [$];
+    int          beats;
+    bit [3:0]    drop;
+    foreach (drop[i]) drop[i] = ($urandom_range(2) == 0);
+    write_reg(REG_DROP_RULES, 32'(drop));
+    beats = 0;
+    for (int f = $urandom_range(10, 30); f > 0; f--) begin
+      frames.push_back(make_frame(stream_frame_recipe(), ($urandom_range(19) == 0) ? $urandom_range(1, 3) : 0));
+      beats += frames[$].beats() + frames[$].gap_before;
+    end
+    for (int c = beats / 18 + 2; c > 0; c--) commands.push_back(table_read_command());
+    stream_draw(frames, commands, $urandom_range(0, 24) - 8, $sformatf("draw %0d", draw));
+  endtask
+
+
+  function automatic frame_recipe bypass_frame(bit ipv6, int length);
+    frame_recipe recipe;
+    recipe = fixed_tunnel(0, ipv6, 5, '{}, length, "udp");
+    recipe.udp_port = 6090;
+    return recipe;
+  endfunction
+
+  // A run of short VLAN frames, passed, between tunnel frames, with reads
+  // of a VNI bank about 2, 34, 52, 70 and 88 cycles after the first beat.
+  // The output falls behind over the run. How far depends on state left by
+  // earlier frames, so the draw is sent once alone and once behind a
+  // one-beat frame.
+  task automatic stream_second(bit behind_one_beat);
+    stream_frame frames [$];
+    bit [31:0]   commands [$];
+    string       text;
+    write_reg(REG_DROP_RULES, 32'h0);
+    if (behind_one_beat) begin
+      send(make_frame(plain_recipe(60), 0));
+      wait_idle(20000, 8);
+    end
+    frames.push_back(make_frame(plain_recipe(567, 'h88B5, 1), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 1, 5, '{14, 1, 10}, 360, "three options, 6 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 1, 5, '{6, 16, 15, 1, 6}, 256, "five options, 4 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(175), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 0, 9, '{7, 20, 12}, 234, "three options, 4 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(89, 'h0806), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 1, 5, '{15}, 159, "one option, 3 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 0, 8, '{7}, 123, "one option, 2 beats"), 0));
+    frames.push_back(make_frame(bypass_frame(1, 132), 0));
+    frames.push_back(make_frame(plain_recipe(136), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 1, 5, '{19, 13, 2, 1}, 224, "four options, 4 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 10, '{1, 18, 5}, 186, "three options, 3 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(91, 'h8847), 0));
+    frames.push_back(make_frame(plain_recipe(104, 'h88B5, 1), 0));
+    frames.push_back(make_frame(plain_recipe(108, 'h88B5, 1), 0));
+    frames.push_back(make_frame(plain_recipe(71, 'h88B5, 1), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 0, 10, '{1}, 89, "one option, 2 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(178, 'h0806), 0));
+    frames.push_back(make_frame(plain_recipe(158, 'h88B5, 1), 0));
+    frames.push_back(make_frame(plain_recipe(165, 'h88B5, 1), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 0, 14, '{10, 16, 1}, 321, "three options, 6 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 7, '{9, 13}, 232, "two options, 4 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 1, 5, '{11}, 128, "one option, 2 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 10, '{2}, 82, "one option, 2 beats"), 0));
+    commands = '{{15'd0, 1'b1, 6'd0, TABLE_VNI0, 8'($urandom)}, {15'd0, 1'b1, 6'd0, TABLE_OPTION, 8'($urandom)},
+                 {15'd0, 1'b1, 6'd0, TABLE_VNI0, 8'($urandom)}, {15'd0, 1'b1, 6'd0, TABLE_VNI1, 8'($urandom)},
+                 {15'd0, 1'b1, 6'd0, TABLE_VNI1, 8'($urandom)}, {15'd0, 1'b1, 6'd0, TABLE_VNI1, 8'($urandom)}};
+    stream_draw(frames, commands, -6, $sformatf("second draw, %s", behind_one_beat ? "behind a one-beat frame" : "alone"));
+    text = "";
+    foreach (frames[i]) text = {text, $sformatf(" %0d", frame_latency.exists(frames[i].id) ? frame_latency[frames[i].id] : -1)};
+    $display("lag_stream: second draw, %s, latency by frame%s", behind_one_beat ? "behind a one-beat frame" : "alone", text);
+  endtask
+
+  task automatic test_lag_stream();
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(32));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+    stream_exact();
+    stream_second(0);
+    stream_second(1);
+    for (int draw = 1; draw < 64; draw++) stream_random(draw);
+    write_reg(REG_DROP_RULES, 32'h0);
+    figure("lag_stream_line_rate_pct", 100.0 * real'(stream_accepted) / real'(stream_offered));
+    $display("FIGURE lag_stream_vni_reads %0d", stream_commands);
+    $display("FIGURE lag_stream_held_cycles %0d", stream_offered - stream_accepted);
+    $display("FIGURE lag_stream_late_draws %0d", stream_late);
+    figure("lag_stream_latency_cycles", stream_worst);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Test: a frame right behind a dense beat
   // ==========================================================================
 
@@ -3640,6 +3970,7 @@ module tb_geneve_decap;
       "table_burst":  test_table_burst();
       "lag_exempt":   test_lag_exempt();
       "dense_follow": test_dense_follow();
+      "lag_stream":   test_lag_stream();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

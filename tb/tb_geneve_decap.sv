@@ -3509,45 +3509,131 @@ module tb_geneve_decap;
     return worst;
   endfunction
 
-  // Ten options, seven of them one-word headers in the last beat, then seven
-  // headers in the second beat of a 6-beat frame, then a 5-beat frame whose
-  // three beats ahead carry no header. A frame follows at once, because the
-  // late output shows only while the input keeps streaming.
-  task automatic exempt_case(ref stream_frame followers [$]);
-    stream_frame dense;
-    stream_frame exempt;
-    stream_frame behind;
-    stream_frame next;
-    dense  = make_frame(fixed_tunnel(0, 1, 5, '{5, 5, 4, 1, 1, 1, 1, 1, 1, 1}, 168, "ten options, 3 beats"), 0, 0);
-    exempt = make_frame(fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 331, "seven options in beat 1 of 6"), 0);
-    behind = make_frame(fixed_tunnel(0, 1, 5, '{4, 14, 5}, 261, "three options, 5 beats"), 0);
-    next   = make_frame(plain_recipe(200), 0);
-    expect_headers(dense, 154, '{0, 3, 7});
-    expect_headers(exempt, 126, '{0, 7, 0, 0, 0, 0});
-    expect_headers(behind, 162, '{0, 2, 1, 0, 0});
-    send(dense);
-    send(exempt);
-    send(behind);
-    send(next);
+  // Dense frame, exempt frame, a frame whose three beats ahead carry no
+  // option header, then a frame right behind it, because the late output
+  // shows only while the input keeps streaming
+  task automatic exempt_case(frame_recipe recipes [3], string label, ref stream_frame followers [$]);
+    stream_frame frames [4];
+    longint      start;
+    frames[0] = make_frame(recipes[0], 0, 0);
+    frames[1] = make_frame(recipes[1], 0);
+    frames[2] = make_frame(recipes[2], 0);
+    frames[3] = make_frame(plain_recipe(200), 0);
+    foreach (frames[i]) send(frames[i]);
     wait_idle(20000, 8);
-    followers.push_back(behind);
-    followers.push_back(next);
-    $display("lag_exempt: first beats at edges 0, %0d, %0d, %0d; latency %0d, %0d, %0d, %0d",
-             frame_start_edge[exempt.id] - frame_start_edge[dense.id],
-             frame_start_edge[behind.id] - frame_start_edge[dense.id],
-             frame_start_edge[next.id] - frame_start_edge[dense.id],
-             frame_latency[dense.id], frame_latency[exempt.id], frame_latency[behind.id], frame_latency[next.id]);
+    followers.push_back(frames[2]);
+    followers.push_back(frames[3]);
+    start = frame_start_edge[frames[0].id];
+    $display("lag_exempt: %s: first beats at edges 0, %0d, %0d, %0d; latency %0d, %0d, %0d, %0d", label,
+             frame_start_edge[frames[1].id] - start, frame_start_edge[frames[2].id] - start,
+             frame_start_edge[frames[3].id] - start, frame_latency[frames[0].id], frame_latency[frames[1].id],
+             frame_latency[frames[2].id], frame_latency[frames[3].id]);
+  endtask
+
+  // Ten options, seven of them one-word headers in the last beat, then seven
+  // headers in the second beat of a 6-beat frame, then a 5-beat frame of
+  // three options. Variants: the second frame a beat longer, the first
+  // ending in eight one-word headers, the second with eight options.
+  task automatic exempt_cases(ref stream_frame followers [$]);
+    frame_recipe recipes [3];
+    recipes[0] = fixed_tunnel(0, 1, 5, '{5, 5, 4, 1, 1, 1, 1, 1, 1, 1}, 168, "ten options, 3 beats");
+    recipes[1] = fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 331, "seven options in beat 1 of 6");
+    recipes[2] = fixed_tunnel(0, 1, 5, '{4, 14, 5}, 261, "three options, 5 beats");
+    expect_headers(make_frame(recipes[0], 0, 0), 154, '{0, 3, 7});
+    expect_headers(make_frame(recipes[1], 0, 0), 126, '{0, 7, 0, 0, 0, 0});
+    expect_headers(make_frame(recipes[2], 0, 0), 162, '{0, 2, 1, 0, 0});
+    exempt_case(recipes, "3 and 7 headers ahead", followers);
+
+    recipes[1] = fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 400, "seven options in beat 1 of 7");
+    exempt_case(recipes, "second frame of 7 beats", followers);
+
+    recipes[0] = fixed_tunnel(0, 1, 5, '{14, 1, 1, 1, 1, 1, 1, 1, 1}, 168, "nine options, 3 beats");
+    recipes[1] = fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 331, "seven options in beat 1 of 6");
+    expect_headers(make_frame(recipes[0], 0, 0), 158, '{0, 1, 8});
+    exempt_case(recipes, "8 headers ahead", followers);
+
+    recipes[0] = fixed_tunnel(0, 1, 5, '{5, 5, 4, 1, 1, 1, 1, 1, 1, 1}, 168, "ten options, 3 beats");
+    recipes[1] = fixed_tunnel(1, 1, 5, '{1, 2, 2, 2, 2, 1, 2, 1}, 352, "eight options in beat 1 of 6");
+    expect_headers(make_frame(recipes[1], 0, 0), 126, '{0, 8, 0, 0, 0, 0});
+    exempt_case(recipes, "second frame of eight options", followers);
+  endtask
+
+  // Frame of one to eight options, most of them packed at the area start,
+  // and three beats or more, of which the last three carry no more than two
+  // option headers each
+  function automatic frame_recipe exempt_frame(int options);
+    frame_recipe recipe;
+    int          position;
+    int          counts [8];
+    int          dense;
+    int          beats;
+    int          lowest;
+    recipe = behind_frame(options, ($urandom_range(3) == 0) ? $urandom_range(1, 2) : 0);
+    foreach (counts[beat]) counts[beat] = 0;
+    position = recipe.header_length();
+    foreach (recipe.options[i]) begin
+      counts[(position + 3) / 64]++;
+      position += recipe.options[i].size();
+    end
+    dense = -4;
+    foreach (counts[beat]) if (counts[beat] > 2) dense = beat;
+    beats = recipe.strip_offset() / 64 + 1;
+    if (beats < 3) beats = 3;
+    if (beats < dense + 4) beats = dense + 4;
+    beats += $urandom_range(1, 3);
+    lowest = 64 * beats - 63;
+    if (lowest <= recipe.strip_offset()) lowest = recipe.strip_offset() + 1;
+    recipe.inner_length = $urandom_range(lowest, 64 * beats) - recipe.strip_offset();
+    recipe.name = $sformatf("exempt, %0d options, %0d beats", options, beats);
+    return recipe;
+  endfunction
+
+  // A frame ending in one to three dense beats, an exempt frame, then one or
+  // two tunnel frames within the rates whose strip offsets lie in the third
+  // or fourth beat. Draws follow each other without a gap, so every frame
+  // but the last has a frame right behind it.
+  task automatic exempt_draws(int draws, ref stream_frame followers [$]);
+    for (int draw = 0; draw < draws; draw++) begin
+      stream_frame dense;
+      stream_frame exempt;
+      int          full;
+      full   = ($urandom_range(3) == 0) ? $urandom_range(1, 2) : 0;
+      dense  = make_frame(dense_beat_frame($urandom_range(3), $urandom_range(3, 12), full, 0), 0, 0);
+      exempt = make_frame(exempt_frame($urandom_range(1, 8)), 0);
+      send(dense);
+      send(exempt);
+      for (int k = $urandom_range(1, 2); k > 0; k--) begin
+        frame_recipe recipe;
+        do recipe = stream_tunnel($urandom_range(2, 3), $urandom_range(0, 3)); while (recipe == null);
+        recipe.oam      = 0;
+        recipe.critical = 0;
+        followers.push_back(make_frame(recipe, 0));
+        send(followers[$]);
+      end
+      wait_queue(4);
+    end
+    wait_idle(20000, 8);
+    foreach (followers[i]) begin
+      if (followers[i].dense_beat > 0) fail($sformatf("lag_exempt: frame %0d follows a dense beat", followers[i].id));
+    end
   endtask
 
   task automatic test_lag_exempt();
     stream_frame followers [$];
+    int          late;
     start_up();
     void'(load_rules(16));
     void'(load_vnis(16));
     load_image();
     latency_checked = 1;
     wait_core(20);
-    exempt_case(followers);
+    exempt_cases(followers);
+    exempt_draws(16, followers);
+    late = 0;
+    foreach (followers[i]) begin
+      if (frame_latency.exists(followers[i].id) && frame_latency[followers[i].id] > LATENCY_LIMIT) late++;
+    end
+    $display("FIGURE lag_exempt_late_frames %0d", late);
     figure("lag_exempt_latency_cycles", worst_latency(followers));
     report_dense();
     finish_run();

@@ -3976,6 +3976,7 @@ module tb_geneve_decap;
   localparam int DENSE_FOLLOW_LIMIT = 16;
 
   int dense_follow_worst = 0;
+  int dense_follow_over  = 0;
 
   // Lead frames, the dense frame, the frame under test, then a frame that
   // keeps the input streaming behind it
@@ -4013,6 +4014,42 @@ module tb_geneve_decap;
     end
   endtask
 
+  // Three-beat tunnel frame of the given encapsulation and options of one to
+  // three words
+  function automatic frame_recipe follow_frame(int kind, int options);
+    frame_recipe recipe;
+    recipe = new();
+    set_encapsulation(recipe, kind);
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    repeat (options) add_sized_option(recipe, $urandom_range(1, 3));
+    recipe.inner_length = $urandom_range((recipe.strip_offset() < 128) ? 129 : recipe.strip_offset() + 1, 192) -
+                          recipe.strip_offset();
+    recipe.name = $sformatf("%0d options, 3 beats", options);
+    return recipe;
+  endfunction
+
+  // A dense beat of 3 to 16 one-word headers at the end of its frame, a
+  // 3-beat frame of one to eight options behind it, and a frame of the same
+  // shape ahead. The encapsulations turn with the case.
+  task automatic dense_follow_variants(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      for (int count = 3; count <= 16; count++) begin
+        frame_recipe lead [$];
+        frame_recipe dense;
+        frame_recipe recipe;
+        stream_frame behind;
+        int          options;
+        options = (count + round) % 8 + 1;
+        recipe  = follow_frame((count + round) % 4, options);
+        lead.push_back(follow_frame((count + round) % 4, options));
+        dense = dense_beat_frame((count + round + 1) % 4, count, 0, 0);
+        dense_follow_case(lead, dense, recipe, $sformatf("%s, VLAN %0b, IPv6 %0b", dense.name, recipe.vlan, recipe.ipv6),
+                          behind);
+        if (frame_latency[behind.id] > DENSE_FOLLOW_LIMIT) dense_follow_over++;
+      end
+    end
+  endtask
+
   task automatic test_dense_follow();
     start_up();
     void'(load_rules(16));
@@ -4021,6 +4058,8 @@ module tb_geneve_decap;
     latency_checked = 1;
     wait_core(20);
     dense_follow_exact();
+    dense_follow_variants(2);
+    $display("FIGURE dense_follow_over_limit %0d", dense_follow_over);
     figure("dense_follow_latency_cycles", dense_follow_worst);
     report_dense();
     finish_run();

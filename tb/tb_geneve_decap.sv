@@ -3897,8 +3897,12 @@ module tb_geneve_decap;
 
   function automatic frame_recipe bypass_frame(bit ipv6, int length);
     frame_recipe recipe;
-    recipe = fixed_tunnel(0, ipv6, 5, '{}, length, "udp");
-    recipe.udp_port = 6090;
+    recipe      = new();
+    recipe.ipv6 = ipv6;
+    recipe.vni  = vnis[$urandom_range(vnis.size() - 1)];
+    recipe.udp_port     = 6090;
+    recipe.inner_length = length - recipe.strip_offset();
+    recipe.name         = "udp";
     return recipe;
   endfunction
 
@@ -3910,7 +3914,10 @@ module tb_geneve_decap;
   task automatic stream_second(bit behind_one_beat);
     stream_frame frames [$];
     bit [31:0]   commands [$];
+    string       label;
     string       text;
+    label = "second draw, alone";
+    if (behind_one_beat) label = "second draw, behind a one-beat frame";
     write_reg(REG_DROP_RULES, 32'h0);
     if (behind_one_beat) begin
       send(make_frame(plain_recipe(60), 0));
@@ -3943,10 +3950,10 @@ module tb_geneve_decap;
     commands = '{{15'd0, 1'b1, 6'd0, TABLE_VNI0, 8'($urandom)}, {15'd0, 1'b1, 6'd0, TABLE_OPTION, 8'($urandom)},
                  {15'd0, 1'b1, 6'd0, TABLE_VNI0, 8'($urandom)}, {15'd0, 1'b1, 6'd0, TABLE_VNI1, 8'($urandom)},
                  {15'd0, 1'b1, 6'd0, TABLE_VNI1, 8'($urandom)}, {15'd0, 1'b1, 6'd0, TABLE_VNI1, 8'($urandom)}};
-    stream_draw(frames, commands, -6, $sformatf("second draw, %s", behind_one_beat ? "behind a one-beat frame" : "alone"));
+    stream_draw(frames, commands, -6, label);
     text = "";
     foreach (frames[i]) text = {text, $sformatf(" %0d", frame_latency.exists(frames[i].id) ? frame_latency[frames[i].id] : -1)};
-    $display("lag_stream: second draw, %s, latency by frame%s", behind_one_beat ? "behind a one-beat frame" : "alone", text);
+    $display("lag_stream: %s, latency by frame%s", label, text);
   endtask
 
   task automatic test_lag_stream();

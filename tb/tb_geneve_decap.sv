@@ -3460,6 +3460,619 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: frames right behind an exempt frame
+  // ==========================================================================
+
+  // Tunnel frame of a fixed encapsulation, option sizes in words with the
+  // header, and length
+  function automatic frame_recipe fixed_tunnel(bit vlan, bit ipv6, int ihl, int sizes [$], int length, string name);
+    frame_recipe recipe;
+    recipe      = new();
+    recipe.vlan = vlan;
+    recipe.ipv6 = ipv6;
+    recipe.ihl  = ihl;
+    recipe.vni  = vnis[$urandom_range(vnis.size() - 1)];
+    foreach (sizes[i]) add_sized_option(recipe, sizes[i]);
+    recipe.inner_length = length - recipe.strip_offset();
+    recipe.name = name;
+    return recipe;
+  endfunction
+
+  // Strip offset and option headers by beat as the case needs them, so that
+  // a slip in a recipe fails the run
+  function automatic void expect_headers(stream_frame frame, int strip, int counts [$]);
+    beat_counts_t headers;
+    string        text;
+    headers = headers_by_beat(frame.bytes);
+    text    = "";
+    foreach (headers[beat]) text = {text, $sformatf(" %0d", headers[beat])};
+    if (headers.size() != counts.size() || model.classify(frame.bytes).strip_offset != strip) begin
+      fail($sformatf("%s: %0d beats, option headers by beat%s", frame.name, headers.size(), text));
+      return;
+    end
+    foreach (counts[beat]) begin
+      if (headers[beat] != counts[beat]) fail($sformatf("%s: option headers by beat%s", frame.name, text));
+    end
+  endfunction
+
+  // Worst latency of the frames given, leaving out frames behind a dense
+  // beat and frames of more than eight options
+  function automatic int worst_latency(stream_frame frames [$]);
+    int worst;
+    worst = 0;
+    foreach (frames[i]) begin
+      if (frames[i].dense_beat == 0 && frames[i].option_count <= 8 && frame_latency.exists(frames[i].id) &&
+          frame_latency[frames[i].id] > worst) begin
+        worst = frame_latency[frames[i].id];
+      end
+    end
+    return worst;
+  endfunction
+
+  // Dense frame, exempt frame, a frame whose three beats ahead carry no
+  // option header, then a frame right behind it, because the late output
+  // shows only while the input keeps streaming
+  task automatic exempt_case(frame_recipe recipes [3], string label, ref stream_frame followers [$]);
+    stream_frame frames [4];
+    longint      start;
+    frames[0] = make_frame(recipes[0], 0, 0);
+    frames[1] = make_frame(recipes[1], 0);
+    frames[2] = make_frame(recipes[2], 0);
+    frames[3] = make_frame(plain_recipe(200), 0);
+    foreach (frames[i]) send(frames[i]);
+    wait_idle(20000, 8);
+    followers.push_back(frames[2]);
+    followers.push_back(frames[3]);
+    start = frame_start_edge[frames[0].id];
+    $display("lag_exempt: %s: first beats at edges 0, %0d, %0d, %0d; latency %0d, %0d, %0d, %0d", label,
+             frame_start_edge[frames[1].id] - start, frame_start_edge[frames[2].id] - start,
+             frame_start_edge[frames[3].id] - start, frame_latency[frames[0].id], frame_latency[frames[1].id],
+             frame_latency[frames[2].id], frame_latency[frames[3].id]);
+  endtask
+
+  // Ten options, seven of them one-word headers in the last beat, then seven
+  // headers in the second beat of a 6-beat frame, then a 5-beat frame of
+  // three options. Variants: the second frame a beat longer, the first
+  // ending in eight one-word headers, the second with eight options.
+  task automatic exempt_cases(ref stream_frame followers [$]);
+    frame_recipe recipes [3];
+    recipes[0] = fixed_tunnel(0, 1, 5, '{5, 5, 4, 1, 1, 1, 1, 1, 1, 1}, 168, "ten options, 3 beats");
+    recipes[1] = fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 331, "seven options in beat 1 of 6");
+    recipes[2] = fixed_tunnel(0, 1, 5, '{4, 14, 5}, 261, "three options, 5 beats");
+    expect_headers(make_frame(recipes[0], 0, 0), 154, '{0, 3, 7});
+    expect_headers(make_frame(recipes[1], 0, 0), 126, '{0, 7, 0, 0, 0, 0});
+    expect_headers(make_frame(recipes[2], 0, 0), 162, '{0, 2, 1, 0, 0});
+    exempt_case(recipes, "3 and 7 headers ahead", followers);
+
+    recipes[1] = fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 400, "seven options in beat 1 of 7");
+    exempt_case(recipes, "second frame of 7 beats", followers);
+
+    recipes[0] = fixed_tunnel(0, 1, 5, '{14, 1, 1, 1, 1, 1, 1, 1, 1}, 168, "nine options, 3 beats");
+    recipes[1] = fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 331, "seven options in beat 1 of 6");
+    expect_headers(make_frame(recipes[0], 0, 0), 158, '{0, 1, 8});
+    exempt_case(recipes, "8 headers ahead", followers);
+
+    recipes[0] = fixed_tunnel(0, 1, 5, '{5, 5, 4, 1, 1, 1, 1, 1, 1, 1}, 168, "ten options, 3 beats");
+    recipes[1] = fixed_tunnel(1, 1, 5, '{1, 2, 2, 2, 2, 1, 2, 1}, 352, "eight options in beat 1 of 6");
+    expect_headers(make_frame(recipes[1], 0, 0), 126, '{0, 8, 0, 0, 0, 0});
+    exempt_case(recipes, "second frame of eight options", followers);
+  endtask
+
+  // Frame of one to eight options, most of them packed at the area start,
+  // and three beats or more, of which the last three carry no more than two
+  // option headers each
+  function automatic frame_recipe exempt_frame(int options);
+    frame_recipe recipe;
+    int          position;
+    int          counts [8];
+    int          dense;
+    int          beats;
+    int          lowest;
+    recipe = behind_frame(options, ($urandom_range(3) == 0) ? $urandom_range(1, 2) : 0);
+    foreach (counts[beat]) counts[beat] = 0;
+    position = recipe.header_length();
+    foreach (recipe.options[i]) begin
+      counts[(position + 3) / 64]++;
+      position += recipe.options[i].size();
+    end
+    dense = -4;
+    foreach (counts[beat]) if (counts[beat] > 2) dense = beat;
+    beats = recipe.strip_offset() / 64 + 1;
+    if (beats < 3) beats = 3;
+    if (beats < dense + 4) beats = dense + 4;
+    beats += $urandom_range(1, 3);
+    lowest = 64 * beats - 63;
+    if (lowest <= recipe.strip_offset()) lowest = recipe.strip_offset() + 1;
+    recipe.inner_length = $urandom_range(lowest, 64 * beats) - recipe.strip_offset();
+    recipe.name = $sformatf("exempt, %0d options, %0d beats", options, beats);
+    return recipe;
+  endfunction
+
+  // A frame ending in one to three dense beats, an exempt frame, then one or
+  // two tunnel frames within the rates whose strip offsets lie in the third
+  // or fourth beat. Draws follow each other without a gap, so every frame
+  // but the last has a frame right behind it.
+  task automatic exempt_draws(int draws, ref stream_frame followers [$]);
+    for (int draw = 0; draw < draws; draw++) begin
+      stream_frame dense;
+      stream_frame exempt;
+      int          full;
+      full   = ($urandom_range(3) == 0) ? $urandom_range(1, 2) : 0;
+      dense  = make_frame(dense_beat_frame($urandom_range(3), $urandom_range(3, 12), full, 0), 0, 0);
+      exempt = make_frame(exempt_frame($urandom_range(1, 8)), 0);
+      send(dense);
+      send(exempt);
+      for (int k = $urandom_range(1, 2); k > 0; k--) begin
+        frame_recipe recipe;
+        do recipe = stream_tunnel($urandom_range(2, 3), $urandom_range(0, 3)); while (recipe == null);
+        recipe.oam      = 0;
+        recipe.critical = 0;
+        followers.push_back(make_frame(recipe, 0));
+        send(followers[$]);
+      end
+      wait_queue(4);
+    end
+    wait_idle(20000, 8);
+    foreach (followers[i]) begin
+      if (followers[i].dense_beat > 0) fail($sformatf("lag_exempt: frame %0d follows a dense beat", followers[i].id));
+    end
+  endtask
+
+  task automatic test_lag_exempt();
+    stream_frame followers [$];
+    int          late;
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+    exempt_cases(followers);
+    exempt_draws(16, followers);
+    late = 0;
+    foreach (followers[i]) begin
+      if (frame_latency.exists(followers[i].id) && frame_latency[followers[i].id] > LATENCY_LIMIT) late++;
+    end
+    $display("FIGURE lag_exempt_late_frames %0d", late);
+    figure("lag_exempt_latency_cycles", worst_latency(followers));
+    report_dense();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test: a stream within the rates with table reads and drops
+  // ==========================================================================
+
+  // Core edges and tables of the TABLE_CMD writes taken by the slave
+  longint command_edges [$];
+  int     command_tables [$];
+
+  always @(posedge cfg_clk) begin
+    if (monitors_on && s_axil_wvalid && s_axil_wready && s_axil_awaddr == REG_TABLE_CMD) begin
+      command_edges.push_back(cycle_now());
+      command_tables.push_back(int'(s_axil_wdata[9:8]));
+    end
+  end
+
+  longint stream_offered   = 0;
+  longint stream_accepted  = 0;
+  int     stream_commands  = 0;
+  int     stream_worst     = 0;
+  int     stream_late      = 0;
+
+  function automatic bit [31:0] table_read_command();
+    return {15'd0, 1'b1, 6'd0, 2'($urandom_range(2)), 8'($urandom)};
+  endfunction
+
+
+  // Encapsulation, option sizes in words and verdict of a frame
+  function automatic string frame_shape(stream_frame frame);
+    frame_outcome outcome;
+    string        text;
+    int           network;
+    int           position;
+    int           words;
+    outcome = model.classify(frame.bytes);
+    if (outcome.kind != KIND_TUNNEL) begin
+      return $sformatf("%0d bytes, EtherType %h%h, %s", frame.bytes.size(), frame.bytes[12], frame.bytes[13],
+                       outcome.describe());
+    end
+    network = outcome.vlan ? 18 : 14;
+    text    = $sformatf("%0d bytes, VLAN %0b, IPv6 %0b, IHL %0d, option words", frame.bytes.size(), outcome.vlan,
+                        outcome.ipv6, outcome.ipv6 ? 0 : int'(frame.bytes[network][3:0]));
+    position = network + (outcome.ipv6 ? 40 : 4 * int'(frame.bytes[network][3:0])) + 16;
+    while (position < outcome.strip_offset) begin
+      words    = int'(frame.bytes[position + 3][4:0]) + 1;
+      text     = {text, $sformatf(" %0d", words)};
+      position += 4 * words;
+    end
+    return {text, ", ", outcome.describe()};
+  endfunction
+
+  // Sends the frames and table reads one behind the other, the reads from
+  // the given number of cycles after the frames are queued or the frames
+  // from minus that number after the reads. Every beat must be taken at
+  // once but for one cycle for each read of a VNI bank. A read taken just
+  // before the first beat can still cost a cycle of the stream, so the count
+  // of reads starts eight cycles ahead of it.
+  task automatic stream_draw(stream_frame frames [$], bit [31:0] commands [$], int command_delay, string label);
+    longint first_edge;
+    longint last_edge;
+    longint held;
+    int     vni_commands;
+    int     first_command;
+    int     worst;
+    first_command   = command_edges.size();
+    rate_offered    = 0;
+    rate_accepted   = 0;
+    rate_stall_edge = 0;
+    @(posedge cfg_clk);
+    fork
+      begin
+        if (command_delay < 0) wait_core(-command_delay);
+        foreach (frames[i]) send(frames[i]);
+        while (!s_axis_tvalid) @(posedge core_clk);
+        first_edge  = cycle_now();
+        rate_window = 1;
+        while (source_queue.size() > 0 || source_frame != null) @(posedge core_clk);
+        rate_window = 0;
+        last_edge   = cycle_now();
+      end
+      begin
+        if (command_delay > 0) wait_core(command_delay);
+        foreach (commands[c]) write_reg(REG_TABLE_CMD, commands[c]);
+      end
+    join
+    wait_idle(20000, 8);
+
+    // Held cycles against the reads of a VNI bank
+    held         = rate_offered - rate_accepted;
+    vni_commands = 0;
+    for (int c = first_command; c < command_edges.size(); c++) begin
+      if (command_tables[c] != 0 && command_edges[c] >= first_edge - 8 && command_edges[c] <= last_edge) vni_commands++;
+    end
+    stream_offered  += rate_offered;
+    stream_accepted += rate_accepted;
+    stream_commands += vni_commands;
+    if (held > vni_commands) begin
+      fail($sformatf("%s: s_axis_tready low in %0d of %0d offered cycles with %0d VNI table reads, first at edge %0d of the draw",
+                     label, held, rate_offered, vni_commands, rate_stall_edge - first_edge));
+    end
+
+    // Latency
+    foreach (frames[i]) begin
+      if (frames[i].dense_beat > 0) fail($sformatf("%s: frame %0d follows a beat of more than two option headers", label, frames[i].id));
+    end
+    worst = worst_latency(frames);
+    if (worst > stream_worst) stream_worst = worst;
+    if (worst > LATENCY_LIMIT) stream_late++;
+    if (trace || worst > LATENCY_LIMIT || held > vni_commands) begin
+      $display("lag_stream: %s, %0d frames, %0d beats in %0d cycles, %0d VNI table reads, worst latency %0d",
+               label, frames.size(), rate_accepted, rate_offered, vni_commands, worst);
+      foreach (frames[i]) begin
+        $display("lag_stream:   edge %0d, %0d beats, %s, latency %0d", frame_start_edge[frames[i].id] - first_edge,
+                 frames[i].beats(), frame_shape(frames[i]),
+                 frame_latency.exists(frames[i].id) ? frame_latency[frames[i].id] : -1);
+      end
+      for (int c = first_command; c < command_edges.size(); c++) begin
+        $display("lag_stream:   table %0d read taken at edge %0d", command_tables[c], command_edges[c] - first_edge);
+      end
+    end
+  endtask
+
+  // Non-tunnel frames of 18 and 12 beats, dropped, between tunnel frames of
+  // one, four and three options. The reads are taken about 2 cycles before
+  // the first beat, the first on a VNI bank, and 16, 34 and 52 cycles after.
+  task automatic stream_exact();
+    stream_frame frames [$];
+    bit [31:0]   commands [$];
+    longint      start;
+    write_reg(REG_DROP_RULES, 32'h1);
+    frames.push_back(make_frame(plain_recipe(1124), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 5, '{25}, 317, "one option, 5 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 5, '{10, 10, 10, 10}, 224, "four options, 4 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(759), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 1, 5, '{4, 14, 13}, 286, "three options, 5 beats"), 0));
+    expect_headers(frames[1], 150, '{1, 0, 0, 0, 0});
+    expect_headers(frames[2], 210, '{1, 1, 2, 0});
+    expect_headers(frames[4], 194, '{0, 2, 1, 0, 0});
+    repeat (4) commands.push_back(table_read_command());
+    commands[0][9:8] = 2'($urandom_range(1, 2));
+    stream_draw(frames, commands, -6, "first draw");
+    start = frame_start_edge[frames[0].id];
+    $display("lag_stream: first draw, first beats at edges 0, %0d, %0d, %0d, %0d; latency %0d, %0d, %0d",
+             frame_start_edge[frames[1].id] - start, frame_start_edge[frames[2].id] - start,
+             frame_start_edge[frames[3].id] - start, frame_start_edge[frames[4].id] - start,
+             frame_latency[frames[1].id], frame_latency[frames[2].id], frame_latency[frames[4].id]);
+    for (int c = command_edges.size() - 4; c < command_edges.size(); c++) begin
+      $display("lag_stream: first draw, table %0d read taken at edge %0d", command_tables[c], command_edges[c] - start);
+    end
+  endtask
+
+  // Tunnel frame with its strip offset in the given beat (0 to 3), up to
+  // eight options, no more than two option headers in a beat and no more
+  // than two for each 64 bytes of option area, or a single option. An
+  // option takes at most 32 words, the most that its length field holds.
+  // Null when the draw does not fit.
+  function automatic frame_recipe stream_tunnel(int strip_beat, int extra_beats);
+    frame_recipe recipe;
+    int          start;
+    int          lowest;
+    int          highest;
+    int          strip;
+    int          words;
+    int          options;
+    int          sizes [$];
+    int          counts [8];
+    int          position;
+    bit          fits;
+    recipe = new();
+    set_encapsulation(recipe, $urandom_range(3));
+    start   = recipe.header_length();
+    lowest  = (64 * strip_beat > start) ? 64 * strip_beat : start;
+    highest = 64 * strip_beat + 63;
+    if (highest > start + 252) highest = start + 252;
+    strip = lowest + 4 * $urandom_range(0, 16);
+    strip += (start - strip) % 4;
+    if (strip < lowest) strip += 4;
+    if (strip > highest) return null;
+    words   = (strip - start) / 4;
+    options = 0;
+    if (words > 0) begin
+      options = $urandom_range((words + 31) / 32, 8);
+      if (options > words) options = words;
+      if (options > words / 8 && options > 1) options = (words / 8 > 1) ? words / 8 : 1;
+    end
+
+    // Option sizes drawn until no beat holds more than two headers
+    fits = (options == 0);
+    for (int attempt = 0; attempt < 40 && !fits; attempt++) begin
+      int left;
+      sizes.delete();
+      left = words;
+      for (int i = 0; i < options; i++) begin
+        int least;
+        int most;
+        least = left - 32 * (options - i - 1);
+        if (least < 1) least = 1;
+        most = left - (options - i - 1);
+        if (most > 32) most = 32;
+        sizes.push_back($urandom_range(least, most));
+        left -= sizes[i];
+      end
+      foreach (counts[beat]) counts[beat] = 0;
+      position = start;
+      foreach (sizes[i]) begin
+        counts[(position + 3) / 64]++;
+        position += 4 * sizes[i];
+      end
+      fits = 1;
+      foreach (counts[beat]) if (counts[beat] > 2) fits = 0;
+      if (!fits && attempt % 10 == 9 && options > (words + 31) / 32) options--;
+    end
+    if (!fits) return null;
+
+    recipe.vni      = ($urandom_range(9) > 0) ? vnis[$urandom_range(vnis.size() - 1)] : unknown_vni();
+    recipe.oam      = ($urandom_range(9) == 0);
+    recipe.critical = ($urandom_range(3) == 0);
+    foreach (sizes[i]) begin
+      if ($urandom_range(9) < 7) add_rule_option(recipe, sizes[i] - 1);
+      else add_unknown_option(recipe, sizes[i] - 1, $urandom_range(3) == 0);
+    end
+    highest = 64 * (strip / 64 + extra_beats) + 64;
+    recipe.inner_length = $urandom_range(strip + 1, highest) - strip;
+    recipe.name = $sformatf("%0d options, strip offset %0d", options, strip);
+    return recipe;
+  endfunction
+
+  function automatic frame_recipe stream_frame_recipe();
+    frame_recipe recipe;
+    int          choice;
+    choice = $urandom_range(99);
+    if (choice < 10) return plain_recipe($urandom_range(193, 64 * $urandom_range(4, 20)), 'h88B5, $urandom_range(1));
+    if (choice < 30) return random_plain(3);
+    if (choice < 40) return random_bypass(4);
+    do recipe = stream_tunnel($urandom_range(3), ($urandom_range(1) == 1) ? 0 : $urandom_range(1, 4)); while (recipe == null);
+    return recipe;
+  endfunction
+
+  // Each drop rule is on in about a third of the draws. The reads start up
+  // to eight cycles before the frames or up to 16 after.
+  task automatic stream_random(int draw);
+    stream_frame frames [$];
+    bit [31:0]   commands [$];
+    int          beats;
+    bit [3:0]    drop;
+    foreach (drop[i]) drop[i] = ($urandom_range(2) == 0);
+    write_reg(REG_DROP_RULES, 32'(drop));
+    beats = 0;
+    for (int f = $urandom_range(10, 30); f > 0; f--) begin
+      frames.push_back(make_frame(stream_frame_recipe(), ($urandom_range(19) == 0) ? $urandom_range(1, 3) : 0));
+      beats += frames[$].beats() + frames[$].gap_before;
+    end
+    for (int c = beats / 18 + 2; c > 0; c--) commands.push_back(table_read_command());
+    stream_draw(frames, commands, $urandom_range(0, 24) - 8, $sformatf("draw %0d", draw));
+  endtask
+
+
+  function automatic frame_recipe bypass_frame(bit ipv6, int length);
+    frame_recipe recipe;
+    recipe      = new();
+    recipe.ipv6 = ipv6;
+    recipe.vni  = vnis[$urandom_range(vnis.size() - 1)];
+    recipe.udp_port     = 6090;
+    recipe.inner_length = length - recipe.strip_offset();
+    recipe.name         = "udp";
+    return recipe;
+  endfunction
+
+  // A run of short VLAN frames, passed, between tunnel frames, with reads
+  // of a VNI bank about 2, 34, 52, 70 and 88 cycles after the first beat.
+  // The output falls behind over the run. How far depends on state left by
+  // earlier frames, so the draw is sent once alone and once behind a
+  // one-beat frame.
+  task automatic stream_second(bit behind_one_beat);
+    stream_frame frames [$];
+    bit [31:0]   commands [$];
+    string       label;
+    string       text;
+    label = "second draw, alone";
+    if (behind_one_beat) label = "second draw, behind a one-beat frame";
+    write_reg(REG_DROP_RULES, 32'h0);
+    if (behind_one_beat) begin
+      send(make_frame(plain_recipe(60), 0));
+      wait_idle(20000, 8);
+    end
+    frames.push_back(make_frame(plain_recipe(567, 'h88B5, 1), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 1, 5, '{14, 1, 10}, 360, "three options, 6 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 1, 5, '{6, 16, 15, 1, 6}, 256, "five options, 4 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(175), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 0, 9, '{7, 20, 12}, 234, "three options, 4 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(89, 'h0806), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 1, 5, '{15}, 159, "one option, 3 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 0, 8, '{7}, 123, "one option, 2 beats"), 0));
+    frames.push_back(make_frame(bypass_frame(1, 132), 0));
+    frames.push_back(make_frame(plain_recipe(136), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 1, 5, '{19, 13, 2, 1}, 224, "four options, 4 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 10, '{1, 18, 5}, 186, "three options, 3 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(91, 'h8847), 0));
+    frames.push_back(make_frame(plain_recipe(104, 'h88B5, 1), 0));
+    frames.push_back(make_frame(plain_recipe(108, 'h88B5, 1), 0));
+    frames.push_back(make_frame(plain_recipe(71, 'h88B5, 1), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 0, 10, '{1}, 89, "one option, 2 beats"), 0));
+    frames.push_back(make_frame(plain_recipe(178, 'h0806), 0));
+    frames.push_back(make_frame(plain_recipe(158, 'h88B5, 1), 0));
+    frames.push_back(make_frame(plain_recipe(165, 'h88B5, 1), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 0, 14, '{10, 16, 1}, 321, "three options, 6 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 7, '{9, 13}, 232, "two options, 4 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(1, 1, 5, '{11}, 128, "one option, 2 beats"), 0));
+    frames.push_back(make_frame(fixed_tunnel(0, 0, 10, '{2}, 82, "one option, 2 beats"), 0));
+    commands = '{{15'd0, 1'b1, 6'd0, TABLE_VNI0, 8'($urandom)}, {15'd0, 1'b1, 6'd0, TABLE_OPTION, 8'($urandom)},
+                 {15'd0, 1'b1, 6'd0, TABLE_VNI0, 8'($urandom)}, {15'd0, 1'b1, 6'd0, TABLE_VNI1, 8'($urandom)},
+                 {15'd0, 1'b1, 6'd0, TABLE_VNI1, 8'($urandom)}, {15'd0, 1'b1, 6'd0, TABLE_VNI1, 8'($urandom)}};
+    stream_draw(frames, commands, -6, label);
+    text = "";
+    foreach (frames[i]) text = {text, $sformatf(" %0d", frame_latency.exists(frames[i].id) ? frame_latency[frames[i].id] : -1)};
+    $display("lag_stream: %s, latency by frame%s", label, text);
+  endtask
+
+  task automatic test_lag_stream();
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(32));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+    stream_exact();
+    stream_second(0);
+    stream_second(1);
+    for (int draw = 1; draw < 64; draw++) stream_random(draw);
+    write_reg(REG_DROP_RULES, 32'h0);
+    figure("lag_stream_line_rate_pct", 100.0 * real'(stream_accepted) / real'(stream_offered));
+    $display("FIGURE lag_stream_vni_reads %0d", stream_commands);
+    $display("FIGURE lag_stream_held_cycles %0d", stream_offered - stream_accepted);
+    $display("FIGURE lag_stream_late_draws %0d", stream_late);
+    figure("lag_stream_latency_cycles", stream_worst);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test: a frame right behind a dense beat
+  // ==========================================================================
+
+  localparam int DENSE_FOLLOW_LIMIT = 16;
+
+  int dense_follow_worst = 0;
+  int dense_follow_over  = 0;
+
+  // Lead frames, the dense frame, the frame under test, then a frame that
+  // keeps the input streaming behind it
+  task automatic dense_follow_case(frame_recipe lead [$], frame_recipe dense, frame_recipe recipe, string label,
+                                   output stream_frame behind);
+    foreach (lead[i]) send(make_frame(lead[i], 0));
+    send(make_frame(dense, 0, 0));
+    behind = make_frame(recipe, 0);
+    send(behind);
+    send(make_frame(plain_recipe($urandom_range(65, 256)), 0));
+    wait_idle(20000, 8);
+    if (frame_latency[behind.id] > dense_follow_worst) dense_follow_worst = frame_latency[behind.id];
+    $display("dense_follow: %s, %0d options, strip offset %0d: %0d headers in %0d dense beats ahead, latency %0d, bound %0d",
+             label, behind.option_count, model.classify(behind.bytes).strip_offset, behind.dense_headers,
+             behind.dense_beats, frame_latency[behind.id], dense_latency_limit(behind));
+  endtask
+
+  // Seventeen options, thirteen one-word headers in the second beat and three
+  // in the third, then a 3-beat frame of eight options. A frame of the same
+  // eight options goes ahead, whose walk the dense frame inherits.
+  task automatic dense_follow_exact();
+    frame_recipe lead [$];
+    frame_recipe dense;
+    frame_recipe recipe;
+    stream_frame behind;
+    lead.push_back(fixed_tunnel(0, 0, 5, '{3, 3, 3, 3, 3, 3, 2, 2}, 160, "8 options, 3 beats"));
+    dense  = fixed_tunnel(0, 0, 5, '{6, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, 141, "17 options, 3 beats");
+    recipe = fixed_tunnel(0, 0, 5, '{3, 3, 3, 3, 3, 3, 2, 2}, 160, "8 options, 3 beats");
+    expect_headers(make_frame(dense, 0, 0), 138, '{1, 13, 3});
+    expect_headers(make_frame(recipe, 0, 0), 138, '{1, 6, 1});
+    dense_follow_case(lead, dense, recipe, "13 and 3 headers ahead", behind);
+    if (frame_latency[behind.id] > DENSE_FOLLOW_LIMIT) begin
+      fail($sformatf("frame %0d (%s) right behind a dense beat: latency %0d cycles, limit %0d", behind.id,
+                     behind.name, frame_latency[behind.id], DENSE_FOLLOW_LIMIT));
+    end
+  endtask
+
+  // Three-beat tunnel frame of the given encapsulation and options of one to
+  // three words
+  function automatic frame_recipe follow_frame(int kind, int options);
+    frame_recipe recipe;
+    recipe = new();
+    set_encapsulation(recipe, kind);
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    repeat (options) add_sized_option(recipe, $urandom_range(1, 3));
+    recipe.inner_length = $urandom_range((recipe.strip_offset() < 128) ? 129 : recipe.strip_offset() + 1, 192) -
+                          recipe.strip_offset();
+    recipe.name = $sformatf("%0d options, 3 beats", options);
+    return recipe;
+  endfunction
+
+  // A dense beat of 3 to 16 one-word headers at the end of its frame, a
+  // 3-beat frame of one to eight options behind it, and a frame of the same
+  // shape ahead. The encapsulations turn with the case.
+  task automatic dense_follow_variants(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      for (int count = 3; count <= 16; count++) begin
+        frame_recipe lead [$];
+        frame_recipe dense;
+        frame_recipe recipe;
+        stream_frame behind;
+        int          options;
+        options = (count + round) % 8 + 1;
+        recipe  = follow_frame((count + round) % 4, options);
+        lead.push_back(follow_frame((count + round) % 4, options));
+        dense = dense_beat_frame((count + round + 1) % 4, count, 0, 0);
+        dense_follow_case(lead, dense, recipe, $sformatf("%s, VLAN %0b, IPv6 %0b", dense.name, recipe.vlan, recipe.ipv6),
+                          behind);
+        if (frame_latency[behind.id] > DENSE_FOLLOW_LIMIT) dense_follow_over++;
+      end
+    end
+  endtask
+
+  task automatic test_dense_follow();
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+    dense_follow_exact();
+    dense_follow_variants(2);
+    $display("FIGURE dense_follow_over_limit %0d", dense_follow_over);
+    figure("dense_follow_latency_cycles", dense_follow_worst);
+    report_dense();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3487,6 +4100,9 @@ module tb_geneve_decap;
       "dense_ahead":  test_dense_ahead();
       "bunched":      test_bunched();
       "table_burst":  test_table_burst();
+      "lag_exempt":   test_lag_exempt();
+      "dense_follow": test_dense_follow();
+      "lag_stream":   test_lag_stream();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -2466,6 +2466,49 @@ module tb_geneve_decap;
     send_corner(recipe, "long option");
   endtask
 
+  // Malformed frame with its strip offset past its end, then a passed tunnel
+  // frame and a non-tunnel frame back to back. Behind a long passed frame the
+  // cut frame's beats are stored in the skid buffer rather than bypassed.
+  task automatic deep_cut_case(frame_recipe recipe, int cut, bit behind);
+    frame_recipe  ahead;
+    frame_recipe  follower;
+    stream_frame  frame;
+    frame_outcome outcome;
+    wait_idle();
+
+    if (behind) begin
+      ahead      = sized_tunnel(16);
+      ahead.name = "long ahead of cut";
+      send(make_frame(ahead, 0, 0));
+    end
+
+    recipe.truncate = cut;
+    recipe.name     = $sformatf("%s S=%0d cut to %0d", recipe.ipv6 ? "IPv6" : "IPv4", recipe.strip_offset(), cut);
+    frame           = make_frame(recipe, 0, 0);
+    outcome         = model.classify(frame.bytes);
+    if (outcome.kind != KIND_MALFORMED || outcome.strip_offset != recipe.strip_offset()) begin
+      fail($sformatf("%s builds as %s", recipe.name, outcome.describe()));
+    end
+    send(frame);
+
+    follower              = sized_tunnel($urandom_range(1, 3));
+    follower.inner_length = $urandom_range(1, 140);
+    follower.name         = "tunnel behind cut";
+    send(make_frame(follower, 0, 0));
+    follower              = random_plain(2);
+    follower.name         = "plain behind cut";
+    send(make_frame(follower, 0, 0));
+  endtask
+
+  // Cuts from the third beat up to the beat holding the strip offset
+  task automatic deep_cut_set(bit behind);
+    int ipv4_cuts [7] = '{129, 192, 200, 256, 300, 320, 346};
+    int ipv6_cuts [4] = '{150, 230, 290, 0};
+    ipv6_cuts[3] = $urandom_range(129, 326);
+    foreach (ipv4_cuts[i]) deep_cut_case(late_walk_frame(1, 0, 15, 64), ipv4_cuts[i], behind);
+    foreach (ipv6_cuts[i]) deep_cut_case(late_walk_frame(1, 1, 5, 64), ipv6_cuts[i], behind);
+  endtask
+
   task automatic test_corners();
     option_rule_t overlap;
     start_up();
@@ -2489,6 +2532,16 @@ module tb_geneve_decap;
       drop = (rule_set < 4) ? 4'(1 << rule_set) : (rule_set == 4) ? 4'hF : 4'h0;
       write_reg(REG_DROP_RULES, 32'(drop));
       corner_set();
+      wait_idle();
+      check_counters();
+    end
+    write_reg(REG_DROP_RULES, 32'h0);
+
+    // Deep strip offsets cut short, with no drop rule and with the non-tunnel rule
+    for (int drop = 0; drop < 2; drop++) begin
+      write_reg(REG_DROP_RULES, 32'(drop));
+      deep_cut_set(0);
+      deep_cut_set(1);
       wait_idle();
       check_counters();
     end

@@ -476,12 +476,10 @@ until the sum is back within it. With the limit of ten alone, a frame behind
 a long walk left after 15 cycles (overload run). A limit of nine cost the
 sign-off bench's spacing run one input cycle (200 beats in 201 offered
 cycles), and eight up to 0.6% of line rate.
-Frames within the rates did not arm it in any run of the bench. With it the
-overload and spacing runs pass with seeds 1 to 32. A frame right behind a
-frame that is exempt under the Geneve Decapsulation Engine Interface, section
-3.7, can still leave after 15 cycles (the dense_tail run with 17 of seeds 1 to
-32), because the dense beats ahead of the exempt frame owe a walk that the
-estimate sees late.
+With both limits the overload, spacing, dense_tail, dense_ahead, lag_exempt
+and lag_stream runs pass with seeds 1 to 32. The frames right behind exempt
+frames meet 14 cycles, and streams within the rates with table reads and
+dropped frames leave every frame within 14 cycles.
 
 The power virus of section 11 meets ``walk_hold_unseen`` at every frame start
 and owes exactly three cycles there, so it keeps line rate with no margin: the last two options of the frame being

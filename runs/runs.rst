@@ -51,6 +51,7 @@ r34   8c34629   sign-off       +47.8      0             +10.5  0          0     
 r35   6009239   clock tree     \-         \-            \-     \-         \-    10,324        69,217
 r36   80c9c25   bench          \-         \-            \-     \-         \-    \-            \-
 r37   80c9c25   sign-off       +33.7      0             +10.4  1          0     \-            69,417
+r38   1f8303c   bench          \-         \-            \-     \-         \-    \-            \-
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
@@ -107,3 +108,4 @@ Each record below gives its cause and fix.
 * Run r35: SRAM Taps Spread over Nets
 * Run r36: Lag Hold, Output Starts and Skid Staging
 * Run r37: Release Run
+* Run r38: Output Catch-up and Lag Hold on Every Start

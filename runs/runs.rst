@@ -52,6 +52,7 @@ r35   6009239   clock tree     \-         \-            \-     \-         \-    
 r36   80c9c25   bench          \-         \-            \-     \-         \-    \-            \-
 r37   80c9c25   sign-off       +33.7      0             +10.4  1          0     \-            69,417
 r38   1f8303c   bench          \-         \-            \-     \-         \-    \-            \-
+r39   2f5d0fe   sign-off       +36.5      0             +9.7   1          0     10,399        69,839
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
@@ -109,3 +110,4 @@ Each record below gives its cause and fix.
 * Run r36: Lag Hold, Output Starts and Skid Staging
 * Run r37: Release Run
 * Run r38: Output Catch-up and Lag Hold on Every Start
+* Run r39: Release Run

@@ -444,7 +444,7 @@ latency bound is stated for it, so the hold keeps the density's two headers
 a beat for unseen beats. Each header beyond two in those beats costs the
 walk half a cycle, so a frame behind a denser beat in those three cycles
 leaves within 14 cycles plus that half a cycle a header, rounded up, at most
-35 cycles (30 at most in the dense_tail and dense_ahead runs).
+35 cycles (31 at most in the dense_tail run with seeds 1 to 32, run r39).
 
 The count of cycle -2 holds the beats that reached the bus by cycle -3. The
 last beat of the frame ahead reaches the bus by cycle 0, so at most three of

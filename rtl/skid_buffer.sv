@@ -90,9 +90,14 @@ module skid_buffer
   logic       bypass;
   logic       write_now;
   logic       write_half;
+  logic       read_want;
   logic       read_now;
   logic       read_room;
   logic [2:0] skip_count;
+  logic       wait_valid;
+  logic       wait_half;
+  logic       beat_waits;
+  logic       beat_written;
 
   assign buffer_empty = stored == 8'd0;
   assign read_room    = read_pending ? window_room_two : window_room;
@@ -101,9 +106,17 @@ module skid_buffer
   assign write_now  = beat_kept && !bypass;
   assign write_half = write_ptr[0];
 
-  // A write takes its half in its arrival cycle, so a read of that half
-  // waits. A cycle that passes over stored beats reads none.
-  assign read_now = !buffer_empty && read_room && (skip_count == 3'd0) && !(write_now && (write_half == read_ptr[0]));
+  // A read takes its half ahead of an arriving beat, which then waits a
+  // cycle in a register. Otherwise beats that arrive every other cycle
+  // would take the half that the read wants each time, and the buffer would
+  // drain no faster than it fills. The waiting beat is written in the next
+  // cycle, to the half that the next arriving beat does not use, and blocks
+  // a read of that half. The read side's pass-over and window room are kept
+  // off this choice, because it drives the SRAM addresses.
+  assign read_want    = !buffer_empty && !(wait_valid && (wait_half == read_ptr[0]));
+  assign beat_waits   = write_now && read_want && (write_half == read_ptr[0]);
+  assign beat_written = write_now && !beat_waits;
+  assign read_now     = read_want && read_room && (skip_count == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,14 +124,34 @@ module skid_buffer
       read_ptr     <= '0;
       stored       <= '0;
       read_pending <= 1'b0;
+      wait_valid   <= 1'b0;
     end else begin
       read_pending <= read_now;
+      wait_valid   <= beat_waits;
       if (write_now) begin
         write_ptr <= write_ptr + 8'd1;
       end
       read_ptr <= read_ptr + 8'(read_now) + 8'(skip_count);
       stored   <= stored + 8'(write_now) - 8'(read_now) - 8'(skip_count);
     end
+  end
+
+  // Waiting beat
+  logic                 wait_clk;
+  logic [5:0]           wait_word;
+  logic [BEAT_BITS-1:0] wait_data;
+
+  clock_gate u_wait_gate (
+    .clk        (clk),
+    .enable     (beat_waits),
+    .test_enable(scan_en),
+    .gated_clk  (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    wait_half <= write_half;
+    wait_word <= write_ptr[6:1];
+    wait_data <= beat_data;
   end
 
   // The fill level after this cycle, for the three outcomes of the late
@@ -140,19 +173,24 @@ module skid_buffer
 
   logic [BEAT_BITS-1:0] half_rdata [2];
 
-  // A half takes the write address whenever a kept beat is due there. A
-  // bypass then leaves it unused, and no read can be issued, because the
-  // buffer is empty. This keeps the window's late room off the address.
+  // A half takes the write address whenever a kept beat is due there and
+  // no read wants it. A bypass then leaves it unused, and no read can be
+  // issued, because the buffer is empty. This keeps the window's late room
+  // off the address.
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic       half_write;
-    logic       half_read;
-    logic       half_due;
-    logic [5:0] half_addr;
+    logic                 half_write;
+    logic                 half_read;
+    logic                 half_due;
+    logic                 half_wait;
+    logic [5:0]           half_addr;
+    logic [BEAT_BITS-1:0] half_wdata;
 
-    assign half_due   = beat_kept && (write_half == 1'(half));
-    assign half_write = write_now && (write_half == 1'(half));
+    assign half_wait  = wait_valid && (wait_half == 1'(half));
+    assign half_due   = beat_kept && (write_half == 1'(half)) && !(read_want && (read_ptr[0] == 1'(half)));
+    assign half_write = half_wait || (beat_written && (write_half == 1'(half)));
     assign half_read  = read_now && (read_ptr[0] == 1'(half));
-    assign half_addr  = half_due ? write_ptr[6:1] : read_ptr[6:1];
+    assign half_addr  = half_wait ? wait_word : (half_due ? write_ptr[6:1] : read_ptr[6:1]);
+    assign half_wdata = half_wait ? wait_data : beat_data;
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       sram_64x256 u_sram (
@@ -161,7 +199,7 @@ module skid_buffer
         .ce         (half_write || half_read),
         .we         (half_write),
         .addr       (half_addr),
-        .wdata      (beat_data[bank*256 +: 256]),
+        .wdata      (half_wdata[bank*256 +: 256]),
         .rdata      (half_rdata[half][bank*256 +: 256])
       );
     end

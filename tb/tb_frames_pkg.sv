@@ -250,6 +250,7 @@ package tb_frames_pkg;
     int           dense_beats    = 0;
     int           dense_headers  = 0;
     int           dense_excess   = 0;
+    bit           back_to_back   = 0;
 
     function int beats();
       return (bytes.size() + 63) / 64;

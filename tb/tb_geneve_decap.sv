@@ -238,9 +238,10 @@ module tb_geneve_decap;
 
   int          previous_length = 0;
 
-  // A timed frame starts at least two cycles after the previous frame's start
+  // A timed frame starts at least two cycles after the previous frame's
+  // start, unless it is sent back to back
   function automatic void send(stream_frame frame);
-    if (frame.timed && previous_length <= 64 && frame.gap_before == 0) frame.gap_before = 1;
+    if (frame.timed && !frame.back_to_back && previous_length <= 64 && frame.gap_before == 0) frame.gap_before = 1;
     previous_length = frame.bytes.size();
     frame.id = next_frame_id++;
     source_queue.push_back(frame);
@@ -4126,6 +4127,243 @@ module tb_geneve_decap;
   endtask
 
   // ==========================================================================
+  // Test: one-beat frames behind a backlog
+  // ==========================================================================
+
+  int backlog_worst = 0;
+  int backlog_late  = 0;
+
+  // First beats, output edges and latencies of a group, the edges counted
+  // from its first frame. Groups with a late frame are listed in full.
+  task automatic backlog_report(stream_frame frames [$], string label, bit always_show);
+    longint start;
+    string  accepted;
+    string  sent;
+    string  latency;
+    int     worst;
+    start    = frame_start_edge[frames[0].id];
+    accepted = "";
+    sent     = "";
+    latency  = "";
+    foreach (frames[i]) begin
+      accepted = {accepted, $sformatf(" %0d", frame_start_edge[frames[i].id] - start)};
+      if (frame_latency.exists(frames[i].id)) begin
+        sent    = {sent, $sformatf(" %0d", frame_start_edge[frames[i].id] + frame_latency[frames[i].id] - start)};
+        latency = {latency, $sformatf(" %0d", frame_latency[frames[i].id])};
+      end
+    end
+    worst = worst_latency(frames);
+    if (worst > backlog_worst) backlog_worst = worst;
+    if (worst > LATENCY_LIMIT) backlog_late++;
+    if (always_show || trace || worst > LATENCY_LIMIT) begin
+      $display("lag_backlog: %s, first beats at edges%s", label, accepted);
+      $display("lag_backlog: %s, first output beats at edges%s, latency%s", label, sent, latency);
+    end
+    if (trace || worst > LATENCY_LIMIT) begin
+      foreach (frames[i]) begin
+        $display("lag_backlog:   edge %0d, %0d beats, %s, latency %0d, %0d dense beats ahead",
+                 frame_start_edge[frames[i].id] - start, frames[i].beats(), frame_shape(frames[i]),
+                 frame_latency.exists(frames[i].id) ? frame_latency[frames[i].id] : -1, frames[i].dense_beats);
+      end
+    end
+  endtask
+
+  // Seven options with six headers in the second beat, a 5-beat non-tunnel
+  // frame and, after an idle cycle, three one-beat frames, then a 6-beat
+  // frame of six options, a 3-beat frame of three, and the non-tunnel and
+  // one-beat frames again. The non-tunnel frames leave behind the walk of
+  // the frame ahead, and the one-beat frames arrive faster than the output
+  // drains.
+  task automatic backlog_exact();
+    frame_recipe recipes [$];
+    stream_frame frames [$];
+    recipes.push_back(fixed_tunnel(0, 0, 5, '{3, 1, 1, 1, 1, 11, 1}, 246, "seven options, 4 beats"));
+    recipes.push_back(plain_recipe(308));
+    recipes.push_back(bare_tunnel(0, 54));
+    recipes.push_back(bare_tunnel(0, 58));
+    recipes.push_back(bare_tunnel(0, 55));
+    recipes.push_back(fixed_tunnel(0, 0, 5, '{3, 1, 1, 1, 12, 1}, 354, "six options, 6 beats"));
+    recipes.push_back(fixed_tunnel(0, 0, 5, '{3, 1, 1}, 185, "three options, 3 beats"));
+    recipes.push_back(plain_recipe(283));
+    recipes.push_back(bare_tunnel(0, 56));
+    recipes.push_back(bare_tunnel(0, 51));
+    recipes.push_back(bare_tunnel(0, 55));
+    recipes.push_back(fixed_tunnel(0, 0, 5, '{3, 1, 1, 1, 12, 1}, 339, "six options, 6 beats"));
+    foreach (recipes[i]) frames.push_back(make_frame(recipes[i], (i == 2 || i == 8) ? 1 : 0));
+    expect_headers(frames[0], 126, '{1, 6, 0, 0});
+    expect_headers(frames[2], 50, '{0});
+    expect_headers(frames[5], 126, '{1, 5, 0, 0, 0, 0});
+    expect_headers(frames[6], 70, '{1, 2, 0});
+    expect_headers(frames[9], 50, '{0});
+    expect_headers(frames[11], 126, '{1, 5, 0, 0, 0, 0});
+    foreach (frames[i]) send(frames[i]);
+    wait_idle(20000, 8);
+    backlog_report(frames, "first case", 1);
+  endtask
+
+  // Tunnel frame of three to six beats and up to eight options, whose second
+  // beat carries the given number of option headers (three to seven). The
+  // first of them may start anywhere that leaves room for the others, which
+  // follow it packed or spread over the beat, and the last reaches past the
+  // beat.
+  function automatic frame_recipe second_beat_frame(int count);
+    frame_recipe recipe;
+    int          position;
+    int          headers [$];
+    int          needed;
+    int          slots;
+    int          words;
+    int          strip;
+    int          beats;
+    int          lowest;
+    recipe = new();
+    set_encapsulation(recipe, $urandom_range(3));
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    position = recipe.header_length();
+    if (position + 3 < 64) begin
+      words = $urandom_range((64 - position) / 4, (126 - 4 * count - position) / 4);
+      add_sized_option(recipe, words);
+      position += 4 * words;
+    end
+
+    // Header places in the second beat, the last at byte 122 at most
+    headers.push_back(position);
+    if ($urandom_range(1) == 1) begin
+      slots = (122 - position) / 4 - (count - 1);
+      for (int i = 1; i < count; i++) begin
+        words = (slots > 0) ? $urandom_range(1, 2) : 1;
+        slots -= words - 1;
+        headers.push_back(headers[$] + 4 * words);
+      end
+    end else begin
+      needed = count - 1;
+      slots  = (122 - position) / 4;
+      for (int slot = 1; slot <= (122 - position) / 4; slot++) begin
+        if ($urandom_range(slots - 1) < needed) begin
+          headers.push_back(position + 4 * slot);
+          needed--;
+        end
+        slots--;
+      end
+    end
+    for (int i = 1; i < count; i++) add_sized_option(recipe, (headers[i] - headers[i-1]) / 4);
+    words = (128 - headers[$]) / 4 + (($urandom_range(1) == 1) ? $urandom_range(0, 12) : 0);
+    add_sized_option(recipe, words);
+    if (recipe.options.size() < 8 && $urandom_range(1) == 1) add_sized_option(recipe, $urandom_range(1, 4));
+
+    strip  = recipe.strip_offset();
+    beats  = (strip / 64 + 1 > 3) ? strip / 64 + 1 : 3;
+    beats  = $urandom_range(beats, (beats > 6) ? beats : 6);
+    lowest = (64 * beats - 63 > strip) ? 64 * beats - 63 : strip + 1;
+    recipe.inner_length = $urandom_range(lowest, 64 * beats) - strip;
+    recipe.name = $sformatf("%0d options, %0d headers in beat 1 of %0d", recipe.options.size(), count, beats);
+    return recipe;
+  endfunction
+
+  // One-beat frame, most often a tunnel frame without options
+  function automatic frame_recipe backlog_one_beat();
+    frame_recipe recipe;
+    int          kind;
+    if ($urandom_range(3) == 0) return one_beat_frame();
+    kind   = $urandom_range(1);
+    recipe = bare_tunnel(kind, $urandom_range(kind ? 55 : 51, 64));
+    recipe.name = "one-beat tunnel";
+    return recipe;
+  endfunction
+
+  // Frame of up to eight options: dense in its second beat, packed or spread
+  // from the area start, or within the rates
+  function automatic frame_recipe backlog_tail();
+    frame_recipe recipe;
+    case ($urandom_range(2))
+      0:       recipe = second_beat_frame($urandom_range(3, 7));
+      1:       recipe = behind_frame($urandom_range(1, 8), $urandom_range(2));
+      default: do recipe = stream_tunnel($urandom_range(1, 3), $urandom_range(0, 3)); while (recipe == null);
+    endcase
+    recipe.oam      = 0;
+    recipe.critical = 0;
+    return recipe;
+  endfunction
+
+  // A frame with five to seven headers in its second beat, a non-tunnel frame
+  // of five or six beats, two to six one-beat frames two cycles apart, the
+  // first of them at once or a cycle later, then one or two frames of up to
+  // eight options, and the same pattern again right behind it
+  task automatic backlog_draw(int draw);
+    frame_recipe  recipes [$];
+    stream_frame  frames [$];
+    beat_counts_t counts;
+    int           dense;
+    int           gap;
+    dense = $urandom_range(5, 7);
+    recipes.push_back(second_beat_frame(dense));
+    recipes.push_back(plain_recipe($urandom_range(257, 384)));
+    repeat ($urandom_range(2, 6)) recipes.push_back(backlog_one_beat());
+    repeat ($urandom_range(1, 2)) recipes.push_back(backlog_tail());
+    gap = $urandom_range(1);
+    repeat (2) foreach (recipes[i]) frames.push_back(make_frame(recipes[i], (i == 2) ? gap : 0));
+    counts = headers_by_beat(frames[0].bytes);
+    if (counts[1] != dense) fail($sformatf("lag_backlog: %s holds %0d option headers in beat 1", frames[0].name, counts[1]));
+    foreach (frames[i]) send(frames[i]);
+    wait_idle(20000, 8);
+    backlog_report(frames, $sformatf("draw %0d", draw), 0);
+  endtask
+
+  // Frames of every kind, with runs of two to six one-beat frames offered
+  // back to back among them. Each drop rule is on in about a third of the
+  // draws. Malformed frames carry two options at most, so that no beat of
+  // theirs holds more than two option headers.
+  task automatic backlog_stream(int draw);
+    stream_frame frames [$];
+    bit [3:0]    drop;
+    foreach (drop[i]) drop[i] = ($urandom_range(2) == 0);
+    write_reg(REG_DROP_RULES, 32'(drop));
+    for (int f = $urandom_range(8, 20); f > 0; f--) begin
+      frame_recipe recipe;
+      int          choice;
+      choice = $urandom_range(99);
+      if (choice < 30) begin
+        repeat ($urandom_range(2, 6)) begin
+          frames.push_back(make_frame(backlog_one_beat(), 0));
+          frames[$].back_to_back = 1;
+        end
+        continue;
+      end
+      if (choice < 45)      recipe = second_beat_frame($urandom_range(3, 7));
+      else if (choice < 60) recipe = behind_frame($urandom_range(1, 8), $urandom_range(2));
+      else if (choice < 80) recipe = stream_frame_recipe();
+      else if (choice < 90) recipe = plain_recipe($urandom_range(65, 384), 'h88B5, $urandom_range(1));
+      else if (choice < 96) recipe = dense_beat_frame($urandom_range(3), $urandom_range(3, 12), 0, 0);
+      else begin
+        recipe = behind_frame($urandom_range(0, 2), 0);
+        recipe.truncate = recipe.strip_offset();
+        recipe.name     = "malformed";
+      end
+      frames.push_back(make_frame(recipe, 0));
+    end
+    foreach (frames[i]) send(frames[i]);
+    wait_idle(20000, 8);
+    backlog_report(frames, $sformatf("stream %0d", draw), 0);
+  endtask
+
+  task automatic test_lag_backlog();
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+    backlog_exact();
+    for (int draw = 1; draw <= 200; draw++) backlog_draw(draw);
+    for (int draw = 1; draw <= 400; draw++) backlog_stream(draw);
+    write_reg(REG_DROP_RULES, 32'h0);
+    $display("FIGURE lag_backlog_late_draws %0d", backlog_late);
+    figure("lag_backlog_latency_cycles", backlog_worst);
+    report_dense();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4156,6 +4394,7 @@ module tb_geneve_decap;
       "lag_exempt":   test_lag_exempt();
       "dense_follow": test_dense_follow();
       "lag_stream":   test_lag_stream();
+      "lag_backlog":  test_lag_backlog();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -3566,33 +3566,44 @@ module tb_geneve_decap;
   // Dense frame, exempt frame, a frame whose three beats ahead carry no
   // option header, then a frame right behind it, because the late output
   // shows only while the input keeps streaming
-  task automatic exempt_case(frame_recipe recipes [3], string label, ref stream_frame followers [$]);
+  task automatic exempt_case(frame_recipe recipes [4], string label, ref stream_frame followers [$]);
     stream_frame frames [4];
     longint      start;
+    string       sent;
     frames[0] = make_frame(recipes[0], 0, 0);
     frames[1] = make_frame(recipes[1], 0);
     frames[2] = make_frame(recipes[2], 0);
-    frames[3] = make_frame(plain_recipe(200), 0);
+    frames[3] = make_frame(recipes[3], 0);
     foreach (frames[i]) send(frames[i]);
     wait_idle(20000, 8);
     followers.push_back(frames[2]);
     followers.push_back(frames[3]);
     start = frame_start_edge[frames[0].id];
-    $display("lag_exempt: %s: first beats at edges 0, %0d, %0d, %0d; latency %0d, %0d, %0d, %0d", label,
-             frame_start_edge[frames[1].id] - start, frame_start_edge[frames[2].id] - start,
+    sent  = "";
+    foreach (frames[i]) begin
+      if (frame_latency.exists(frames[i].id)) begin
+        sent = {sent, $sformatf(" %0d", frame_start_edge[frames[i].id] + frame_latency[frames[i].id] - start)};
+      end
+    end
+    $display("lag_exempt: %s: first beats at edges 0, %0d, %0d, %0d; latency %0d, %0d, %0d, %0d; first output beats at edges%s",
+             label, frame_start_edge[frames[1].id] - start, frame_start_edge[frames[2].id] - start,
              frame_start_edge[frames[3].id] - start, frame_latency[frames[0].id], frame_latency[frames[1].id],
-             frame_latency[frames[2].id], frame_latency[frames[3].id]);
+             frame_latency[frames[2].id], frame_latency[frames[3].id], sent);
   endtask
 
   // Ten options, seven of them one-word headers in the last beat, then seven
   // headers in the second beat of a 6-beat frame, then a 5-beat frame of
   // three options. Variants: the second frame a beat longer, the first
-  // ending in eight one-word headers, the second with eight options.
+  // ending in eight one-word headers, the second with eight options. The
+  // last case has eleven headers in the third beat of the first frame, an
+  // IPv4 frame of three options, then IPv6 frames without options and with
+  // four.
   task automatic exempt_cases(ref stream_frame followers [$]);
-    frame_recipe recipes [3];
+    frame_recipe recipes [4];
     recipes[0] = fixed_tunnel(0, 1, 5, '{5, 5, 4, 1, 1, 1, 1, 1, 1, 1}, 168, "ten options, 3 beats");
     recipes[1] = fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 331, "seven options in beat 1 of 6");
     recipes[2] = fixed_tunnel(0, 1, 5, '{4, 14, 5}, 261, "three options, 5 beats");
+    recipes[3] = plain_recipe(200);
     expect_headers(make_frame(recipes[0], 0, 0), 154, '{0, 3, 7});
     expect_headers(make_frame(recipes[1], 0, 0), 126, '{0, 7, 0, 0, 0, 0});
     expect_headers(make_frame(recipes[2], 0, 0), 162, '{0, 2, 1, 0, 0});
@@ -3610,6 +3621,17 @@ module tb_geneve_decap;
     recipes[1] = fixed_tunnel(1, 1, 5, '{1, 2, 2, 2, 2, 1, 2, 1}, 352, "eight options in beat 1 of 6");
     expect_headers(make_frame(recipes[1], 0, 0), 126, '{0, 8, 0, 0, 0, 0});
     exempt_case(recipes, "second frame of eight options", followers);
+
+    recipes[0] = fixed_tunnel(1, 0, 8, '{18, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, 195, "twelve options, 4 beats");
+    recipes[1] = fixed_tunnel(0, 0, 7, '{1, 4, 6}, 292, "three options, 5 beats");
+    recipes[2] = bare_tunnel(2, 159);
+    recipes[3] = fixed_tunnel(0, 1, 5, '{3, 8, 3, 30}, 307, "four options, 5 beats");
+    recipes[2].name = "no options, 3 beats";
+    expect_headers(make_frame(recipes[0], 0, 0), 182, '{0, 1, 11, 0});
+    expect_headers(make_frame(recipes[1], 0, 0), 102, '{1, 2, 0, 0, 0});
+    expect_headers(make_frame(recipes[2], 0, 0), 70, '{0, 0, 0});
+    expect_headers(make_frame(recipes[3], 0, 0), 246, '{0, 3, 1, 0, 0});
+    exempt_case(recipes, "11 headers in the third beat ahead", followers);
   endtask
 
   // Frame of one to eight options, most of them packed at the area start,
@@ -3643,8 +3665,8 @@ module tb_geneve_decap;
   endfunction
 
   // A frame ending in one to three dense beats, an exempt frame, then one or
-  // two tunnel frames within the rates whose strip offsets lie in the third
-  // or fourth beat. Draws follow each other without a gap, so every frame
+  // two tunnel frames within the rates whose strip offsets lie in the second
+  // to fourth beat. Draws follow each other without a gap, so every frame
   // but the last has a frame right behind it.
   task automatic exempt_draws(int draws, ref stream_frame followers [$]);
     for (int draw = 0; draw < draws; draw++) begin
@@ -3658,7 +3680,7 @@ module tb_geneve_decap;
       send(exempt);
       for (int k = $urandom_range(1, 2); k > 0; k--) begin
         frame_recipe recipe;
-        do recipe = stream_tunnel($urandom_range(2, 3), $urandom_range(0, 3)); while (recipe == null);
+        do recipe = stream_tunnel($urandom_range(1, 3), $urandom_range(0, 3)); while (recipe == null);
         recipe.oam      = 0;
         recipe.critical = 0;
         followers.push_back(make_frame(recipe, 0));
@@ -3682,7 +3704,7 @@ module tb_geneve_decap;
     latency_checked = 1;
     wait_core(20);
     exempt_cases(followers);
-    exempt_draws(16, followers);
+    exempt_draws(300, followers);
     late = 0;
     foreach (followers[i]) begin
       if (frame_latency.exists(followers[i].id) && frame_latency[followers[i].id] > LATENCY_LIMIT) late++;

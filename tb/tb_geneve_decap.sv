@@ -4060,6 +4060,7 @@ module tb_geneve_decap;
 
   int dense_follow_worst = 0;
   int dense_follow_over  = 0;
+  int dense_follow_late  = 0;
 
   // Lead frames, the dense frame, the frame under test, then a frame that
   // keeps the input streaming behind it
@@ -4072,6 +4073,7 @@ module tb_geneve_decap;
     send(make_frame(plain_recipe($urandom_range(65, 256)), 0));
     wait_idle(20000, 8);
     if (frame_latency[behind.id] > dense_follow_worst) dense_follow_worst = frame_latency[behind.id];
+    if (frame_latency[behind.id] > LATENCY_LIMIT) dense_follow_late++;
     $display("dense_follow: %s, %0d options, strip offset %0d: %0d headers in %0d dense beats ahead, latency %0d, bound %0d",
              label, behind.option_count, model.classify(behind.bytes).strip_offset, behind.dense_headers,
              behind.dense_beats, frame_latency[behind.id], dense_latency_limit(behind));
@@ -4143,6 +4145,7 @@ module tb_geneve_decap;
     dense_follow_exact();
     dense_follow_variants(2);
     $display("FIGURE dense_follow_over_limit %0d", dense_follow_over);
+    $display("FIGURE dense_follow_over_14 %0d", dense_follow_late);
     figure("dense_follow_latency_cycles", dense_follow_worst);
     report_dense();
     finish_run();

@@ -238,9 +238,10 @@ module tb_geneve_decap;
 
   int          previous_length = 0;
 
-  // A timed frame starts at least two cycles after the previous frame's start
+  // A timed frame starts at least two cycles after the previous frame's
+  // start, unless it is sent back to back
   function automatic void send(stream_frame frame);
-    if (frame.timed && previous_length <= 64 && frame.gap_before == 0) frame.gap_before = 1;
+    if (frame.timed && !frame.back_to_back && previous_length <= 64 && frame.gap_before == 0) frame.gap_before = 1;
     previous_length = frame.bytes.size();
     frame.id = next_frame_id++;
     source_queue.push_back(frame);
@@ -3565,33 +3566,44 @@ module tb_geneve_decap;
   // Dense frame, exempt frame, a frame whose three beats ahead carry no
   // option header, then a frame right behind it, because the late output
   // shows only while the input keeps streaming
-  task automatic exempt_case(frame_recipe recipes [3], string label, ref stream_frame followers [$]);
+  task automatic exempt_case(frame_recipe recipes [4], string label, ref stream_frame followers [$]);
     stream_frame frames [4];
     longint      start;
+    string       sent;
     frames[0] = make_frame(recipes[0], 0, 0);
     frames[1] = make_frame(recipes[1], 0);
     frames[2] = make_frame(recipes[2], 0);
-    frames[3] = make_frame(plain_recipe(200), 0);
+    frames[3] = make_frame(recipes[3], 0);
     foreach (frames[i]) send(frames[i]);
     wait_idle(20000, 8);
     followers.push_back(frames[2]);
     followers.push_back(frames[3]);
     start = frame_start_edge[frames[0].id];
-    $display("lag_exempt: %s: first beats at edges 0, %0d, %0d, %0d; latency %0d, %0d, %0d, %0d", label,
-             frame_start_edge[frames[1].id] - start, frame_start_edge[frames[2].id] - start,
+    sent  = "";
+    foreach (frames[i]) begin
+      if (frame_latency.exists(frames[i].id)) begin
+        sent = {sent, $sformatf(" %0d", frame_start_edge[frames[i].id] + frame_latency[frames[i].id] - start)};
+      end
+    end
+    $display("lag_exempt: %s: first beats at edges 0, %0d, %0d, %0d; latency %0d, %0d, %0d, %0d; first output beats at edges%s",
+             label, frame_start_edge[frames[1].id] - start, frame_start_edge[frames[2].id] - start,
              frame_start_edge[frames[3].id] - start, frame_latency[frames[0].id], frame_latency[frames[1].id],
-             frame_latency[frames[2].id], frame_latency[frames[3].id]);
+             frame_latency[frames[2].id], frame_latency[frames[3].id], sent);
   endtask
 
   // Ten options, seven of them one-word headers in the last beat, then seven
   // headers in the second beat of a 6-beat frame, then a 5-beat frame of
   // three options. Variants: the second frame a beat longer, the first
-  // ending in eight one-word headers, the second with eight options.
+  // ending in eight one-word headers, the second with eight options. The
+  // last case has eleven headers in the third beat of the first frame, an
+  // IPv4 frame of three options, then IPv6 frames without options and with
+  // four.
   task automatic exempt_cases(ref stream_frame followers [$]);
-    frame_recipe recipes [3];
+    frame_recipe recipes [4];
     recipes[0] = fixed_tunnel(0, 1, 5, '{5, 5, 4, 1, 1, 1, 1, 1, 1, 1}, 168, "ten options, 3 beats");
     recipes[1] = fixed_tunnel(0, 1, 5, '{2, 2, 2, 2, 2, 2, 2}, 331, "seven options in beat 1 of 6");
     recipes[2] = fixed_tunnel(0, 1, 5, '{4, 14, 5}, 261, "three options, 5 beats");
+    recipes[3] = plain_recipe(200);
     expect_headers(make_frame(recipes[0], 0, 0), 154, '{0, 3, 7});
     expect_headers(make_frame(recipes[1], 0, 0), 126, '{0, 7, 0, 0, 0, 0});
     expect_headers(make_frame(recipes[2], 0, 0), 162, '{0, 2, 1, 0, 0});
@@ -3609,6 +3621,17 @@ module tb_geneve_decap;
     recipes[1] = fixed_tunnel(1, 1, 5, '{1, 2, 2, 2, 2, 1, 2, 1}, 352, "eight options in beat 1 of 6");
     expect_headers(make_frame(recipes[1], 0, 0), 126, '{0, 8, 0, 0, 0, 0});
     exempt_case(recipes, "second frame of eight options", followers);
+
+    recipes[0] = fixed_tunnel(1, 0, 8, '{18, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, 195, "twelve options, 4 beats");
+    recipes[1] = fixed_tunnel(0, 0, 7, '{1, 4, 6}, 292, "three options, 5 beats");
+    recipes[2] = bare_tunnel(2, 159);
+    recipes[3] = fixed_tunnel(0, 1, 5, '{3, 8, 3, 30}, 307, "four options, 5 beats");
+    recipes[2].name = "no options, 3 beats";
+    expect_headers(make_frame(recipes[0], 0, 0), 182, '{0, 1, 11, 0});
+    expect_headers(make_frame(recipes[1], 0, 0), 102, '{1, 2, 0, 0, 0});
+    expect_headers(make_frame(recipes[2], 0, 0), 70, '{0, 0, 0});
+    expect_headers(make_frame(recipes[3], 0, 0), 246, '{0, 3, 1, 0, 0});
+    exempt_case(recipes, "11 headers in the third beat ahead", followers);
   endtask
 
   // Frame of one to eight options, most of them packed at the area start,
@@ -3642,8 +3665,8 @@ module tb_geneve_decap;
   endfunction
 
   // A frame ending in one to three dense beats, an exempt frame, then one or
-  // two tunnel frames within the rates whose strip offsets lie in the third
-  // or fourth beat. Draws follow each other without a gap, so every frame
+  // two tunnel frames within the rates whose strip offsets lie in the second
+  // to fourth beat. Draws follow each other without a gap, so every frame
   // but the last has a frame right behind it.
   task automatic exempt_draws(int draws, ref stream_frame followers [$]);
     for (int draw = 0; draw < draws; draw++) begin
@@ -3657,7 +3680,7 @@ module tb_geneve_decap;
       send(exempt);
       for (int k = $urandom_range(1, 2); k > 0; k--) begin
         frame_recipe recipe;
-        do recipe = stream_tunnel($urandom_range(2, 3), $urandom_range(0, 3)); while (recipe == null);
+        do recipe = stream_tunnel($urandom_range(1, 3), $urandom_range(0, 3)); while (recipe == null);
         recipe.oam      = 0;
         recipe.critical = 0;
         followers.push_back(make_frame(recipe, 0));
@@ -3681,7 +3704,7 @@ module tb_geneve_decap;
     latency_checked = 1;
     wait_core(20);
     exempt_cases(followers);
-    exempt_draws(16, followers);
+    exempt_draws(300, followers);
     late = 0;
     foreach (followers[i]) begin
       if (frame_latency.exists(followers[i].id) && frame_latency[followers[i].id] > LATENCY_LIMIT) late++;
@@ -4037,6 +4060,7 @@ module tb_geneve_decap;
 
   int dense_follow_worst = 0;
   int dense_follow_over  = 0;
+  int dense_follow_late  = 0;
 
   // Lead frames, the dense frame, the frame under test, then a frame that
   // keeps the input streaming behind it
@@ -4049,6 +4073,7 @@ module tb_geneve_decap;
     send(make_frame(plain_recipe($urandom_range(65, 256)), 0));
     wait_idle(20000, 8);
     if (frame_latency[behind.id] > dense_follow_worst) dense_follow_worst = frame_latency[behind.id];
+    if (frame_latency[behind.id] > LATENCY_LIMIT) dense_follow_late++;
     $display("dense_follow: %s, %0d options, strip offset %0d: %0d headers in %0d dense beats ahead, latency %0d, bound %0d",
              label, behind.option_count, model.classify(behind.bytes).strip_offset, behind.dense_headers,
              behind.dense_beats, frame_latency[behind.id], dense_latency_limit(behind));
@@ -4120,7 +4145,245 @@ module tb_geneve_decap;
     dense_follow_exact();
     dense_follow_variants(2);
     $display("FIGURE dense_follow_over_limit %0d", dense_follow_over);
+    $display("FIGURE dense_follow_over_14 %0d", dense_follow_late);
     figure("dense_follow_latency_cycles", dense_follow_worst);
+    report_dense();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test: one-beat frames behind a backlog
+  // ==========================================================================
+
+  int backlog_worst = 0;
+  int backlog_late  = 0;
+
+  // First beats, output edges and latencies of a group, the edges counted
+  // from its first frame. Groups with a late frame are listed in full.
+  task automatic backlog_report(stream_frame frames [$], string label, bit always_show);
+    longint start;
+    string  accepted;
+    string  sent;
+    string  latency;
+    int     worst;
+    start    = frame_start_edge[frames[0].id];
+    accepted = "";
+    sent     = "";
+    latency  = "";
+    foreach (frames[i]) begin
+      accepted = {accepted, $sformatf(" %0d", frame_start_edge[frames[i].id] - start)};
+      if (frame_latency.exists(frames[i].id)) begin
+        sent    = {sent, $sformatf(" %0d", frame_start_edge[frames[i].id] + frame_latency[frames[i].id] - start)};
+        latency = {latency, $sformatf(" %0d", frame_latency[frames[i].id])};
+      end
+    end
+    worst = worst_latency(frames);
+    if (worst > backlog_worst) backlog_worst = worst;
+    if (worst > LATENCY_LIMIT) backlog_late++;
+    if (always_show || trace || worst > LATENCY_LIMIT) begin
+      $display("lag_backlog: %s, first beats at edges%s", label, accepted);
+      $display("lag_backlog: %s, first output beats at edges%s, latency%s", label, sent, latency);
+    end
+    if (trace || worst > LATENCY_LIMIT) begin
+      foreach (frames[i]) begin
+        $display("lag_backlog:   edge %0d, %0d beats, %s, latency %0d, %0d dense beats ahead",
+                 frame_start_edge[frames[i].id] - start, frames[i].beats(), frame_shape(frames[i]),
+                 frame_latency.exists(frames[i].id) ? frame_latency[frames[i].id] : -1, frames[i].dense_beats);
+      end
+    end
+  endtask
+
+  // Seven options with six headers in the second beat, a 5-beat non-tunnel
+  // frame and, after an idle cycle, three one-beat frames, then a 6-beat
+  // frame of six options, a 3-beat frame of three, and the non-tunnel and
+  // one-beat frames again. The non-tunnel frames leave behind the walk of
+  // the frame ahead, and the one-beat frames arrive faster than the output
+  // drains.
+  task automatic backlog_exact();
+    frame_recipe recipes [$];
+    stream_frame frames [$];
+    recipes.push_back(fixed_tunnel(0, 0, 5, '{3, 1, 1, 1, 1, 11, 1}, 246, "seven options, 4 beats"));
+    recipes.push_back(plain_recipe(308));
+    recipes.push_back(bare_tunnel(0, 54));
+    recipes.push_back(bare_tunnel(0, 58));
+    recipes.push_back(bare_tunnel(0, 55));
+    recipes.push_back(fixed_tunnel(0, 0, 5, '{3, 1, 1, 1, 12, 1}, 354, "six options, 6 beats"));
+    recipes.push_back(fixed_tunnel(0, 0, 5, '{3, 1, 1}, 185, "three options, 3 beats"));
+    recipes.push_back(plain_recipe(283));
+    recipes.push_back(bare_tunnel(0, 56));
+    recipes.push_back(bare_tunnel(0, 51));
+    recipes.push_back(bare_tunnel(0, 55));
+    recipes.push_back(fixed_tunnel(0, 0, 5, '{3, 1, 1, 1, 12, 1}, 339, "six options, 6 beats"));
+    foreach (recipes[i]) frames.push_back(make_frame(recipes[i], (i == 2 || i == 8) ? 1 : 0));
+    expect_headers(frames[0], 126, '{1, 6, 0, 0});
+    expect_headers(frames[2], 50, '{0});
+    expect_headers(frames[5], 126, '{1, 5, 0, 0, 0, 0});
+    expect_headers(frames[6], 70, '{1, 2, 0});
+    expect_headers(frames[9], 50, '{0});
+    expect_headers(frames[11], 126, '{1, 5, 0, 0, 0, 0});
+    foreach (frames[i]) send(frames[i]);
+    wait_idle(20000, 8);
+    backlog_report(frames, "first case", 1);
+  endtask
+
+  // Tunnel frame of three to six beats and up to eight options, whose second
+  // beat carries the given number of option headers (three to seven). The
+  // first of them may start anywhere that leaves room for the others, which
+  // follow it packed or spread over the beat, and the last reaches past the
+  // beat.
+  function automatic frame_recipe second_beat_frame(int count);
+    frame_recipe recipe;
+    int          position;
+    int          headers [$];
+    int          needed;
+    int          slots;
+    int          words;
+    int          strip;
+    int          beats;
+    int          lowest;
+    recipe = new();
+    set_encapsulation(recipe, $urandom_range(3));
+    recipe.vni = vnis[$urandom_range(vnis.size() - 1)];
+    position = recipe.header_length();
+    if (position + 3 < 64) begin
+      words = $urandom_range((64 - position) / 4, (126 - 4 * count - position) / 4);
+      add_sized_option(recipe, words);
+      position += 4 * words;
+    end
+
+    // Header places in the second beat, the last at byte 122 at most
+    headers.push_back(position);
+    if ($urandom_range(1) == 1) begin
+      slots = (122 - position) / 4 - (count - 1);
+      for (int i = 1; i < count; i++) begin
+        words = (slots > 0) ? $urandom_range(1, 2) : 1;
+        slots -= words - 1;
+        headers.push_back(headers[$] + 4 * words);
+      end
+    end else begin
+      needed = count - 1;
+      slots  = (122 - position) / 4;
+      for (int slot = 1; slot <= (122 - position) / 4; slot++) begin
+        if ($urandom_range(slots - 1) < needed) begin
+          headers.push_back(position + 4 * slot);
+          needed--;
+        end
+        slots--;
+      end
+    end
+    for (int i = 1; i < count; i++) add_sized_option(recipe, (headers[i] - headers[i-1]) / 4);
+    words = (128 - headers[$]) / 4 + (($urandom_range(1) == 1) ? $urandom_range(0, 12) : 0);
+    add_sized_option(recipe, words);
+    if (recipe.options.size() < 8 && $urandom_range(1) == 1) add_sized_option(recipe, $urandom_range(1, 4));
+
+    strip  = recipe.strip_offset();
+    beats  = (strip / 64 + 1 > 3) ? strip / 64 + 1 : 3;
+    beats  = $urandom_range(beats, (beats > 6) ? beats : 6);
+    lowest = (64 * beats - 63 > strip) ? 64 * beats - 63 : strip + 1;
+    recipe.inner_length = $urandom_range(lowest, 64 * beats) - strip;
+    recipe.name = $sformatf("%0d options, %0d headers in beat 1 of %0d", recipe.options.size(), count, beats);
+    return recipe;
+  endfunction
+
+  // One-beat frame, most often a tunnel frame without options
+  function automatic frame_recipe backlog_one_beat();
+    frame_recipe recipe;
+    int          kind;
+    if ($urandom_range(3) == 0) return one_beat_frame();
+    kind   = $urandom_range(1);
+    recipe = bare_tunnel(kind, $urandom_range(kind ? 55 : 51, 64));
+    recipe.name = "one-beat tunnel";
+    return recipe;
+  endfunction
+
+  // Frame of up to eight options: dense in its second beat, packed or spread
+  // from the area start, or within the rates
+  function automatic frame_recipe backlog_tail();
+    frame_recipe recipe;
+    case ($urandom_range(2))
+      0:       recipe = second_beat_frame($urandom_range(3, 7));
+      1:       recipe = behind_frame($urandom_range(1, 8), $urandom_range(2));
+      default: do recipe = stream_tunnel($urandom_range(1, 3), $urandom_range(0, 3)); while (recipe == null);
+    endcase
+    recipe.oam      = 0;
+    recipe.critical = 0;
+    return recipe;
+  endfunction
+
+  // A frame with five to seven headers in its second beat, a non-tunnel frame
+  // of five or six beats, two to six one-beat frames two cycles apart, the
+  // first of them at once or a cycle later, then one or two frames of up to
+  // eight options, and the same pattern again right behind it
+  task automatic backlog_draw(int draw);
+    frame_recipe  recipes [$];
+    stream_frame  frames [$];
+    beat_counts_t counts;
+    int           dense;
+    int           gap;
+    dense = $urandom_range(5, 7);
+    recipes.push_back(second_beat_frame(dense));
+    recipes.push_back(plain_recipe($urandom_range(257, 384)));
+    repeat ($urandom_range(2, 6)) recipes.push_back(backlog_one_beat());
+    repeat ($urandom_range(1, 2)) recipes.push_back(backlog_tail());
+    gap = $urandom_range(1);
+    repeat (2) foreach (recipes[i]) frames.push_back(make_frame(recipes[i], (i == 2) ? gap : 0));
+    counts = headers_by_beat(frames[0].bytes);
+    if (counts[1] != dense) fail($sformatf("lag_backlog: %s holds %0d option headers in beat 1", frames[0].name, counts[1]));
+    foreach (frames[i]) send(frames[i]);
+    wait_idle(20000, 8);
+    backlog_report(frames, $sformatf("draw %0d", draw), 0);
+  endtask
+
+  // Frames of every kind, with runs of two to six one-beat frames offered
+  // back to back among them. Each drop rule is on in about a third of the
+  // draws. Malformed frames carry two options at most, so that no beat of
+  // theirs holds more than two option headers.
+  task automatic backlog_stream(int draw);
+    stream_frame frames [$];
+    bit [3:0]    drop;
+    foreach (drop[i]) drop[i] = ($urandom_range(2) == 0);
+    write_reg(REG_DROP_RULES, 32'(drop));
+    for (int f = $urandom_range(8, 20); f > 0; f--) begin
+      frame_recipe recipe;
+      int          choice;
+      choice = $urandom_range(99);
+      if (choice < 30) begin
+        repeat ($urandom_range(2, 6)) begin
+          frames.push_back(make_frame(backlog_one_beat(), 0));
+          frames[$].back_to_back = 1;
+        end
+        continue;
+      end
+      if (choice < 45)      recipe = second_beat_frame($urandom_range(3, 7));
+      else if (choice < 60) recipe = behind_frame($urandom_range(1, 8), $urandom_range(2));
+      else if (choice < 80) recipe = stream_frame_recipe();
+      else if (choice < 90) recipe = plain_recipe($urandom_range(65, 384), 'h88B5, $urandom_range(1));
+      else if (choice < 96) recipe = dense_beat_frame($urandom_range(3), $urandom_range(3, 12), 0, 0);
+      else begin
+        recipe = behind_frame($urandom_range(0, 2), 0);
+        recipe.truncate = recipe.strip_offset();
+        recipe.name     = "malformed";
+      end
+      frames.push_back(make_frame(recipe, 0));
+    end
+    foreach (frames[i]) send(frames[i]);
+    wait_idle(20000, 8);
+    backlog_report(frames, $sformatf("stream %0d", draw), 0);
+  endtask
+
+  task automatic test_lag_backlog();
+    start_up();
+    void'(load_rules(16));
+    void'(load_vnis(16));
+    load_image();
+    latency_checked = 1;
+    wait_core(20);
+    backlog_exact();
+    for (int draw = 1; draw <= 200; draw++) backlog_draw(draw);
+    for (int draw = 1; draw <= 400; draw++) backlog_stream(draw);
+    write_reg(REG_DROP_RULES, 32'h0);
+    $display("FIGURE lag_backlog_late_draws %0d", backlog_late);
+    figure("lag_backlog_latency_cycles", backlog_worst);
     report_dense();
     finish_run();
   endtask
@@ -4156,6 +4419,7 @@ module tb_geneve_decap;
       "lag_exempt":   test_lag_exempt();
       "dense_follow": test_dense_follow();
       "lag_stream":   test_lag_stream();
+      "lag_backlog":  test_lag_backlog();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -172,9 +172,12 @@ module stream_input
   // whose options are still owed is never held in its own middle. The walker's
   // count of two cycles ago has not seen a frame whose first beat reached
   // the bus since, and the stricter hold applies behind such a frame.
+  // A frame start is also not taken in the cycle after a one-beat frame,
+  // because it would wait in the register for the start spacing, and every
+  // start behind it would wait longer, inside its latency.
   assign open_next    = accept ? !s_axis_tlast : open_frame;
   assign start_unseen = start_last_cycle || (main_valid && main_first) || (skid_valid && skid_first) || (accept && take_first);
-  assign frame_hold   = ((start_unseen ? walk_hold_unseen : walk_hold) || lag_hold) && !open_next;
+  assign frame_hold   = ((start_unseen ? walk_hold_unseen : walk_hold) || lag_hold || (accept && take_first)) && !open_next;
 
   // Ready falls once the skid entry is taken, and one cycle ahead of the core
   // reset so that no beat enters logic in reset

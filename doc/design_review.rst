@@ -115,8 +115,10 @@ and the test or run that covers it.
        every start. 65-byte frames offered every 2.04 cycles were then taken
        every 3 cycles, a line rate of 68%.
      - medium
-     - An early start is absorbed by the input skid register and spaced
-       internally. Ready falls only when that register is full.
+     - Ready falls for one cycle after a one-beat frame only, the one frame
+       that a start can follow at once, so 2-beat frames offered every 2.04
+       cycles keep line rate. Ready also falls when the input skid register
+       is full.
      - workload run, which must print ``line_rate_pct`` 100, and spacing run,
        with one-beat frames offered every cycle
    * - D8
@@ -446,3 +448,54 @@ the RTL, and the following table gives its findings.
      - Stated in the memories section. The skid buffer already keeps both
        conditions.
      - offsets run (strip offsets into the sixth beat), corners run
+
+
+6. Findings on the skid drain and start spacing
+===============================================
+
+In release 1.4 a skid buffer read takes its half ahead of an arriving beat,
+which waits a cycle in a register, and ``s_axis_tready`` falls for one cycle
+after every one-beat frame. The change was read against the requirements and
+the specification in the same way, without the RTL, and the following table
+gives its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A one-beat frame accepted in cycle 0 must hold ready low in cycle 1,
+       so the ready flop's input takes ``s_axis_tvalid`` and
+       ``s_axis_tlast`` of cycle 0. The port register section allowed logic
+       from the pins only for the four incoming readies and the stream
+       input's first entry, and the integration notes told the neighbour the
+       same.
+     - medium
+     - The exception is stated in the port register section, with its
+       budget of 478 ps, and in the integration notes. The frame-start holds
+       already took these pins before the change.
+     - sign-off timing (input to register paths), spacing run
+   * - S2
+     - A frame with strip offset 346 stores beats 0 and 1, and its beat 5
+       arrives in the half of beat 0 while the read side passes over beats
+       0 and 1, so beat 5 waits. If the bypass judged an empty buffer from
+       written beats, beat 6 would bypass ahead of beat 5.
+     - medium as written
+     - The memories section states that the write pointer and the count of
+       stored beats advance on arrival, so a waiting beat closes the bypass.
+       The skid buffer already counts that way.
+     - offsets run (strip offsets into the sixth beat), corners run
+   * - S3
+     - The lag hold's derivation said the owed beats drain at a beat a cycle.
+       After the window was full, a beat that arrived meanwhile waits for
+       the half that the next read wants, so that read loses one cycle, and
+       one-beat frames leave one every two cycles.
+     - low
+     - The derivation states both shortfalls and the run that covers them.
+       No stream of the bench takes a frame past 14 cycles through them.
+     - lag_backlog, lag_exempt and lag_stream runs

@@ -148,7 +148,9 @@ Ports                              Input delay  Output delay Clock
 ``scan_*`` in shift                3.0 ns       3.0 ns       100 MHz
 ================================== ============ ============ ===========
 
-A ready takes the budget of its direction. ``s_axis_tready`` leaves a flop.
+A ready takes the budget of its direction. ``s_axis_tready`` leaves a flop,
+whose input takes ``s_axis_tvalid`` and ``s_axis_tlast`` through logic, so a
+neighbour that delivers those two late takes time from the block.
 ``m_axis_tready``, ``m_desc_ready``, ``s_axil_bready`` and ``s_axil_rready``
 are used in the cycle in which they arrive, so a neighbour that delivers them
 late takes time from the block, not only from its own path.

@@ -270,10 +270,10 @@ line rate. One exception stands within that density: 5-beat frames whose
 option headers are bunched at the start of the option area, back to back,
 are taken at 83.8% of line rate (6-beat frames of that kind at 100%). The
 hold of the next paragraph is decided before such a frame's last beats
-arrive, so it owes each of them two option headers. The input register holds
-two beats. A frame start one cycle after the previous one waits a cycle there,
-so if its next beat follows at once the register is full and ``s_axis_tready``
-falls for one cycle.
+arrive, so it owes each of them two option headers. After every one-beat
+frame ``s_axis_tready`` is low for one cycle, so that frame starts are taken
+at least two cycles apart. A start offered one cycle after a one-beat frame
+is therefore taken one cycle later, and its latency counts from that cycle.
 
 A frame with more options holds the input at the next frame start for the
 extra walk cycles, so that the frames behind it keep the latency bound of

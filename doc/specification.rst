@@ -53,9 +53,10 @@ nearest the hand-off sheet's estimate of 47,000 cells (run r03).
 =================
 
 Every port passes through exactly one flop inside the block, with no logic
-between pin and flop, except the four incoming readies and the stream input's
-first entry. The following table
-gives the register at each group of ports.
+between pin and flop, except the four incoming readies, the stream input's
+first entry and the ``s_axis_tready`` flop, which takes ``s_axis_tvalid`` and
+``s_axis_tlast`` through its frame-start holds. The following table gives the
+register at each group of ports.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,10 @@ gives the register at each group of ports.
      - input register of two entries, whose first entry takes the pins or
        the second entry through a two-input select
    * - ``s_axis_tready``
-     - flop, reset from the second synchronizer stage
+     - flop, reset from the second synchronizer stage, whose input takes
+       ``s_axis_tvalid`` and ``s_axis_tlast`` so that a frame start is held
+       only where no frame is open and never in the cycle after a one-beat
+       frame
    * - ``m_axis_*`` outputs, ``m_desc_data``, ``m_desc_valid``
      - output register, with a second entry behind it
    * - ``m_axis_tready``, ``m_desc_ready``
@@ -103,7 +107,9 @@ Ready                Period       Input delay  Setup margin   Loads
 ==================== ============ ============ ============== ==================
 
 This leaves 478 ps for a buffer tree to 578 enables on the stream side, about
-440 ps after the 5% derate and flop setup (estimate). The two output channels
+440 ps after the 5% derate and flop setup (estimate). ``s_axis_tvalid`` and
+``s_axis_tlast`` have the same 478 ps to the ``s_axis_tready`` flop, through
+the open-frame test and the hold select. The two output channels
 are independent masters. The output stage counts the frames that each channel is
 ahead and offers at most one frame ahead on either, as the Geneve Decapsulation
 Engine Interface, section 3.6, requires. A frame can start on ``m_axis`` in
@@ -466,10 +472,19 @@ bound. The skid buffer passes over stored beats that the realigner would only
 drop, without reading them (section 8), so the output gains on the input
 during dropped frames and outer header beats. ``frame_control`` counts the
 beats on the bus that the realigner has not used and the skid buffer has not
-dropped or passed over. These drain at about one a cycle once the walks ahead
-have ended, so their sum with the walk cycles still owed estimates the cycles
-until the output is free, whatever made it late, and ``lag_hold`` stops a
-frame start while the sum exceeds ten. The sum runs low after a long walk,
+dropped or passed over. Once the walks ahead have ended, these drain at about
+a beat a cycle, because the skid buffer gives a beat every cycle while it
+holds one, even while beats arrive every other cycle, and a cycle in which it
+passes over beats removes one to four of them (section 8). Their sum with the
+walk cycles still owed thus estimates the cycles until the output is free,
+whatever made it late, and ``lag_hold`` stops a frame start while the sum
+exceeds ten. The estimate runs short in two ways that the limit must cover.
+A read can lose one cycle when the window gets room again after it was full,
+because a beat that arrived meanwhile waits to be written into the half that
+the read wants. One-beat frames leave at most one every two cycles (section
+8), so the sum counts a backlog of them at half the cycles that it takes.
+The lag_backlog run, whose streams put one-beat frames back to back behind
+late verdicts, meets 14 cycles with seeds 1 to 32. The sum runs low after a long walk,
 whose verdict and drops come later than it counts, so from a frame of more
 than eight options, or a walk owing more than six cycles, the limit is seven
 until the sum is back within it. With the limit of ten alone, a frame behind
@@ -688,11 +703,21 @@ takes a lane's port for one cycle and a lookup in that cycle waits one cycle.
 
 The skid buffer is split into two halves, macros 0 and 1 (half 0) and macros 2
 and 3 (half 1). Beat *n* of the stream goes to half *n* mod 2 at word (*n* / 2)
-mod 64, and each macro of a half holds 256 bits of the beat. Half 0 is written in
-even cycles and read in odd ones, and half 1 the other way round, so the buffer
-takes one beat and gives one beat every cycle. A write takes its half in its
-arrival cycle, and a read of that half waits a cycle. No beat ever waits for a following beat, so a lone one-beat frame leaves
-as soon as its verdict is known. Pointers count beats, not words.
+mod 64, and each macro of a half holds 256 bits of the beat. Consecutive beats
+take alternate halves, so a write and a read go to different halves in most
+cycles and the buffer takes one beat and gives one beat every cycle. Where an
+arriving beat is due in the half that the read wants, the read goes first and
+the beat waits one cycle in a 512-bit register (``wait_data``). It is written
+in the next cycle, to the half that the next arriving beat does not use, and a
+read of that half waits for it. Beats that arrive every other cycle would
+otherwise take the half that the read wants each time, and a backlog would
+drain no faster than it builds. The read side therefore gives a beat every
+cycle while it holds one, except in a cycle in which it passes over beats
+(below) or in which both halves are written. No beat ever waits for a
+following beat, so a lone one-beat frame leaves as soon as its verdict is
+known. Pointers count beats, not words. The write pointer and the count of
+stored beats advance when a beat arrives, so a beat in ``wait_data`` counts as
+stored, closes the bypass and counts toward the full mark.
 
 Header beats from the third up to the one before the beat holding the strip
 offset are never written, because the strip is known by the time the third
@@ -719,11 +744,13 @@ average. A one-entry hold in ``frame_control`` takes a second verdict that
 follows a late walk in the next cycle. The output stage starts a frame as soon
 as its descriptor is loaded, in consecutive cycles where the frame ahead has
 one output beat, because a tunnel frame can lose its header beat in the
-realigner and so take one cycle fewer at the output than at the input. A
-backlog of one-beat frames, which only a stalled sink leaves, drains at the
-queue's rate of one descriptor every two cycles. A full skid buffer, frame record store, option window
-pair or descriptor queue deasserts ``s_axis_tready`` through ``back_hold`` and
-never overflows.
+realigner and so take one cycle fewer at the output than at the input.
+One-beat frames leave at most one every two cycles, the queue's rate, which is
+also the closest spacing of frame starts. A backlog of them, left by a stalled
+sink or by a late verdict ahead, is therefore worked off only while frame
+starts are further apart or held by ``lag_hold`` (section 5). A full skid
+buffer, frame record store, option window pair or descriptor queue deasserts
+``s_axis_tready`` through ``back_hold`` and never overflows.
 
 Each SRAM is reached through its wrapper (``sram_64x256``, ``sram_256x64``,
 ``sram_256x32``). The kit ships no simulation model for ``fakeram7_64x256``, so

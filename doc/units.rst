@@ -136,7 +136,7 @@ Signal               Width  Meaning
 ==================== ====== ==================================================
 
 ``s_axis_tready`` falls in the cycle after a hold that applies, unless a frame
-is open. The owed walk is counted as the Geneve Decapsulation Engine
+is open, and for one cycle after every one-beat frame that the port accepts. The owed walk is counted as the Geneve Decapsulation Engine
 Specification, section 5, gives. The sum of the two windows adds each window's
 owed cycles, rounded up on its own. The header counts of each beat are formed
 while it is on the bus and registered with it, and the scout steps one beat a

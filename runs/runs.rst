@@ -53,6 +53,7 @@ r36   80c9c25   bench          \-         \-            \-     \-         \-    
 r37   80c9c25   sign-off       +33.7      0             +10.4  1          0     \-            69,417
 r38   1f8303c   bench          \-         \-            \-     \-         \-    \-            \-
 r39   2f5d0fe   sign-off       +36.5      0             +9.7   1          0     10,399        69,839
+r40   60cacf4   bench          \-         \-            \-     \-         \-    \-            \-
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
@@ -111,3 +112,4 @@ Each record below gives its cause and fix.
 * Run r37: Release Run
 * Run r38: Output Catch-up and Lag Hold on Every Start
 * Run r39: Release Run
+* Run r40: Skid Drain and Frame-start Spacing at the Port

@@ -54,6 +54,7 @@ r37   80c9c25   sign-off       +33.7      0             +10.4  1          0     
 r38   1f8303c   bench          \-         \-            \-     \-         \-    \-            \-
 r39   2f5d0fe   sign-off       +36.5      0             +9.7   1          0     10,399        69,839
 r40   60cacf4   bench          \-         \-            \-     \-         \-    \-            \-
+r41   684bff7   sign-off       +3.2       0             +5.2   3          0     10,724        72,324
 ===== ========= ============== ========== ============= ====== ========== ===== ============= ========
 
 Runs r01 and r02 placed without setup repair, r03 with it. Run r16 ran
@@ -113,3 +114,4 @@ Each record below gives its cause and fix.
 * Run r38: Output Catch-up and Lag Hold on Every Start
 * Run r39: Release Run
 * Run r40: Skid Drain and Frame-start Spacing at the Port
+* Run r41: Release Run

@@ -181,8 +181,8 @@ block is signed off flat, from its bumps down, so its own grid may use the
 whole of it. If the block becomes one level of a hierarchy, or the drop of the
 package and the chip's own grid is counted against the same limit, the limit
 must be shared out between the levels, since their drops add. The block's
-grid uses 1.75% of 0.7 V at its worst pin at 1.25 times the power (release
-1.3, run r39), which leaves 1.25% (8.75 mV) for the levels above it. The
+grid uses 2.18% of 0.7 V at its worst pin at 1.25 times the power (release
+1.4, run r41), which leaves 0.82% (5.76 mV) for the levels above it. The
 figure is solved at the bump plan of section 6.1 and at the power of the
 workload run's traffic span, the power virus's own load (section 6.5).
 
@@ -190,27 +190,27 @@ workload run's traffic span, the power virus's own load (section 6.5).
 --------------------------
 
 The following maps give the static drop of both rails of the released
-database (release 1.3, run r39) at the power-virus workload's activity, coloured on a
+database (release 1.4, run r41) at the power-virus workload's activity, coloured on a
 scale from 0 to 16.8 mV, the limit at the workload's own power. The worst
 pins are ringed and numbered. Each map gives the worst drop at 1 and 1.25
 times the workload's power (``make ir-maps``, from the sign-off's pin
 voltages).
 
-.. image:: ../runs/images/r39_ir_vdd.png
+.. image:: ../runs/images/r41_ir_vdd.png
    :width: 320
-   :alt: VDD static drop, run r39
+   :alt: VDD static drop, run r41
 
-.. image:: ../runs/images/r39_ir_vss.png
+.. image:: ../runs/images/r41_ir_vss.png
    :width: 320
-   :alt: VSS static rise, run r39
+   :alt: VSS static rise, run r41
 
 The following table gives the worst pins.
 
 =========== ========== ========== =============================================
 Rail        Drop       At 1.25x   Worst pin
 =========== ========== ========== =============================================
-VDD         9.14 mV    11.43 mV   pin of lane 1's action table macro, (63.0, 146.8) um
-VSS         9.80 mV    12.25 mV   clock pin of VNI bank 0, north-west corner, (10.5, 240.4) um
+VDD         12.19 mV   15.24 mV   SRAM clock tap of VNI bank 0, (52.9, 172.5) um
+VSS         10.64 mV   13.30 mV   ``core_clk`` leaf buffer, (74.6, 97.7) um
 =========== ========== ========== =============================================
 
 6.4 Hot-spot changes
@@ -222,24 +222,24 @@ workload's activity in run r07, and every routed run since has its maps in
 layout of run r20, whose maps are the ones before any hot-spot change, and
 releases 1.0 (run r30) and 1.1 (run r34) keep the grid of run r24. The
 following table gives the figures of each layout, the releases' last
-(r30, r34, r37 and r39). Drops are the sign-off
+(r30, r34, r37, r39 and r41). Drops are the sign-off
 command's worst pin at the workload's power, timing is the sign-off
 command's, insertion delay the clock report's at SS, and overflow the global
 router's before detailed routing.
 
-=========================== ========= ========= ========= ========= ========= ========= ========= ========= =========
-Figure                      r20       r21       r22       r23       r24       r30       r34       r37       r39
-=========================== ========= ========= ========= ========= ========= ========= ========= ========= =========
-Static drop, VDD            7.46 mV   9.62 mV   8.01 mV   43.8 mV   10.7 mV   7.92 mV   7.55 mV   10.3 mV   9.14 mV
-Static drop, VSS            10.2 mV   9.82 mV   8.53 mV   44.0 mV   11.4 mV   8.63 mV   5.76 mV   9.84 mV   9.80 mV
-Worst rail at 1.25x power   1.83%     1.75%     1.52%     7.85%     2.04%     1.54%     1.35%     1.83%     1.75%
-Setup slack, SS             +42.1 ps  +32.0 ps  +34.8 ps  +33.1 ps  +38.3 ps  +45.0 ps  +47.8 ps  +33.7 ps  +36.5 ps
-Hold slack, FF              +7.0 ps   +8.0 ps   +10.0 ps  +10.4 ps  +9.8 ps   +10.8 ps  +10.5 ps  +10.4 ps  +9.7 ps
-core_clk insertion, mean    309.8 ps  306.8 ps  309.0 ps  \-        300.6 ps  298.4 ps  310.8 ps  310.9 ps  308.1 ps
-core_clk insertion, largest 333.8 ps  344.6 ps  341.9 ps  \-        327.8 ps  331.7 ps  333.8 ps  345.4 ps  330.1 ps
-Overflow before detailed    7         4         1         0         0         10        0         1         1
+=========================== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+Figure                      r20       r21       r22       r23       r24       r30       r34       r37       r39       r41
+=========================== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+Static drop, VDD            7.46 mV   9.62 mV   8.01 mV   43.8 mV   10.7 mV   7.92 mV   7.55 mV   10.3 mV   9.14 mV   12.2 mV
+Static drop, VSS            10.2 mV   9.82 mV   8.53 mV   44.0 mV   11.4 mV   8.63 mV   5.76 mV   9.84 mV   9.80 mV   10.6 mV
+Worst rail at 1.25x power   1.83%     1.75%     1.52%     7.85%     2.04%     1.54%     1.35%     1.83%     1.75%     2.18%
+Setup slack, SS             +42.1 ps  +32.0 ps  +34.8 ps  +33.1 ps  +38.3 ps  +45.0 ps  +47.8 ps  +33.7 ps  +36.5 ps  +3.2 ps
+Hold slack, FF              +7.0 ps   +8.0 ps   +10.0 ps  +10.4 ps  +9.8 ps   +10.8 ps  +10.5 ps  +10.4 ps  +9.7 ps   +5.2 ps
+core_clk insertion, mean    309.8 ps  306.8 ps  309.0 ps  \-        300.6 ps  298.4 ps  310.8 ps  310.9 ps  308.1 ps  314.6 ps
+core_clk insertion, largest 333.8 ps  344.6 ps  341.9 ps  \-        327.8 ps  331.7 ps  333.8 ps  345.4 ps  330.1 ps  338.9 ps
+Overflow before detailed    7         4         1         0         0         10        0         1         1         3
 routing
-=========================== ========= ========= ========= ========= ========= ========= ========= ========= =========
+=========================== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
 
 Run r23 was stopped after its drop check, so its clock report was not made.
 The changes were these.
@@ -289,6 +289,11 @@ The changes were these.
    small and the layout was built again from it. The worst pin is the clock
    pin of VNI bank 0 on VSS, at 9.80 mV, 58% of the limit, and on VDD a pin
    of lane 1's action table at 9.14 mV, at the power of 109.6 mW.
+9. No change of the grid, for release 1.4 (run r41). Its RTL adds the skid
+   buffer's 512-bit waiting register beside the skid column, and the power
+   rose to 118.8 mW. The worst pin is the SRAM clock tap of VNI bank 0 on
+   VDD, at 12.19 mV, 73% of the limit, and on VSS a ``core_clk`` leaf
+   buffer at (74.6, 97.7) um, at 10.64 mV.
 
 The following pictures are the VSS maps of runs r20, r21, r22 and r24, and
 the VDD map of run r23, each coloured from no drop (blue) to that run's worst
@@ -325,30 +330,33 @@ strap side feeds.
 6.5 Power
 ---------
 
-The block draws 109.6 mW at TT on the power-virus workload in release 1.3
-(run r39), and drew 112.7 mW in release 1.2 (run r37). The figure is the
+The block draws 118.8 mW at TT on the power-virus workload in release 1.4
+(run r41), and drew 109.6 mW in release 1.3 (run r39). The figure is the
 sign-off command's, from the workload run's activity on the routed netlist
 with its extracted parasitics, taken over the run's traffic span of 2,800
 ``core_clk`` cycles of back-to-back two-beat frames that read every table in
 every cycle. It is the power for the drop of section 6.2 and the figure for a
 chip's budget. The following table splits it (``make power-breakdown``).
 
-=============================== ==============
-Group (mW)                      1.3 (run r39)
-=============================== ==============
-SRAMs, Liberty views            34.76
-SRAMs, access power             23.00
-Registers                       18.72
-Combinational logic             13.14
-Repair and port buffers         12.30
-Clock tree                      6.53
-Hold cells                      0.87
-Clock gates                     0.27
-Total                           109.59
-=============================== ==============
+=============================== ============== ==============
+Group (mW)                      1.3 (run r39)  1.4 (run r41)
+=============================== ============== ==============
+SRAMs, Liberty views            34.76          38.28
+SRAMs, access power             23.00          23.00
+Registers                       18.72          21.03
+Combinational logic             13.14          15.44
+Repair and port buffers         12.30          12.60
+Clock tree                      6.53           7.38
+Hold cells                      0.87           0.74
+Clock gates                     0.27           0.32
+Total                           109.59         118.79
+=============================== ============== ==============
 
-SLVT cells are 19.1% of the standard cells and draw 88.8% of their leakage,
-0.23 of 0.26 mW.
+Both halves of the skid buffer are now enabled in nearly every cycle of the
+traffic, where half 0 was enabled in every other cycle in release 1.3, since
+reads now take either half. This adds 3.4 of the 3.5 mW rise in the SRAMs'
+Liberty power. SLVT cells are 19.6% of the standard cells and draw
+89.0% of their leakage, 0.23 of 0.26 mW.
 
 The earlier releases took the power over the whole workload run instead.
 Release 1.1 drew 77.4 mW (run r34) and release 1.0 98.1 mW (run r30). Both figures are the
@@ -384,7 +392,9 @@ so every power figure is an estimate.
 =======
 
 The block has full scan in 16 chains, balanced to within one flop, with
-1,006 or 1,007 flops each (release 1.3, run r39). ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+1,039 or 1,040 flops each (release 1.4, run r41). The project's shift
+check, whose locked testbench takes chains of at most 1,024 flops, does not
+shift these chains (section 4 of the README). ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
 are on the south edge. Shift runs at 100 MHz with ``scan_en`` at 1 and both
 clock ports carrying the tester clock in phase. ``scan_en`` must be 0 in
 functional operation. Lockup latches are inside the block, where a chain

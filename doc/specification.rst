@@ -20,7 +20,7 @@ on its own channel. Frames that are not Geneve tunnels pass unchanged. What is
 seen at the ports is given in the Geneve Decapsulation Engine Interface, and the
 units and their internal interfaces in the Geneve Decapsulation Units.
 
-The block is one flat level in ASAP7, clocked at 1.2 GHz, with 69,262
+The block is one flat level in ASAP7, clocked at 1.2 GHz, with 72,324
 standard cells after synthesis and twelve SRAM macros (section 3.1). Sizes,
 powers, drops and delays that were estimated before the first synthesis are
 marked as estimates, and measured figures name the run that gave them.
@@ -129,12 +129,14 @@ anew: chosen on unestimated wires, that register arrived 29 ps late, and
 --------
 
 The hand-off sheet estimated about 47,000 standard cells. At
-``METADATA_SLOTS`` = 4 the synthesized netlist has 69,262 cells, 16,042 of
-them flops, and the clock tree and hold repair add about 6,600 buffers after
-placement (6,884 hold cells in run r34). The following table gives the
-cells of each unit, from a synthesis that keeps every module whole
-(``make unit-cells``, at commit 3e0d429), which counts 1% more cells than the
-flat netlist because no logic is shared across a unit's ports.
+``METADATA_SLOTS`` = 4 the synthesized netlist of release 1.4 has 72,324
+cells, 16,628 of them flops, and the clock tree and hold repair add about
+6,600 buffers after placement (5,842 hold cells in run r41). The following
+table gives the cells of each unit, from a synthesis that keeps every module
+whole (``make unit-cells``, at commit 3e0d429), which counts 1% more cells
+than the flat netlist because no logic is shared across a unit's ports.
+Since that commit the skid buffer has gained its 520-flop waiting register
+(release 1.4).
 
 ======================= ========== ========== ======
 Unit                    Cells      Flops      Share
@@ -450,7 +452,7 @@ latency bound is stated for it, so the hold keeps the density's two headers
 a beat for unseen beats. Each header beyond two in those beats costs the
 walk half a cycle, so a frame behind a denser beat in those three cycles
 leaves within 14 cycles plus that half a cycle a header, rounded up, at most
-35 cycles (31 at most in the dense_tail run with seeds 1 to 32, run r39).
+35 cycles (30 at most in the dense_tail run with seeds 1 to 32, run r41).
 
 The count of cycle -2 holds the beats that reached the bus by cycle -3. The
 last beat of the frame ahead reaches the bus by cycle 0, so at most three of
